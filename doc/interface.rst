@@ -1,0 +1,285 @@
+Mahogany-FFC interface
+======================
+
+Mahogany-FFC receives four stripes of 480 columns on four serial lanes, corrects
+neighbor pairs whose drive difference would cause a disclination, and sends the
+four stripes interleaved to the column drivers. This document gives what is seen
+at the ports and in the registers. The correction itself is defined in
+``specification.rst``.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are launched on the rising edge of their
+clock. Resets are active low.
+
+.. list-table:: Top-level ports (``mahogany_ffc``)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``lane0_clk`` .. ``lane3_clk``
+     - in
+     - 1
+     - 
+     - recovered lane clocks, 54 MHz +/-300 ppm, asynchronous to every other clock
+   * - ``lane0_rst_n`` .. ``lane3_rst_n``
+     - in
+     - 1
+     - async
+     - lane reset, asserted asynchronously, released through a synchronizer
+   * - ``laneK_data``
+     - in
+     - 20
+     - ``laneK_clk``
+     - two drive levels: bits 9:0 are column 2w, bits 19:10 are column 2w+1 of word w
+   * - ``laneK_valid``
+     - in
+     - 1
+     - ``laneK_clk``
+     - the word is valid
+   * - ``laneK_line``
+     - in
+     - 1
+     - ``laneK_clk``
+     - asserted with word 0 of every line
+   * - ``laneK_field``
+     - in
+     - 1
+     - ``laneK_clk``
+     - asserted with word 0 of line 0 of a field, together with ``laneK_line``
+   * - ``col_data``
+     - out
+     - 40
+     - ``core_clk``
+     - bit 4b+k is bit b of the 10-bit pixel of stripe k
+   * - ``col_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``col_data`` holds column c of every stripe; high for 480 consecutive cycles per line
+   * - ``col_line``
+     - out
+     - 1
+     - ``core_clk``
+     - asserted with column 0 of every line
+   * - ``col_field``
+     - out
+     - 1
+     - ``core_clk``
+     - asserted with column 0 of line 0 of a field
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - ``ahb_hclk``
+     - in
+     - 1
+     - 
+     - fabric clock, 50 MHz
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - ``ahb_hclk``
+     - fabric reset, released on a clock edge by the bus; used without a synchronizer
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - ``ahb_hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 
+     - ``ahb_hclk``
+     - AHB-Lite slave outputs; ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` always 0 (OKAY)
+   * - ``ahb_irq``
+     - out
+     - 1
+     - ``ahb_hclk``
+     - level interrupt, ``ERROR & IRQ_ENABLE`` not zero, from a register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - in, out
+     - 14
+     - 
+     - scan chains; chain 3k and 3k+1 are partition k's core chains, 3k+2 its lane chain, 12 the top's core chain and 13 its fabric chain
+
+Lane protocol
+-------------
+
+A line is 240 words on consecutive cycles of the lane clock, with ``laneK_valid``
+high for all of them and ``laneK_line`` with word 0. Word w carries columns 2w and
+2w+1 of the lane's stripe. A field is a number of lines given by ``FIELD_LINES``,
+the first with ``laneK_field``. The source is expected to meet these rules:
+
+- all four lanes send the same line within eight words of each other;
+- lines may follow each other with no gap;
+- at least four blank line periods (no valid words) lie between the last line of a field and the
+  first line of the next, which is the number of flush lines for three stages.
+
+A lane that breaks the protocol (``laneK_line`` away from word 0, a line shorter
+or longer than 240 words, ``laneK_valid`` low inside a line, ``laneK_field``
+without ``laneK_line``) sets its bit in ``ERROR.MARKER``. Any error or reset stops
+all four lanes as described under Error recovery.
+
+Output protocol
+---------------
+
+Each output line is 480 cycles with ``col_valid`` high. In cycle c of a line,
+stripe k's column c (picture column 480k+c) is on ``col_data`` bits 4b+k. Rows
+leave in order, one line for every input line, and the lines of a field are
+separated by whatever the input spacing and the flush allow. The pixel is the
+corrected 12-bit value rounded to 10 bits, half to even.
+
+Latency, measured from the cycle in which the last of the four lanes presents word 0
+of a line to the first cycle of that line on ``col_valid``, is at most (S+1) line
+periods plus 48 core cycles for S correction stages, where a line period is the
+lane's 240-word line time. Throughput within a line is one pixel per core cycle
+in every stripe.
+
+Registers
+---------
+
+The registers are 32 bits wide on the AHB-Lite port. Reads and writes complete in
+one cycle with no wait state. Byte and halfword writes change only the addressed
+bytes. Unused addresses read as zero and ignore writes. Bits not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CONTROL``
+     - 0 ``ENABLE``
+     - RW
+     - 0
+     - 1 lets the core take the next field start seen on all four lanes
+   * - 0x004
+     - ``THRESHOLD``
+     - 11:0 ``HORIZONTAL``, 27:16 ``VERTICAL``
+     - RW
+     - 0x0190 each
+     - pair thresholds in quarter drive levels (0x190 is 100 levels)
+   * - 0x008
+     - ``FIELD_LINES``
+     - 10:0
+     - RW
+     - 1080
+     - lines in a field, 2 to 2047
+   * - 0x00C
+     - ``STATUS``
+     - 0 ``RUNNING``, 1 ``FLUSHING``
+     - RO
+     - 0
+     - the core is passing a field; the core is draining the rows of a field
+   * - 0x010
+     - ``ERROR``
+     - 3:0 ``OVERFLOW``, 7:4 ``UNDERFLOW``, 11:8 ``MARKER``, 15:12 ``LANE_RESET``, 16 ``MISMATCH``, 17 ``OVERRUN``, 18 ``CORE_RESET``
+     - W1C
+     - 0
+     - sticky error flags, bit k of a group for lane k
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - 18:0
+     - RW
+     - 0
+     - interrupt mask for ``ERROR``
+   * - 0x018
+     - ``FIELD_COUNT``
+     - 15:0
+     - RO
+     - 0
+     - fields completed since the core reset, wrapping
+
+``ERROR`` bits mean:
+
+- ``OVERFLOW``: a lane word arrived with the lane's buffer full.
+- ``UNDERFLOW``: the core read a lane buffer while it was empty.
+- ``MARKER``: the lane broke the lane protocol.
+- ``LANE_RESET``: the lane's reset was asserted.
+- ``MISMATCH``: the four stripes leaving the core disagreed in their row numbers or markers.
+- ``OVERRUN``: a field started before the previous field's flush lines ended, or a field
+  had more lines than ``FIELD_LINES``.
+- ``CORE_RESET``: the core was reset since the bit was last cleared.
+
+Settings
+--------
+
+``CONTROL``, ``THRESHOLD`` and ``FIELD_LINES`` are copied to the core through a
+request and acknowledge handshake that starts after every write and after every
+reset of either side. The core uses a copy from the first field start after the
+copy has arrived, and never changes the settings inside a field. A write that
+completes at least 40 core cycles plus 8 fabric cycles before a field start on the
+core side takes effect at that field. A write closer to the field start takes effect
+at that field or the next one; which one is free. After a core reset the core takes
+no field until a copy of the settings has arrived.
+
+Status and errors
+-----------------
+
+Error events in the core and lane domains reach ``ERROR`` through a handshake of
+the same kind. An event and a write that clears the same bit may meet in one fabric
+cycle: the event wins, and the bit stays set. ``STATUS`` and ``FIELD_COUNT`` are
+copies that lag the core by at most 40 core cycles plus 8 fabric cycles.
+
+Error recovery
+--------------
+
+After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERRUN``
+or reset of any one domain, the core empties all four lane buffers, drops the field
+in progress, and every lane discards words until its next field start. Processing
+resumes at the first field start that all four lanes present within the skew window
+while ``CONTROL.ENABLE`` is 1. Rows already inside the pixel path are still sent, so
+an output field can end early, but a line on the output is never a mix of two input lines.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - effect on the other domains
+   * - ``core_rst_n``
+     - 100 ns
+     - deskew, field timing, pixel path, buffer read side, core side of every handshake
+     - lanes discard words while the core is in reset and until the next field start;
+       ``ERROR.CORE_RESET`` is set
+   * - ``laneK_rst_n``
+     - 100 ns
+     - lane K capture and buffer write side
+     - all four buffers are emptied as under Error recovery; ``ERROR.LANE_RESET[K]`` is set
+   * - ``ahb_hresetn``
+     - 3 fabric cycles
+     - registers and the fabric side of every handshake
+     - the core keeps its settings until the reset values arrive, which take effect at the
+       next field start
+
+No lane word is written into a buffer while either side of that buffer is in reset.
+An AHB-Lite transfer presented in the first cycle after ``ahb_hresetn`` rises is
+accepted.

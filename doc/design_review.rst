@@ -1,0 +1,199 @@
+Mahogany-FFC design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through
+it. Every fault below was shown with its failing case, and the fix is in the
+specification. Findings DR-1 to DR-15 are from the review of the first plan, and
+R2-1 to R2-5 from the review of the correction rule that replaced it. Levels are
+drive levels and thresholds are in levels (100 levels is ``0x190``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lane 2 is reset in mid-line and its write pointer jumps from 23 to 0 in one
+       step. The core's synchronizer can catch a mix of the two Gray codes (31, for
+       example) and compute 41 words in a 32-entry buffer. A core reset alone
+       leaves the lane writing into a buffer whose reader is held.
+     - serious
+     - The buffer is reset from both sides, each reset synchronized into the other
+       domain. No word is written while either side is in reset, and the lanes
+       restart at the next field start.
+     - reset runs, each reset alone in mid-traffic at its minimum length, swept
+       across the cycles of a pointer transfer, with an access in the first cycle
+       after it ends
+   * - DR-2
+     - With ``line_ready`` taken from the head entry, releases come at least
+       480 + 32 + 1 = 513 cycles apart against a source line of 511.0 to 511.3
+       cycles. Each line slips about 2 cycles and the early lane's buffer
+       overflows within a few lines.
+     - serious
+     - ``line_ready`` is raised when the next line's first word is visible, from
+       the occupancy against the unread words of the current line.
+     - 64-line field, back-to-back lines at +300 and -300 ppm with eight words of
+       skew
+   * - DR-3
+     - The core reset's fan-out registers are on the top's scan chain, so shifting
+       1010 pulses every partition's reset and the partition chains unload zeros.
+     - serious
+     - In test mode each partition's reset comes from the ``core_rst_n`` pin
+       through a multiplexer after the last fan-out register.
+     - scan shift simulation through every chain, alternating and random patterns
+   * - DR-4
+     - With a two-flop synchronizer on ``ahb_hresetn``, a write in the first cycle
+       after reset is sampled by registers still in reset and completes OKAY.
+     - serious
+     - ``ahb_hresetn`` is used directly.
+     - reset runs, write and read in the first cycle after ``ahb_hresetn`` rises
+   * - DR-5
+     - A dropped line marker keeps one lane's ``line_ready`` low. Nothing is
+       released, and all four buffers overflow about 0.6 us later with no way back
+       short of a full reset. A lane that stops for some lines and then resumes
+       releases rows of different lines that the marker check cannot tell apart.
+     - serious
+     - Any overflow, underflow, marker error or single-domain reset empties all
+       four buffers and restarts at the next field start seen on all four lanes.
+       The formatter compares row numbers.
+     - lane error runs, a dropped line marker, a lane stopped for three lines and
+       valid dropped in mid-line, each followed by a correct field
+   * - DR-6
+     - With T = 50, rows r-1 = (500, 540) and r = (500, 740) flag only the
+       vertical pair at the second column. The held pixel moves 75 to 615, and the
+       emitted row has 500 beside 615, 65 over the threshold on a pair that no
+       stage corrects.
+     - serious
+     - Both pixels of a pair move by the same amount, clamped against every
+       neighbour so that no pair's excess grows.
+     - model property check on random fields, every field run compared with the
+       model
+   * - DR-7
+     - Only partition k flags the boundary pair. With 600 and 400, stage k moves
+       its pixel by 75, stage k+1 does nothing, and the pair's sum falls from 1000
+       to 925.
+     - serious
+     - Both neighbours form the boundary flag by one rule from the same exchanged
+       values.
+     - boundary run, flagged pairs on all three boundaries, with the sum of every
+       boundary pair checked
+   * - DR-8
+     - Flush lines at a measured line period round up by a cycle or more. The last
+       row of a field passes S+1 flush lines and, at S = 3, leaves 2.4 to 6 cycles
+       over the latency limit.
+     - serious
+     - Flush lines are issued at the shortest spacing the pipeline and the exchange
+       allow (504 cycles), shorter than any source line.
+     - latency run, last row of a field with lanes at +300 and -300 ppm
+   * - DR-9
+     - Counting synchronizer resolution, the prefill needs 33 cycles and capture up
+       to 8, which gives 48 cycles for S = 3 and 49 for S = 4 against 48.
+     - serious
+     - Lane words are written into the buffer on their capture edge, and the last
+       stage drives the formatter register through the rounding alone.
+     - latency run, worst latency over every line, first and last rows included
+   * - DR-10
+     - A 160 um logic column would need about 109% utilization for the datapath
+       outside the bands, while carrying about 260 long wires against about 666
+       tracks.
+     - serious
+     - Each unit's region is sized from its synthesized area at no more than 65%
+       local density, the interface bands also hold datapath, the exchange is
+       serial, and the floorplan check reports density by region.
+     - first placement, congestion map and density per region
+   * - DR-11
+     - The die width is about 3490 um whatever S is, so S = 2 gives about 31%
+       utilization at 2.2:1, or 2.9:1 at 52%.
+     - serious
+     - The partition width follows from the outline equation for each S. S = 2
+       needs rotated SRAMs or another arrangement before the flow passes
+       placement.
+     - outline derivation in the specification, redone from the first synthesis
+   * - DR-12
+     - The pair 100 and 201 with an excess of 51 becomes 125.5 and 175.5, and
+       rounding each pixel gives a sum of 300 or 302.
+     - minor
+     - Output is rounded half to even, and the specification states the tolerance
+       (each pixel within half a level, a pair's sum within one level).
+     - every field run, output compared with the model's rounding
+   * - DR-13
+     - With the reader's pointer seen through the writer's synchronizer, the early
+       lane's peak is about 28 to 29 of 32 entries, not 26.
+     - minor
+     - The specification derives the margin with the synchronizer lag included.
+     - 64-line field with eight words of skew at +300 and -300 ppm, no overflow
+   * - DR-14
+     - A 6.0 ns maximum delay does not bound a 1.0 ns spread. Bits at 0.4 ns and
+       5.9 ns both pass and spread 5.5 ns.
+     - minor
+     - Each Gray bit gets a 1.0 ns maximum delay, and the launch and first
+       synchronizer flip-flops are placed together.
+     - Gray bus table from the routed partition at both corners
+   * - DR-15
+     - Sign-off's utilization counts the SRAMs and reads about 76% where the
+       plan's figure reads 52%.
+     - minor
+     - The plan's figure (standard cells over core less SRAM) is the one held to
+       52%, measured by our floorplan check, and the documents say so.
+     - floorplan check on the first placement
+   * - R2-1
+     - With T = 100, a column with rows 1000, 1000, 800 and 700 is corrected to
+       950, 850 and 700 by the first rule, which leaves an excess of 50 on the
+       pair (850, 700) that was clean.
+     - serious
+     - Each emitted pixel carries a preview of the pixel below. The unit below
+       clamps its moves against the preview with the share Tv - reserve, and the
+       unit above keeps its later moves of that pixel within the reserve (the
+       allowance).
+     - model property check, boundary and field runs
+   * - R2-2
+     - Stripe 0 ends 1000, 1000 and stripe 1 starts 800, 700, with 950, 900 |
+       800, 700 in the row above. The west edge pixel may not move, because its
+       pair with 900 above is at the threshold, while the east one may, so the two
+       sides apply different moves and the boundary pair's sum changes.
+     - serious
+     - Each side sends its permitted moves with its edge value, and both apply the
+       smaller limit.
+     - boundary run, held row at one boundary and at all three, with the boundary
+       pair sums checked
+   * - R2-3
+     - Rows 500, 500 are followed by 800 in stripe 0 and 200 in stripe 1. The
+       vertical steps at columns 479 and 480 each clamp against the neighbour's old
+       value of 500 and pull the clean pair apart to 600 and 400.
+     - serious
+     - Fixed differently from the proposal. Edge pixels on inner boundaries are
+       moved only by the boundary correction, so no unit moves an edge pixel on an
+       old copy of its neighbour. As a cost, the vertical pairs in the six edge
+       columns and the horizontal pairs beside each inner edge are corrected only
+       through the boundary pair.
+     - boundary run, vertical steps beside a boundary
+   * - R2-4
+     - A preview that waits for the horizontal steps of the unit above adds about
+       4 cycles a stage, and the pixel path misses the latency limit.
+     - serious
+     - The preview is the value after the vertical step, and the unit above keeps
+       an allowance for its later moves, so each stage adds at most 2 cycles.
+     - latency run
+   * - R2-5
+     - The first plan's 32-bit word holds rows r-1 and r-2 (value and flags
+       each). Adding the 12-bit allowance would take 44 bits, more than the
+       macro's word, although row r-2 is never read once the allowance is stored.
+     - minor
+     - Each unit keeps one row in its SRAM, with its flags and allowance.
+     - every field run compared with the model, which keeps no second row
+
+Open points
+-----------
+
+- R2-4 brings the planned latency for S = 3 to exactly the limit of 48 cycles
+  beyond S+1 line periods, and S = 4 over it by two cycles. The latency run will
+  give the measured figure.
+- The review asked for the rounding rule to be checked on every odd excess. The
+  field runs compare rounded output with the model, but there is no separate sweep
+  of odd excesses.
+- The peak occupancy of DR-13 is not visible at the ports. The 64-line field shows
+  only that no overflow occurs.

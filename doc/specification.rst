@@ -1,0 +1,629 @@
+Mahogany-FFC specification
+==========================
+
+Mahogany-FFC is the pixel path of the LCoS microdisplay driver. It takes a
+1920-column picture as four stripes of 480 columns on four recovered lanes, flags
+neighbour pairs whose drive difference would cause a disclination, reduces that
+difference in a chain of correction stages, and sends the four stripes interleaved
+to the column drivers. It is built in IHP SG13G2 at 115 MHz as a top level
+(``mahogany_ffc``) holding four copies of one hardened partition (``ffc_stripe``),
+one per stripe. Ports, registers, the lane and output protocols and error recovery
+are given in ``interface.rst``. This document covers the design behind them.
+
+Data flow
+---------
+
+Each partition owns one stripe. Its units, in pipeline order:
+
+- ``ffc_lane_capture`` takes the 20-bit lane word with its valid, line and field
+  markers on the lane clock, counts the words of each line and checks the marker
+  order.
+- ``ffc_elastic_buffer`` holds 32 entries of 22 bits (two drive levels, line and
+  field markers) in flip-flops. A word is written into its entry on the lane edge
+  that captures it from the pins, through a clock gate per entry, so the data path
+  has no separate capture register. Both pointers cross as 6-bit Gray code through
+  two-flop synchronizers. ``line_ready`` is raised as soon as the first word of the
+  next line is visible to the core, found from the occupancy against the unread
+  words of the current line.
+- ``ffc_detector`` flags the pairs of the row it holds (see `Flags`_).
+- ``ffc_stage``, S copies, each correcting the flagged pairs once. S = 3 is the
+  planned value (``ffc_pkg::STAGES``), and 2 to 4 are allowed.
+- ``ffc_sram_2p`` wraps one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for the detector and
+  for each stage, so a partition holds S+1 SRAMs.
+- ``ffc_exchange`` sends the edge values of every unit to the neighbouring
+  partitions between lines and collects theirs.
+- ``ffc_stripe`` is the partition itself.
+
+The top contains:
+
+- ``ffc_deskew``, which waits for ``line_ready`` from all four partitions and then
+  releases one line to all four on the same core cycle, after the prefill.
+- ``ffc_boundary_exchange``, one copy per stripe boundary, passing the exchange
+  words through one register each way.
+- ``ffc_formatter``, which rounds each pixel to 10 bits, interleaves the four
+  stripes bit by bit onto ``col_data`` and checks that the stripes agree in row
+  number and markers.
+- ``ffc_field_timing``, which counts the lines of a field, issues the S+1 flush
+  lines after its last line, applies new settings at a field start and keeps the
+  status.
+- ``ffc_ahb_regs`` (AHB-Lite slave and registers, on ``ahb_hclk``) and
+  ``ffc_handshake``, the request and acknowledge handshake that carries settings to
+  the core and status back.
+
+Kit cells appear in the RTL only inside the wrappers ``ffc_clock_gate``,
+``ffc_sync`` and ``ffc_reset_sync``, and the SRAM only inside ``ffc_sram_2p``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+     - setup uncertainty (func, shift)
+     - used in
+   * - ``core_clk``
+     - chip PLL, 115 MHz
+     - 8.695 ns
+     - 40 ns
+     - 0.261 ns, 1.2 ns
+     - top and every partition
+   * - ``lane0_clk`` .. ``lane3_clk``
+     - receiver clock recovery, 54 MHz +/-300 ppm
+     - 18.513 ns
+     - 40 ns
+     - 0.741 ns, 1.6 ns
+     - lane K feeds partition K only (``lane_clk`` there)
+   * - ``ahb_hclk``
+     - fabric, 50 MHz
+     - 20.0 ns
+     - 40 ns
+     - 0.6 ns, 1.2 ns
+     - top only
+
+The lane period is constrained at its fast limit (+300 ppm). The slow limit
+(18.524 ns at -300 ppm) sets the buffer budgets below. Setup uncertainty is 3% of
+the period (4% on the lane clocks for recovered-clock jitter), and hold
+uncertainty is 0.05 ns on every clock. All clocks are asynchronous to each other,
+and none is divided or generated.
+
+Resets
+~~~~~~
+
+Every domain has its own active-low reset. The core and lane resets are asserted
+asynchronously and released through ``ffc_reset_sync`` in their own domain. The
+core reset is synchronized once at the top and reaches the four partitions
+through one fan-out register per partition, all of equal depth, so every
+partition leaves reset on the same cycle. Lane K's reset is synchronized inside
+partition K. ``ahb_hresetn`` is used directly, because the bus releases it on a
+clock edge and a transfer in the first cycle after it rises must be accepted.
+
+The elastic buffer is reset from both sides. Each side's reset is also
+synchronized into the other domain and holds the other side's pointer and the
+lane capture in reset until both sides are out, so each Gray pointer only ever
+moves one step at a time, and no lane word is written while either side is in
+reset. A reset of one domain alone then has these effects:
+
+- Core reset. The deskew, field timing, pixel path and every buffer's read side
+  restart. The lanes discard words until the next field start, and the core takes
+  no field until a copy of the settings has arrived.
+- Lane K reset. Lane K's capture and write side restart, all four buffers are
+  emptied, and every lane waits for the next field start (the same recovery as
+  after a lane error).
+- Fabric reset. The registers return to their reset values. The core keeps its
+  present settings until the reset values arrive through the handshake, and they
+  take effect at the next field start. Because ``CONTROL.ENABLE`` resets to 0, the
+  core stops taking fields from then on until software sets it again.
+
+The minimum low time of a reset must cover at least three cycles of every clock
+that it clears, including the other domain's synchronizer. For the core and lane
+resets this is three slow lane cycles (55.6 ns), so 100 ns is specified. The
+fabric reset clears only the ``ahb_hclk`` domain and the fabric side of the
+handshakes, so three ``ahb_hclk`` cycles are enough.
+
+Modes
+~~~~~
+
+The two timing modes are ``func`` and ``shift`` (scan shift with every clock at
+25 MHz). ``test_mode`` and ``scan_en`` are held by case analysis, both 0 in
+``func`` and both 1 in ``shift``. With ``test_mode`` at 1:
+
+- the reset synchronizers are bypassed,
+- every clock gate is enabled by ``scan_en``,
+- both memory enables of every SRAM are held low,
+- each partition's core reset comes straight from the ``core_rst_n`` pin through a
+  multiplexer placed after the last fan-out register, so that shifting data through
+  the fan-out registers never resets a partition.
+
+The correction
+--------------
+
+``model/ffc_model.py`` is the bit-exact definition. The text below states the
+same rules.
+
+Values and thresholds
+~~~~~~~~~~~~~~~~~~~~~
+
+A 10-bit drive level L enters the pixel path as the 12-bit value ``L << 2``, in
+quarter levels. The horizontal and vertical thresholds Th and Tv are 12-bit
+values in the same unit. A pair (a, b) is flagged when ``|a - b| > T`` on the
+detector's values. Its excess is ``e = |a - b| - T`` on the present values, and a
+step acts only on a flagged pair with ``e > 0``. Flags are formed once, by the
+detector, and travel with the row.
+
+Rows and units
+~~~~~~~~~~~~~~
+
+Every unit delays a row by one line. In each line a unit receives row n (the
+arriving row A) and emits row n-1 (the held row H), one column per core cycle.
+A row leaves a unit with its flags and with a preview, which is the value of the
+pixel below it (row n) as that unit sent it. An inner edge pixel is column 479 of
+stripes 0 to 2 or column 0 of stripes 1 to 3 (picture columns 479, 480, 959, 960,
+1439 and 1440). Column 0 of stripe 0 and column 479 of stripe 3 are ordinary
+pixels without a neighbour on that side.
+
+Flags
+~~~~~
+
+When it emits H, the detector forms for every column c:
+
+- ``right[c] = |H[c] - H[c+1]| > Th`` for every column with a neighbour to the
+  east. At column 479 of stripes 0 to 2 the neighbour is column 0 of the next
+  stripe, taken raw from the exchange.
+- ``left[c]`` for column 0 of stripes 1 to 3 only, by the same rule against
+  column 479 of the stripe to the west. Both sides of a boundary therefore hold the
+  same flag for the boundary pair.
+- ``down[c] = |H[c] - A[c]| > Tv``, and 0 on a flush line.
+
+The detector's preview is the raw value ``A[c]``. The detector moves nothing.
+
+Pair arithmetic
+~~~~~~~~~~~~~~~
+
+Every step moves the two pixels of a pair by the same amount m toward each other,
+the lower one up and the higher one down, with ``m = min(e // 2, clamps)`` and no
+move when ``m <= 0``. Moving both pixels by m keeps the pair's sum, and with
+``m <= e // 2`` they never cross. Two functions give the clamps::
+
+   room(p, n, L, up)   = n - p + max(L, |p - n|)
+   room(p, n, L, down) = p - n + max(L, |p - n|)
+   reserve(u, l)       = max(0, Tv - |u - l|) // 2
+
+``room`` is the largest move of pixel p that keeps ``|p - n|`` within
+``max(L, |p - n|)``. ``reserve`` applies to a vertical pair with upper pixel u and
+lower pixel l, and splits the pair's headroom between two units. The unit that
+emits u keeps its later moves of l within ``reserve(u, l)``. The unit below, which
+receives u together with l as its preview, keeps u within
+``room(u, l, Tv - reserve(u, l), ...)`` against that preview.
+
+Each pixel of the arriving row has an allowance, which is the move it may still
+make without growing its pair with the row above. It is set to
+``reserve(H[c], A[c])`` right after the vertical step at column c, reduced by every
+later move of ``A[c]`` in the same stage, and stored with the row. In the first row
+of a field it is 4095 (no limit).
+
+The clamp against the row below is::
+
+   below(x, dir) = room(A[x], P[x], Tv - reserve(A0[x], P[x]), dir)
+
+where P is the preview that came with A and A0 is A as received. When the unit
+above sent A on a flush line, A has no preview and the clamp does not apply.
+
+Order of operations in a stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each line a stage does the following, in this order.
+
+#. Boundary correction of the held row, at line start. For each inner boundary
+   with pixels a (column 479 of stripe k) and b (column 0 of stripe k+1), flagged
+   and with ``e = |H[a] - H[b]| - Th > 0``, each side computes the permitted move of
+   its own pixel x in its direction::
+
+      r(x) = min(allowance[x],
+                 room(H[x], H[x'], Th, dir),
+                 room(H[x], PH[x], Tv - reserve(H[x], PH[x]), dir))
+
+   Here x' is the inner neighbour of x (column 478 or 1 of its stripe) and PH is
+   the preview that came with H. The last term is dropped when H has no preview.
+   The two sides exchange r, and both apply ``m = min(e // 2, r(a), r(b))`` and
+   subtract m from both allowances. Because both sides use the same values and the
+   smaller limit, the pair's sum is kept.
+
+#. For t = 0 to 482 in every stripe, one cycle each:
+
+   a. Vertical step at column c = t (for t < 480) on the pair ``(H[c], A[c])``,
+      when ``down[c]`` is set, c is not an inner edge pixel and ``e > 0``. The
+      clamps are ``allowance[c]``, the room of ``H[c]`` against ``H[c-1]`` and
+      ``H[c+1]``, the room of ``A[c]`` against ``A[c-1]`` and ``A[c+1]`` (each
+      only within the stripe), and ``below(c)``. ``H[c]`` is then final and is
+      emitted, with ``A[c]`` after this step as its preview. The allowance of
+      ``A[c]`` becomes ``reserve(H[c], A[c])``.
+   b. Horizontal step on the arriving row's pair (p, q) = (t - 3, t - 2), for
+      3 <= t <= 481, when ``right[p]`` is set, neither p nor q is an inner edge
+      pixel and ``e > 0``. The clamps are ``allowance[p]``, ``allowance[q]``, the
+      room of ``A[p]`` against ``A[p-1]`` and of ``A[q]`` against ``A[q+1]``
+      (within the stripe), ``below(p)`` and ``below(q)``. Both allowances are
+      reduced by m.
+
+#. A becomes the held row, with its flags and allowances.
+
+On a flush line there is no arriving row. The held row gets its boundary
+correction and is emitted without a preview, and nothing is kept. In the first
+line of a field there is no held row. Nothing is emitted, no memory contents are
+used, and the arriving row's allowances are 4095.
+
+The vertical step at c uses the result of the step at c-1 (its clamps against
+``A[c-1]`` and ``H[c-1]``), and the horizontal step on (p, q) uses the result on
+(p-1, p). Both are one-cycle loops. The horizontal step runs three columns behind
+the vertical one, so ``A[q+1]`` has had its vertical step a cycle before pair
+(p, q) reads it.
+
+Output rounding
+~~~~~~~~~~~~~~~
+
+The last stage's 12-bit value v is rounded to 10 bits half to even. The result is
+``v >> 2``, plus 1 when the two fraction bits are 11, or 10 with an odd result,
+saturated at 1023 (never reached, since moves stay between the two values of a
+pair). Each output pixel is therefore within half a level of its 12-bit value, and
+the sum of a pair of output pixels is within one level of the pair's 12-bit sum.
+For example, 100 and 201 with Th = 50 levels are moved to 125.5 and 175.5 and
+leave as 126 and 176.
+
+Guarantee
+~~~~~~~~~
+
+In every stage the field sum is kept, and no pair's difference grows beyond
+``max(T, d)``, where d is its difference at the stage's input. This covers
+horizontal pairs, vertical pairs within the rows a stage holds, pairs with the row
+below and pairs across a stripe boundary. It holds because every move is clamped
+against the present value of every neighbour of the moved pixel:
+
+- Neighbours in the same row and stripe are clamped by ``room`` directly. A
+  neighbour that moves later is clamped against the moved pixel in its own step.
+- The pixel above has already left the stage. Its pair is covered by the
+  allowance, which keeps the difference within ``|u - l| + reserve(u, l) <= Tv``
+  when the pair starts within Tv, and allows no move otherwise.
+- The pixel below is still being moved by the unit above. This stage keeps the
+  pair within ``Tv - reserve`` against the preview, and the unit above moves the
+  lower pixel by at most the reserve after sending the preview, so the pair stays
+  within Tv. When the pair starts above Tv, the reserve is 0 and the preview is
+  exact.
+- An inner edge pixel is moved only by the boundary correction, with the same
+  limit on both sides and with the inner neighbour, allowance and preview as
+  clamps, so no unit moves an edge pixel on an old copy of its neighbour.
+
+``model/check_properties.py`` checks the field sum and this bound on random fields
+for every stage. It fails, as it must, when the unit below is given the whole
+threshold against the preview (``--full-share``).
+
+Cost of the guarantee
+~~~~~~~~~~~~~~~~~~~~~
+
+- Pairs that include an inner edge pixel are not corrected as pairs of their own.
+  These are the vertical pairs in the six edge columns and the horizontal pairs
+  (478, 479) and (0, 1) beside each inner boundary. Their difference changes only
+  when the boundary correction moves the edge pixel.
+- A clamp can leave part of an excess. The next stage may take more of it, but a
+  pair whose neighbours hold it in place keeps its excess through every stage.
+  Rows of 1000, 1000, 800 and 700 levels with T = 100 levels are an example. The
+  pair (1000, 800) is flagged, but moving 800 up would grow the pair with 700, so
+  the field leaves unchanged.
+
+Row processing and memories
+---------------------------
+
+Every cycle of a line, one column of each stripe moves through every unit in
+lockstep. Each unit keeps one row in its SRAM, at the address of its column (480
+of 512 words). A stage's word holds the value (12 bits), the ``right``, ``down``
+and ``left`` flags and the allowance (12 bits), 27 of 32 bits. The detector keeps
+only the value and flags. Row numbers and field markers are kept in registers.
+
+A second row is not stored. The row above is needed only to bound later moves of
+the held row, and the allowance carries exactly that bound. The preview of the
+held row is needed only for the edge pixels and is kept in registers.
+
+The SRAM is 685.49 x 219.77 um with every signal pin on its south edge on Metal2.
+Port A writes and port B reads. The macro has no collision handling, so the read
+address always runs at least two columns ahead of the write address. Clock to
+output is 6.6 ns at the slow corner, so ``B_DOUT`` goes straight to a flip-flop
+placed beside the pins. Input hold is up to 1.05 ns at slow and 0.40 ns at fast,
+fixed with delay cells at the pins. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are inactive and the bit mask is all ones.
+
+Boundary exchange
+~~~~~~~~~~~~~~~~~
+
+After every line, flush lines included, each partition sends toward each
+neighbour a burst of 1 + 3S words of 12 bits (10 for S = 3) with a valid bit, in
+this order:
+
+#. the detector's arriving-row edge value, raw,
+#. for each stage 1 to S, the arriving-row edge value, its permitted upward move
+   and its permitted downward move.
+
+A neighbour uses these words at its next line start, when the arriving row has
+become the held row. Outputs toward the outer edge of stripes 0 and 3 stay 0.
+``ffc_boundary_exchange`` passes each word through one register each way, so a
+word arrives one cycle after it leaves, and each boundary needs 13 wires each
+way.
+
+The burst starts at a fixed cycle after ``line_release``. The next release comes
+no sooner than ``ffc_pkg::MIN_LINE_CYCLES`` = 504 cycles later. A unit's line lasts
+483 cycles, which leaves 21 cycles at the shortest spacing for the last edge
+values to settle, the burst (10 cycles), the register and the boundary correction.
+Flush lines are issued at that spacing.
+
+Latency and buffer budgets
+--------------------------
+
+Prefill
+~~~~~~~
+
+A lane at -300 ppm delivers one word every 18.524 ns, and the core takes one every
+two cycles (17.39 ns). Word 239 of the last lane must be visible before the core
+reads it, so the read of word 0 must follow the moment word 0 became visible by at
+least::
+
+   239 x (18.524 - 2 x 8.695) ns = 271 ns = 31.2 core cycles
+
+Both words are seen through the same two-flop synchronizer, and the later one can
+take one more core cycle to resolve. We therefore require 33 core cycles from the
+cycle in which word 0 of the last lane becomes visible to the core to the cycle in
+which the partition reads it, and one more if a partition takes word w+1 a cycle
+early. The deskew's wait (``ffc_pkg::PREFILL_CYCLES``) is that figure less the
+registers on the way (the deskew's ``line_ready`` register, the release fan-out
+register and the first read). A shortfall shows as ``ERROR.UNDERFLOW``.
+
+Latency
+~~~~~~~
+
+A row leaves the last stage in the (S+1)th line after its own release. Every
+release is timed from the last lane's ``line_ready``, so the S+1 release intervals
+add up to S+1 source line periods, and the remaining cycles must fit in 48. Flush
+lines come at 504 cycles, shorter than a source line (511.0 to 511.3 cycles), so
+the last rows of a field leave earlier than that.
+
+The table is planned. The exact per-unit figures will be filled from the
+testbench's ``FIGURE latency_cycles`` once the RTL is complete.
+
+.. list-table:: Latency beyond S+1 line periods (planned)
+   :header-rows: 1
+
+   * - part
+     - core cycles
+   * - word 0 on the pins, capture edge, Gray synchronizer, ``line_ready``
+     - 6
+   * - prefill, including the deskew register and the release fan-out register
+     - 33
+   * - buffer read and detector
+     - 2
+   * - S stages, up to 2 cycles each
+     - 2S
+   * - rounding and the formatter register at the pins
+     - 1
+   * - total for S = 2, 3, 4
+     - 46, 48, 50
+   * - measured (testbench)
+     - to be filled
+
+With two cycles per stage the budget closes for S = 3 with no cycle to spare and
+is two cycles over for S = 4. S = 4 therefore needs one-cycle stages or a shorter
+prefill. No register may be added on this path, and the last stage's register
+drives the formatter register through the rounding alone.
+
+Buffer depth
+~~~~~~~~~~~~
+
+The first read follows the capture edge of the last lane's word 0 by about 2
+cycles to visibility and 33 to 34 cycles of prefill, or 304 to 313 ns. In that
+time the last lane writes 17 to 18 words. A lane eight words ahead then holds 25
+to 26 words. The writer sees the first read through its own two-flop synchronizer
+2 to 3 lane cycles late and writes 2 to 3 more words in that time, so its view
+peaks at about 28 to 29 words. After that the core reads faster than the lane
+writes, so occupancy falls for the rest of the line. With eight words of skew, 32
+entries leave 3 to 4 words of margin (55 to 75 ns).
+
+Throughput
+----------
+
+Within a line each partition takes one pixel per core cycle, so the four stripes
+give 4 x 115 = 460 Mpixel/s. The panel needs 1920 x 1080 pixels x 3 fields x 60 Hz
+= 373.2 Mpixel/s. The lanes deliver 4 x 2 x 54 = 432 Mpixel/s within a line, and a
+line of 480 cycles takes 94% of a 511-cycle source line. The workload run of the
+testbench reports the figure as ``FIGURE mpixel_per_s``.
+
+Source assumptions
+------------------
+
+The budgets above hold only if the source meets these rules:
+
+- each line's 240 words come on consecutive lane cycles,
+- all four lanes send the same line timing, apart from up to eight words of skew,
+- at least S+1 blank line periods lie between the last line of a field and the
+  first line of the next.
+
+A violation is detected and reported, not absorbed. A gap or a misplaced marker
+sets ``ERROR.MARKER``. Skew well beyond eight words overflows the early lane's
+buffer (``ERROR.OVERFLOW``), and a lane slower than -300 ppm underflows
+(``ERROR.UNDERFLOW``). A field that starts before its predecessor's flush lines
+end sets ``ERROR.OVERRUN``. Every case then follows the error recovery of the
+interface.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.2:1 with every wide interface on the north edge.
+
+- The four partitions stand from west to east in stripe order, so every exchange
+  is between neighbours. Channels between them are at most 30 um.
+- A strip about 130 um deep along the north edge holds the top logic and the lane
+  and output routes. It runs over no SRAM.
+- Pins on the north edge, west to east: lanes 0 to 3 in receiver order, each group
+  ``laneK_clk`` with its data and markers together, then the output bus centred on
+  the die, then AHB-Lite. ``core_clk`` enters at the centre of the north edge.
+  Lanes 0 and 1 drop straight into their partitions, and lanes 2 and 3 run east in
+  the north strip with their clocks beside their data. The formatter sits under the
+  output pins, about 1.3 mm from the farthest partition output.
+- Scan and test pins are on the south edge, below the partitions whose chains they
+  serve.
+
+Each partition has:
+
+- a north band about 150 um deep with lane capture, the elastic buffer and the
+  line control, next to its north-edge pins (the lane clock tree stays in it),
+- on the west, a column of S+1 SRAMs, unrotated with pins south, each above an
+  interface band that holds its address, data and read flip-flops, the hold buffers
+  and part of its unit's datapath,
+- on the east, a logic column with the rest of each unit's datapath beside its own
+  SRAM. The detector is at the south end and the last stage at the north end, next
+  to the formatter.
+
+The SRAMs block Metal1 to Metal4, and Metal5 over them carries supply straps, so
+signals cross a partition from north to south only in the logic column. Each
+unit's region is sized from its synthesized area at no more than 65% local
+density. Signals use Metal1 to Metal5, our grid TopMetal1, and TopMetal2 belongs
+to the chip.
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell area over partition core area less SRAM area, 52% at
+the target, measured by our own floorplan check. Sign-off's ``utilisation_pct``
+counts the SRAMs and reads about 76% for the same partition.
+
+Let A be the partition's synthesized standard-cell area grown by 15% for scan,
+the clock tree and repair. A partition holds S+1 = 4 SRAMs of 685.49 x 219.77 um,
+0.6026 mm\ :sup:`2` together. For a partition of w x h um with core margins mx
+and my, channels of c and the top's margins of mt (width) and nt (height), the
+utilization target and the aspect give::
+
+   (w - 2 mx) (h - 2 my) = 0.6026e6 + A / 0.52
+   4 w + 3 c + mt = 2.2 (h + 130 + nt)
+
+Eliminating h leaves a quadratic in w. The flow solves it (``flow/outline.py``)
+and rounds the result to the site and row grid. The logic column is then
+w - 2 mx - 685.49 um less the SRAM keep-out, and each interface band is a quarter
+of the height that the SRAMs and the 150 um north band leave.
+
+For A = 0.30 mm\ :sup:`2`, with mx = 9.6 um, my = 7.56 um and c = 28.8 um, this
+gives a partition of about 846 x 1441 um, a die of about 3490 x 1587 um, a logic
+column of about 135 um and interface bands of about 87 um. Note that a logic
+column this narrow cannot hold the datapath that the interface bands leave out
+(DR-10 in ``design_review.rst``), so the unit regions use the interface bands as
+well, and the first placement shows whether that is enough.
+
+The die width hardly depends on S, so S = 2 at 2.2:1 falls to about 31%
+utilization and would need rotated SRAMs or another arrangement, designed before
+the flow goes past placement. S = 4 needs a wider logic column.
+
+.. list-table:: Outline from the first synthesis (S = 3)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized standard-cell area
+     - to be filled from the first synthesis
+   * - A (with 15% growth)
+     - to be filled from the first synthesis
+   * - partition w x h
+     - to be filled from the first synthesis
+   * - die
+     - to be filled from the first synthesis
+   * - logic column, interface band
+     - to be filled from the first synthesis
+
+Power grid
+~~~~~~~~~~
+
+The partition grid has Metal1 rails, Metal4 straps over the logic and Metal5
+straps across the whole partition, which also pick up the SRAMs' Metal4 supply
+pins. The partition's supply pins are its Metal5 straps. The top adds TopMetal1
+straps over the whole die, joined to the partitions' Metal5 pins and to the top's
+own grid in the north strip. The chip grid drops onto our TopMetal1 at fixed
+points, which sign-off takes as the supply sources. The 3% static drop per rail is
+shared as 1.5% for the partition from its pins and 1.5% for the top, since the
+drops of the two levels add.
+
+Clock trees
+-----------
+
+The core tree is a trunk from the centre of the north edge to each partition's
+``core_clk`` pin and to the top's own registers, balanced against the partitions'
+internal insertion delay. The budget is at most 5.1 ns of insertion and 0.8 ns of
+skew across the hierarchy, both measured flat by our own script. The cap of 5.1 ns
+balances the column-driver interface's branch.
+
+The clock pin of each SRAM may be tapped earlier than the flip-flops around it.
+This helps both the 6.6 ns read path and the SRAM input hold. The offset is useful
+skew and is reported apart from flip-flop skew.
+
+Each lane tree runs from its pin beside the lane data to its partition's north
+band, with 4.6 ns of insertion and 0.5 ns of skew. Lane inputs are timed at the
+pins, so a lane tree that arrives later than its data costs hold buffers, not
+setup.
+
+Timing budgets
+--------------
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - reference
+   * - lane inputs
+     - input delay 2.0 to 9.3 ns
+     - lane clock at the pin
+   * - ``col_*``
+     - output delay 4.3 ns, hold 0.5 ns
+     - mean ``core_clk`` arrival
+   * - AHB-Lite
+     - input and output delay 9.0 ns
+     - mean ``ahb_hclk`` arrival
+   * - scan ports in ``shift``
+     - 16 ns in and out
+     - shift clock
+
+Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF. Timing is
+checked at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
+
+.. list-table:: Partition ports (func)
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``lane_*``
+     - input 1.5 to 10.8 ns against the pin (the top's window widened by the route
+       across the north strip)
+   * - core-domain inputs from the top (line control, settings, exchange, reset)
+     - input 3.0 ns
+   * - ``xchg_*_out*``
+     - output 3.0 ns
+   * - ``out_*``, ``line_ready``, ``line_first``, ``err_*``
+     - output 5.0 ns
+
+The output budget leaves the top 3.7 ns of the period for the route to the
+formatter, the rounding and the formatter register.
+
+Gray buses
+~~~~~~~~~~
+
+Both pointers of each elastic buffer are Gray buses (eight buses of 6 bits). Each
+must arrive with a spread of at most 1.0 ns across its bits and within 6.0 ns from
+launch to the first synchronizer flip-flop, at both corners. Each Gray bit gets a
+1.0 ns maximum delay that ignores clock latency, with hold not checked, which
+bounds both figures at once. The launch and first synchronizer flip-flops are
+placed together. Our own script measures spread and delay on the routed partition
+and writes the table for both corners.
+
+Scan
+----
+
+Every flip-flop is a scan flop. Chains never cross clock domains, so no lock-up
+latches are needed. Each partition has two core chains and one lane chain, and the
+top has one core chain and one fabric chain, 14 chains in all. No chain ends on a
+synchronizer's first stage. The chain order on ``scan_in`` and ``scan_out`` is
+given in ``interface.rst``.

@@ -132,8 +132,8 @@ the first with ``laneK_field``. The source is expected to meet these rules:
 
 - all four lanes send the same line within eight words of each other;
 - lines may follow each other with no gap;
-- at least four blank line periods (no valid words) lie between the last line of a field and the
-  first line of the next, which is the number of flush lines for three stages.
+- at least S+1 blank line periods (no valid words) lie between the last line of a field and the
+  first line of the next, S being the number of correction stages (four for S = 3).
 
 A lane that breaks the protocol (``laneK_line`` away from word 0, a line shorter
 or longer than 240 words, ``laneK_valid`` low inside a line, ``laneK_field``
@@ -152,7 +152,7 @@ corrected 12-bit value rounded to 10 bits, half to even.
 Latency, measured from the cycle in which the last of the four lanes presents word 0
 of a line to the first cycle of that line on ``col_valid``, is at most (S+1) line
 periods plus 48 core cycles for S correction stages, where a line period is the
-lane's 240-word line time. Throughput within a line is one pixel per core cycle
+240-word line time of the slowest lane. Throughput within a line is one pixel per core cycle
 in every stripe.
 
 Registers
@@ -188,7 +188,7 @@ bytes. Unused addresses read as zero and ignore writes. Bits not listed read as 
      - 10:0
      - RW
      - 1080
-     - lines in a field, 2 to 2047
+     - lines in a field, 2 to 2047 (0 and 1 give fields of one line)
    * - 0x00C
      - ``STATUS``
      - 0 ``RUNNING``, 1 ``FLUSHING``
@@ -248,8 +248,8 @@ copies that lag the core by at most 40 core cycles plus 8 fabric cycles.
 Error recovery
 --------------
 
-After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERRUN``
-or reset of any one domain, the core empties all four lane buffers, drops the field
+After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERRUN``,
+lane reset or core reset, the core empties all four lane buffers, drops the field
 in progress, and every lane discards words until its next field start. Processing
 resumes at the first field start that all four lanes present within the skew window
 while ``CONTROL.ENABLE`` is 1. Rows already inside the pixel path are still sent, so
@@ -277,8 +277,9 @@ Resets
    * - ``ahb_hresetn``
      - 3 fabric cycles
      - registers and the fabric side of every handshake
-     - the core keeps its settings until the reset values arrive, which take effect at the
-       next field start
+     - no flush; the core keeps its settings until the reset values arrive, which take effect
+       at the next field start. Because ``CONTROL.ENABLE`` resets to 0, the core then takes no
+       further field until software sets it again
 
 No lane word is written into a buffer while either side of that buffer is in reset.
 An AHB-Lite transfer presented in the first cycle after ``ahb_hresetn`` rises is

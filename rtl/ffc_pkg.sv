@@ -8,12 +8,12 @@ package ffc_pkg;
   localparam int ROW_BITS = 11;            // row number within a field
 
   // PIXEL PATH
-  localparam int STAGES = 3;               // correction stages in each partition
+  localparam int STAGES = 2;               // correction stages in each partition
   localparam int VALUE_BITS = 12;          // 10-bit drive level and two fraction bits
   localparam int XCHG_WORDS = 1 + 3 * STAGES;  // boundary words per line and direction
 
   // LINE TIMING, CORE CYCLES
   localparam int MIN_LINE_CYCLES = 504;    // shortest spacing of two line releases
-  localparam int PREFILL_CYCLES = 28;      // wait from the last line_ready to the release
+  localparam int PREFILL_CYCLES = 32;      // wait from the last line_ready to the release
 
 endpackage

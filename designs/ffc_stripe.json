@@ -56,7 +56,16 @@
   ],
   "instance": "dut.u_stripe0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=skew",
+   "+test=latency",
+   "+test=boundary",
+   "+test=ahb",
+   "+test=lane_errors",
+   "+test=reset_lane",
+   "+test=reset_core",
+   "+test=reset_fabric",
+   "+test=reset_all"
   ],
   "timescale": "1ns/1ps"
  },

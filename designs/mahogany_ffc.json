@@ -96,14 +96,24 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=skew",
+   "+test=latency",
+   "+test=boundary",
+   "+test=ahb",
+   "+test=lane_errors",
+   "+test=reset_lane",
+   "+test=reset_core",
+   "+test=reset_fabric",
+   "+test=reset_all"
   ],
   "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/ffc_model.py",
  "macros": [
-  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "ffc_stripe"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -219,7 +219,8 @@ bytes. Unused addresses read as zero and ignore writes. Bits not listed read as 
 - ``OVERFLOW``: a lane word arrived with the lane's buffer full.
 - ``UNDERFLOW``: the core read a lane buffer while it was empty.
 - ``MARKER``: the lane broke the lane protocol.
-- ``LANE_RESET``: the lane's reset was asserted.
+- ``LANE_RESET``: the lane's reset was asserted while the core was out of reset. A lane
+  reset that lies inside a core reset shows only as ``CORE_RESET``.
 - ``MISMATCH``: the four stripes leaving the core disagreed in their row numbers or markers.
 - ``OVERRUN``: a field started before the previous field's flush lines ended, or a field
   had more lines than ``FIELD_LINES``.

@@ -1,5 +1,78 @@
 include = "signoff/mahogany_ffc.limits.toml"
 design = "designs/mahogany_ffc.json"
 
+[files]
+synth = "build/mahogany_ffc/1_synth.v"
+odb = "build/mahogany_ffc/final.odb"
+gds = "build/mahogany_ffc/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mahogany_ffc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mahogany_ffc.shift.sdc"]
+
+# MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "ffc_stripe"
+lef = "build/ffc_stripe/ffc_stripe.lef"
+gds = "build/ffc_stripe/final.gds"
+lib = { slow = "build/ffc_stripe/ffc_stripe_slow.lib", typical = "build/ffc_stripe/ffc_stripe_typ.lib", fast = "build/ffc_stripe/ffc_stripe_fast.lib" }
+
+# SCAN PORTS, FUNCTIONAL MODE
+# Idle in this mode, timed against their chain's clock with a nominal 2 ns outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_core_reset_fabric_sync.u_first", "u_core_reset_fabric_sync.u_second"]
+reason = "core reset pin, released through a reset synchronizer in the core and in the fabric domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ahb_hresetn"]
+to = ["u_fabric_reset_core_sync.u_first", "u_fabric_reset_core_sync.u_second"]
+reason = "fabric reset, released into the core domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_handshake.request_reg", "u_settings_handshake.acknowledge_reg", "u_report_handshake.request_reg", "u_report_handshake.acknowledge_reg"]
+reason = "request and acknowledge toggles of the settings and report handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_handshake.hold[*]_reg", "u_report_handshake.hold[*]_reg"]
+reason = "handshake words, held from one request toggle to the next and loaded when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+to = ["u_stripe0", "u_stripe1", "u_stripe2", "u_stripe3"]
+reason = "lane reset pins pass straight to their partitions, whose own reset synchronizers and crossing check take them"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ahb_hresetn"]
+reason = "test mode bypasses the reset synchronizers, so the reset pins reach every domain directly; both are held inactive while shifting"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

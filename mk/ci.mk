@@ -1,0 +1,66 @@
+comma := ,
+CI_DIR := build/ci
+CI_STEPS := bench-ffc_stripe bench-mahogany_ffc gpl-ffc_stripe early-ffc_stripe early-mahogany_ffc \
+  floorplan-ffc_stripe floorplan-fault
+FLOORPLAN_CHECK = DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -python -exit -no_splash -threads $(THREADS) \
+  scripts/check_floorplan.py $(2)
+
+# Run every step, even after a failure, and count them.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "==== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF VERDICTS
+# A run passes only on a last line of PASS, OPEN or PARTIAL, so a crash without a verdict fails too.
+define signoff_step
+	@mkdir -p $(CI_DIR)
+	signoff run $(1) 2>&1 | tee $(CI_DIR)/$(2).log
+	@tail -n 1 $(CI_DIR)/$(2).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'
+endef
+
+ci-bench-ffc_stripe:
+	$(call signoff_step,signoff/ffc_stripe.toml --only lock$(comma)design$(comma)bench,bench-ffc_stripe)
+
+ci-bench-mahogany_ffc:
+	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench,bench-mahogany_ffc)
+
+ci-early-ffc_stripe:
+	$(call signoff_step,signoff/ffc_stripe.toml --early build/ffc_stripe/5_gpl.odb,early-ffc_stripe)
+
+ci-early-mahogany_ffc: build/mahogany_ffc/1_synth.v
+	$(call signoff_step,signoff/mahogany_ffc.toml --early build/mahogany_ffc/1_synth.v,early-mahogany_ffc)
+
+# FLOW
+ci-gpl-ffc_stripe: build/ffc_stripe/5_gpl.odb
+
+# FLOORPLAN CHECK
+ci-floorplan-ffc_stripe:
+	$(call FLOORPLAN_CHECK,ffc_stripe,build/ffc_stripe/5_gpl.odb) 2>&1 | tee $(CI_DIR)/floorplan-ffc_stripe.log
+
+# The check must reject each bad copy of the placed partition, and name the item that it broke.
+define floorplan_fault
+	$(OPENROAD) -python -exit -no_splash tests/faults/$(1).py build/ffc_stripe/5_gpl.odb $(CI_DIR)/faults/$(1).odb
+	@if $(call FLOORPLAN_CHECK,ffc_stripe,$(CI_DIR)/faults/$(1).odb) > $(CI_DIR)/faults/$(1).log 2>&1; then \
+	  cat $(CI_DIR)/faults/$(1).log; echo "the floorplan check passed the fault $(1)"; exit 1; \
+	fi
+	@grep '^FAIL\|^floorplan check' $(CI_DIR)/faults/$(1).log
+	@grep -q '^FAIL  $(2)' $(CI_DIR)/faults/$(1).log || { echo "the floorplan check missed the fault $(1)"; exit 1; }
+	@echo "the floorplan check rejected the fault $(1), as it must"
+endef
+
+ci-floorplan-fault:
+	@mkdir -p $(CI_DIR)/faults
+	$(call floorplan_fault,rotate_sram,macro orientation)
+	$(call floorplan_fault,move_pin,pins north lane_clk)
+	$(call floorplan_fault,float_supply,supply pins)

@@ -1,0 +1,195 @@
+import sys
+
+import odb
+
+
+def snap_down(value, pitch, origin):
+    return origin + int((value - origin) / pitch + 1e-9) * pitch
+
+
+def unit_of(name, units):
+    plain = name.replace("\\", "")
+    for unit in units:
+        if plain.startswith(unit + ".") or plain.startswith(unit + "/"):
+            return unit
+    return None
+
+
+def instance_area(inst, dbu):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight() / dbu ** 2
+
+
+def place(design, tcl, setting, number, core, site_width, row_height):
+    if setting("design") == "mahogany_ffc":
+        return place_partitions(design, tcl, setting, number, core, site_width, row_height)
+    return place_srams(design, tcl, setting, number, core, site_width, row_height)
+
+
+# PARTITION
+def place_srams(design, tcl, setting, number, core, site_width, row_height):
+    block = design.getBlock()
+    dbu = design.micronToDBU(1)
+    units = setting("units").split()
+    master_name = setting("sram_master")
+    keepout = number("sram_keepout")
+    north_band = number("north_band")
+    density_limit = number("unit_density_limit")
+
+    srams = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != master_name:
+            continue
+        owner = unit_of(inst.getName(), units)
+        if owner is None:
+            sys.exit(f"SRAM {inst.getName()} belongs to none of the units {units}")
+        if owner in srams:
+            sys.exit(f"unit {owner} holds more than one SRAM")
+        srams[owner] = inst
+    if sorted(srams) != sorted(units):
+        sys.exit(f"units without an SRAM: {sorted(set(units) - set(srams))}")
+
+    # Interface bands share what the north band and the SRAMs with their keep-outs leave of the core height.
+    # Each band first takes what its unit needs at the density limit beyond the logic column beside its
+    # SRAM, and the spare height is then split evenly.
+    master = srams[units[0]].getMaster()
+    sram_width = master.getWidth() / dbu
+    sram_height = master.getHeight() / dbu
+    growth = number("growth")
+    minimum_band = number("minimum_band")
+    core_width = core[2] - core[0]
+    column_area = (core_width - sram_width - keepout) * (sram_height + 2 * keepout)
+    members = {unit: [] for unit in units}
+    for inst in block.getInsts():
+        owner = unit_of(inst.getName(), units)
+        if owner and not inst.getMaster().isBlock():
+            members[owner].append(inst)
+    areas = {unit: sum(instance_area(inst, dbu) for inst in members[unit]) for unit in units}
+    bands = {unit: max(minimum_band, (areas[unit] * growth / density_limit - column_area) / core_width)
+             for unit in units}
+    spare = core[3] - core[1] - north_band - len(units) * (sram_height + 2 * keepout) - sum(bands.values())
+    if spare < 0:
+        sys.exit(f"the core is {-spare:.1f} um short of the interface bands that the units need")
+    for unit in units:
+        bands[unit] += spare / len(units)
+        print(f"interface band {unit}: {bands[unit]:.1f} um for {areas[unit]:.0f} um2 of cells")
+
+    placed = []
+    floor = core[1]
+    for unit in units:
+        x = core[0]
+        y = snap_down(floor + bands[unit] + keepout, row_height, core[1])
+        inst = srams[unit]
+        inst.setOrient("R0")
+        inst.setLocation(round(x * dbu), round(y * dbu))
+        inst.setPlacementStatus("FIRM")
+        placed.append((unit, floor, x + sram_width + keepout, y - keepout, y + sram_height + keepout))
+        floor = y + sram_height + keepout
+    if core[3] - floor < north_band - row_height:
+        sys.exit(f"north band of {core[3] - floor:.1f} um is short of {north_band} um")
+
+    # KEEP-OUTS
+    tcl(f"cut_rows -halo_width_x {keepout} -halo_width_y {keepout}")
+
+    # UNIT REGIONS
+    # Each fence holds its unit's interface band and as much of the logic column beside its SRAM as the
+    # unit needs at the density limit after growth.
+    # The global placer takes a fence with several boxes as its bounding box, which here covers the SRAMs,
+    # and legalization then moved cells 114 um on average. With unit_fences at 0 the regions are drawn
+    # and measured but hold no cells.
+    enforced = number("unit_fences") > 0
+    boxes = {}
+    open_column = []
+    for unit, floor, column, bottom, top in placed:
+        if not members[unit]:
+            sys.exit(f"region {unit} matches no cell")
+        cells = areas[unit]
+        need = cells * growth / density_limit
+        band_area = (core[2] - core[0]) * (bottom - floor)
+        height = max(0.0, min(top - bottom, (need - band_area) / (core[2] - column)))
+        height = min(top - bottom, snap_down(height + row_height - 1e-6, row_height, 0.0) if height else 0.0)
+        boxes[unit] = [(core[0], floor, core[2], bottom)]
+        if height:
+            boxes[unit].append((column, bottom, core[2], bottom + height))
+        if bottom + height < top:
+            open_column.append((column, bottom + height, core[2], top))
+        fence(block, unit, boxes[unit], members[unit], growth, density_limit, dbu, enforced)
+
+    # NORTH BAND
+    # The rest of the netlist gets a fence of its own over the north band and the open parts of the logic
+    # column. Left free, it is drawn into the unit fences and the placer diverges.
+    unit_floor = placed[-1][4]
+    boxes["north"] = [(core[0], unit_floor, core[2], core[3])] + open_column
+    rest = [inst for inst in block.getInsts()
+            if unit_of(inst.getName(), units) is None and not inst.getMaster().isBlock()]
+    fence(block, "north", boxes["north"], rest, growth, density_limit, dbu, enforced)
+    return boxes
+
+
+def fence(block, name, boxes, members, growth, density_limit, dbu, enforced):
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE" if enforced else "INCLUSIVE")
+    area = 0.0
+    for x0, y0, x1, y1 in boxes:
+        odb.dbBox_create(region, round(x0 * dbu), round(y0 * dbu), round(x1 * dbu), round(y1 * dbu))
+        area += (x1 - x0) * (y1 - y0)
+    if enforced:
+        group = odb.dbGroup_create(region, name)
+        for inst in members:
+            group.addInst(inst)
+    cells = sum(instance_area(inst, dbu) for inst in members)
+    density = cells * growth / area
+    print(f"region {name}: {len(members)} cells, {cells:.0f} um2, {area:.0f} um2 of fence, "
+          f"density {density:.3f} after growth")
+    if density > density_limit * 1.02:
+        sys.exit(f"region {name} exceeds the density limit of {density_limit}")
+
+
+# TOP
+def place_partitions(design, tcl, setting, number, core, site_width, row_height):
+    block = design.getBlock()
+    dbu = design.micronToDBU(1)
+    channel = number("channel")
+    south = number("partition_south")
+    halo = number("partition_keepout")
+    partitions = setting("partitions").split()
+    x = core[0]
+    for name in partitions:
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"partition {name} is not in the netlist")
+        inst.setOrient("R0")
+        inst.setLocation(round(x * dbu), round(south * dbu))
+        inst.setPlacementStatus("FIRM")
+        x += inst.getMaster().getWidth() / dbu + channel
+    tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+    return {}
+
+
+# CHECKS
+def check(design, site_width, row_height):
+    block = design.getBlock()
+    die = block.getDieArea()
+    grid = block.getDb().getTech().getManufacturingGrid()
+    blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    errors = []
+    for inst in blocks:
+        box = inst.getBBox()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            errors.append(f"{inst.getName()} is not fixed")
+        if not (box.xMin() >= die.xMin() and box.yMin() >= die.yMin()
+                and box.xMax() <= die.xMax() and box.yMax() <= die.yMax()):
+            errors.append(f"{inst.getName()} lies outside the die")
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            errors.append(f"{inst.getName()} at ({x}, {y}) is off the manufacturing grid")
+    for index, first in enumerate(blocks):
+        for second in blocks[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                errors.append(f"{first.getName()} overlaps {second.getName()}")
+    for error in errors:
+        print(f"macro check: {error}")
+    if errors:
+        sys.exit(f"{len(errors)} illegal macros")
+    print(f"macro check: {len(blocks)} macros inside the die, on the grid and apart")

@@ -1,0 +1,112 @@
+Implementation runs
+===================
+
+The flow (``Makefile`` and ``flow/``) takes each level from synthesis through
+detailed placement. The records below hold the runs that decided something.
+Setup figures are at the slow corner with 5 % OCV and the SDC's uncertainties,
+on placement parasitics and ideal clocks. Hold is at the fast corner and is not
+repaired before the clock tree. Overflow is the total of a global route with
+the flow's layer adjustments. Nothing is routed in detail yet, so there is no
+DRC count.
+
+The stand-in runs used the real elastic buffer and lane capture with
+simplified units, before the pixel path RTL existed, and the committed SDC with
+input delays added on ``test_mode``, ``scan_en`` and ``lane_rst_n``. Cell counts
+are after synthesis, and area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - standin-a
+     - partition (stand-in)
+     - detailed placement
+     - -3.689
+     - -607.05
+     - -0.514
+     - 0
+     - not routed
+     - not recorded
+     - 9,028
+     - ``place_repair.rst``
+   * - standin-b
+     - partition (stand-in)
+     - detailed placement
+     - -0.626
+     - not recorded
+     - -0.517
+     - not recorded
+     - not routed
+     - not recorded
+     - 9,028
+     - ``place_repair.rst``, ``scan_hookup.rst``
+   * - stripe-s3a
+     - partition, S = 3
+     - global placement failed (GPL-0305)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - 49,578
+     - ``fences.rst``
+   * - stripe-s3b
+     - partition, S = 3
+     - detailed placement
+     - -25.849
+     - -12,254.99
+     - -0.664
+     - stopped (GRT-0228)
+     - not routed
+     - not recorded
+     - 53,719
+     - ``fences.rst``
+   * - stripe-s2
+     - partition, S = 2
+     - detailed placement
+     - -2.233
+     - -419.13
+     - -0.650
+     - 11,866
+     - not routed
+     - 657,327
+     - 40,227
+     - ``stripe_s2.rst``
+   * - stripe-s2-norebuffer
+     - partition, S = 2
+     - detailed placement
+     - -4.311
+     - -965.06
+     - -0.650
+     - 11,382
+     - not routed
+     - not recorded
+     - 40,227
+     - ``stripe_s2.rst``
+
+   * - top-s2
+     - top, S = 2
+     - detailed placement
+     - -0.232
+     - -30.34 (lane groups included)
+     - -0.338
+     - 68
+     - not routed
+     - 53,685
+     - 2,275
+     - ``top_s2.rst``
+
+The outline of each level is derived in ``outline.rst``, and the stage checks
+are shown failing on bad inputs in ``checks.rst``. The placed partition is
+pictured in ``stripe_s2.png`` and the top in ``top.png``.

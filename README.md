@@ -1,0 +1,63 @@
+# Mahogany-FFC
+
+Mahogany-FFC is the fringing-field compensator of a 1920 x 1080 LCoS microdisplay driver,
+built for IHP SG13G2 at 115 MHz. Four recovered serial lanes (54 MHz +/-300 ppm) each
+carry one 480-column stripe of every color field. Each stripe has its own hardened
+partition (`ffc_stripe`): lane capture, an elastic buffer into the core clock, a detector
+that flags neighbour pairs whose drive difference would cause a disclination, and a chain
+of correction stages that split the excess of each flagged pair between its two pixels,
+keeping the pair's sum. The top (`mahogany_ffc`) holds the deskew that releases all four
+stripes on one line start, the boundary-column exchange between stripes, field timing,
+the output formatter that interleaves the stripes onto the 40-bit column-driver bus, and
+an AHB-Lite register port on the 50 MHz fabric clock.
+
+![Placed top level, four partitions west to east under the north strip (run top-s2)](runs/top.png)
+
+The design is **not signed off**. It is placed at both levels; clock trees, routing, GDS
+and the full sign-off run are the next work. The figures below name the run that made them.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) | placed setup at the slow corner: partition -2.233 ns, top -0.232 ns | stripe-s2, top-s2 (`runs/`) |
+| throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
+| latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles = 1581.9 cycles | 1575.6 cycles | testbench `test=latency` |
+| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
+| correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
+| cells | about 78,000 | about 163,000 (partition 40,227 at synthesis, top 2,275) | stripe-s2, top-s2 |
+| partition ceiling | 34,000 cells | 40,227 | stripe-s2 |
+| outline | about 2.2:1 | 4022.40 x 1825.74 um (2.20:1) | `runs/outline.rst` |
+| utilization in partitions | 52% | see `runs/stripe_s2.rst` | stripe-s2 |
+| insertion delay, skew, Gray bus table, IR drop, DRC, LVS | see `doc/specification.rst` | not yet measured (no clock tree or routing) | |
+
+## Layout of the repository
+
+- `rtl/`: SystemVerilog, one module per file (`ffc_pkg.sv` holds the shared sizes).
+- `model/`: the bit-exact reference model (`ffc_model.py`) and its property check.
+- `tb/`, `tests/`: the self-checking top-level testbench, the case generator
+  (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`).
+- `constraints/`: SDC by level and mode (`func`, `shift`).
+- `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
+- `signoff/`: sign-off configurations and the specification's locked limits.
+- `doc/`: specification, interface, integration notes, design review.
+- `runs/`: the table of runs, their records and layout pictures.
+
+## Tools
+
+The project needs the machine's EDA tools: Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` at every level
+is signed off.
+
+## Test command
+
+    make ci
+
+It runs the testbench through `signoff` at both levels, the flow of the partition
+through placement with its stage checks, `signoff run --early` at both levels, the
+floorplan check and its rejection of bad inputs, and the model's property check.
+`.ci/run` installs what CI needs and calls it.
+
+`make place` builds both levels through placement; the stages save a database each
+under `build/`.

@@ -4,8 +4,12 @@ Mahogany-FFC design review
 The plan was reviewed against the requirements by working concrete cases through
 it. Every fault below was shown with its failing case, and the fix is in the
 specification. Findings DR-1 to DR-15 are from the review of the first plan, and
-R2-1 to R2-5 from the review of the correction rule that replaced it. Levels are
-drive levels and thresholds are in levels (100 levels is ``0x190``).
+R2-1 to R2-5 from the review of the correction rule that replaced it. R2-6 and
+R2-7 were found later by the testbench. The failing cases of DR-1 to R2-5 describe
+the plan as it stood, with S = 3. Levels are drive levels and thresholds are in
+levels (100 levels is ``0x190``). The coverage column names the runs of the
+testbench (``signoff run signoff/mahogany_ffc.toml --only bench``), which all
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +29,9 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - The buffer is reset from both sides, each reset synchronized into the other
        domain. No word is written while either side is in reset, and the lanes
        restart at the next field start.
-     - reset runs, each reset alone in mid-traffic at its minimum length, swept
-       across the cycles of a pointer transfer, with an access in the first cycle
-       after it ends
+     - reset_lane, reset_core, reset_fabric and reset_all, each reset in line 1
+       of a field at its minimum length, stepped across two or three phases, with
+       a register write in the first fabric cycle after it ends
    * - DR-2
      - With ``line_ready`` taken from the head entry, releases come at least
        480 + 32 + 1 = 513 cycles apart against a source line of 511.0 to 511.3
@@ -36,21 +40,22 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - ``line_ready`` is raised when the next line's first word is visible, from
        the occupancy against the unread words of the current line.
-     - 64-line field, back-to-back lines at +300 and -300 ppm with eight words of
-       skew
+     - skew, a 64-line field of back-to-back lines with lanes at -300 and
+       +300 ppm and seven words of skew
    * - DR-3
      - The core reset's fan-out registers are on the top's scan chain, so shifting
        1010 pulses every partition's reset and the partition chains unload zeros.
      - serious
      - In test mode each partition's reset comes from the ``core_rst_n`` pin
        through a multiplexer after the last fan-out register.
-     - scan shift simulation through every chain, alternating and random patterns
+     - scan shift simulation through every chain (not written yet)
    * - DR-4
      - With a two-flop synchronizer on ``ahb_hresetn``, a write in the first cycle
        after reset is sampled by registers still in reset and completes OKAY.
      - serious
      - ``ahb_hresetn`` is used directly.
-     - reset runs, write and read in the first cycle after ``ahb_hresetn`` rises
+     - reset_fabric and reset_all, a write and read of ``CONTROL`` in the first
+       cycle after ``ahb_hresetn`` rises
    * - DR-5
      - A dropped line marker keeps one lane's ``line_ready`` low. Nothing is
        released, and all four buffers overflow about 0.6 us later with no way back
@@ -60,7 +65,7 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - Any overflow, underflow, marker error or single-domain reset empties all
        four buffers and restarts at the next field start seen on all four lanes.
        The formatter compares row numbers.
-     - lane error runs, a dropped line marker, a lane stopped for three lines and
+     - lane_errors, a dropped line marker, a lane stopped for three lines and
        valid dropped in mid-line, each followed by a correct field
    * - DR-6
      - With T = 50, rows r-1 = (500, 540) and r = (500, 740) flag only the
@@ -70,8 +75,8 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - Both pixels of a pair move by the same amount, clamped against every
        neighbour so that no pair's excess grows.
-     - model property check on random fields, every field run compared with the
-       model
+     - model property check on random fields, and every field of every run
+       compared with the model
    * - DR-7
      - Only partition k flags the boundary pair. With 600 and 400, stage k moves
        its pixel by 75, stage k+1 does nothing, and the pair's sum falls from 1000
@@ -79,7 +84,7 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - Both neighbours form the boundary flag by one rule from the same exchanged
        values.
-     - boundary run, flagged pairs on all three boundaries, with the sum of every
+     - boundary, flagged pairs on all three boundaries, with the sum of every
        boundary pair checked
    * - DR-8
      - Flush lines at a measured line period round up by a cycle or more. The last
@@ -88,14 +93,15 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - Flush lines are issued at the shortest spacing the pipeline and the exchange
        allow (504 cycles), shorter than any source line.
-     - latency run, last row of a field with lanes at +300 and -300 ppm
+     - latency (lanes at +250 to +300 ppm), and skew, ahb, lane_errors and the
+       reset runs (a lane at -300 ppm), each line against its limit
    * - DR-9
      - Counting synchronizer resolution, the prefill needs 33 cycles and capture up
        to 8, which gives 48 cycles for S = 3 and 49 for S = 4 against 48.
      - serious
      - Lane words are written into the buffer on their capture edge, and the last
        stage drives the formatter register through the rounding alone.
-     - latency run, worst latency over every line, first and last rows included
+     - latency, worst latency over every line, first and last rows included
    * - DR-10
      - A 160 um logic column would need about 109% utilization for the datapath
        outside the bands, while carrying about 260 long wires against about 666
@@ -103,43 +109,45 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - Each unit's region is sized from its synthesized area at no more than 65%
        local density, the interface bands also hold datapath, the exchange is
-       serial, and the floorplan check reports density by region.
-     - first placement, congestion map and density per region
+       serial, and the floorplan check reports density by region. At S = 2 the
+       logic column is 268.5 um.
+     - placement run stripe-s2, which still has a global-route overflow of
+       11,866, mostly on Metal4 (open)
    * - DR-11
      - The die width is about 3490 um whatever S is, so S = 2 gives about 31%
        utilization at 2.2:1, or 2.9:1 at 52%.
      - serious
-     - The partition width follows from the outline equation for each S. S = 2
-       needs rotated SRAMs or another arrangement before the flow passes
-       placement.
-     - outline derivation in the specification, redone from the first synthesis
+     - The partition width follows from the outline equation for each S. At
+       40,227 cells the logic sets the width, and three unrotated SRAMs fit at
+       52%.
+     - outline derived from the synthesis of run stripe-s2, 979.20 x 1682.10 um
    * - DR-12
      - The pair 100 and 201 with an excess of 51 becomes 125.5 and 175.5, and
        rounding each pixel gives a sum of 300 or 302.
      - minor
      - Output is rounded half to even, and the specification states the tolerance
        (each pixel within half a level, a pair's sum within one level).
-     - every field run, output compared with the model's rounding
+     - every run, output compared with the model's rounding
    * - DR-13
      - With the reader's pointer seen through the writer's synchronizer, the early
        lane's peak is about 28 to 29 of 32 entries, not 26.
      - minor
      - The specification derives the margin with the synchronizer lag included.
-     - 64-line field with eight words of skew at +300 and -300 ppm, no overflow
+     - skew, no overflow in the 64-line field
    * - DR-14
      - A 6.0 ns maximum delay does not bound a 1.0 ns spread. Bits at 0.4 ns and
        5.9 ns both pass and spread 5.5 ns.
      - minor
      - Each Gray bit gets a 1.0 ns maximum delay, and the launch and first
        synchronizer flip-flops are placed together.
-     - Gray bus table from the routed partition at both corners
+     - Gray bus table from the routed partition at both corners (not routed yet)
    * - DR-15
      - Sign-off's utilization counts the SRAMs and reads about 76% where the
        plan's figure reads 52%.
      - minor
      - The plan's figure (standard cells over core less SRAM) is the one held to
        52%, measured by our floorplan check, and the documents say so.
-     - floorplan check on the first placement
+     - floorplan check on each placement
    * - R2-1
      - With T = 100, a column with rows 1000, 1000, 800 and 700 is corrected to
        950, 850 and 700 by the first rule, which leaves an excess of 50 on the
@@ -149,7 +157,7 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
        clamps its moves against the preview with the share Tv - reserve, and the
        unit above keeps its later moves of that pixel within the reserve (the
        allowance).
-     - model property check, boundary and field runs
+     - model property check, boundary, and every field compared with the model
    * - R2-2
      - Stripe 0 ends 1000, 1000 and stripe 1 starts 800, 700, with 950, 900 |
        800, 700 in the row above. The west edge pixel may not move, because its
@@ -158,7 +166,7 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
      - serious
      - Each side sends its permitted moves with its edge value, and both apply the
        smaller limit.
-     - boundary run, held row at one boundary and at all three, with the boundary
+     - boundary, held row at one boundary and at all three, with the boundary
        pair sums checked
    * - R2-3
      - Rows 500, 500 are followed by 800 in stripe 0 and 200 in stripe 1. The
@@ -170,28 +178,58 @@ drive levels and thresholds are in levels (100 levels is ``0x190``).
        old copy of its neighbour. As a cost, the vertical pairs in the six edge
        columns and the horizontal pairs beside each inner edge are corrected only
        through the boundary pair.
-     - boundary run, vertical steps beside a boundary
+     - boundary, vertical steps beside a boundary
    * - R2-4
      - A preview that waits for the horizontal steps of the unit above adds about
        4 cycles a stage, and the pixel path misses the latency limit.
      - serious
      - The preview is the value after the vertical step, and the unit above keeps
        an allowance for its later moves, so each stage adds at most 2 cycles.
-     - latency run
+     - latency
    * - R2-5
      - The first plan's 32-bit word holds rows r-1 and r-2 (value and flags
        each). Adding the 12-bit allowance would take 44 bits, more than the
        macro's word, although row r-2 is never read once the allowance is stored.
      - minor
      - Each unit keeps one row in its SRAM, with its flags and allowance.
-     - every field run compared with the model, which keeps no second row
+     - every field of every run compared with the model, which keeps no second
+       row
+   * - R2-6
+     - With the deskew waiting 28 cycles, the slowest lane underflows after line 0
+       in every field of the testbench (``ERROR`` reads ``UNDERFLOW``).
+     - serious
+     - ``ffc_pkg::PREFILL_CYCLES`` is 32, which puts 33 core edges between the
+       deskew's ready register and the pop of word 0.
+     - every field of every run
+   * - R2-7
+     - A lane error or reset empties all four buffers while the partitions are
+       still reading the current line, so the flushed buffers report underflows on
+       top of the real error. With every reset asserted together only
+       ``CORE_RESET`` is set, which the interface did not define.
+     - serious
+     - The partition stops reading the current line on a flush or on an error of
+       its own buffer. A lane reset that lies inside a core reset shows only as
+       ``CORE_RESET``.
+     - lane_errors, reset_lane, reset_core and reset_all
 
 Open points
 -----------
 
-- R2-4 brings the planned latency for S = 3 to exactly the limit of 48 cycles
-  beyond S+1 line periods, and S = 4 over it by two cycles. The latency run will
-  give the measured figure.
+- The smallest latency margin is 3.2 cycles (1578.7 against 1581.9 in reset_core
+  and reset_all). The latency run gives 1575.6 against 1581.1. The planned parts
+  for S = 2 come to 47 of the 48 cycles.
+- A partition synthesizes to 40,227 cells, about 163,000 for the block against
+  78,000 planned, and above the sign-off ceiling of 34,000 a partition. Every
+  step computes its clamp terms in parallel to keep its loop to one cycle.
+- Placed setup of the partition is -2.233 ns in stripe-s2 against the goal of
+  -0.43 ns, on paths from the threshold inputs and in the stage's horizontal move
+  loop.
+- The placed standard-cell area of stripe-s2 is 57% of the core less SRAMs,
+  above the 52% target, because it grew by 27% instead of the 15% allowed.
+- No run has more than seven words of skew between lanes, while DR-2 and DR-13
+  are stated for eight.
+- The scan shift simulation of DR-3 is not written, and the Gray bus table of
+  DR-14 needs the routed partition.
 - The review asked for the rounding rule to be checked on every odd excess. The
   field runs compare rounded output with the model, but there is no separate sweep
   of odd excesses.

@@ -4,9 +4,35 @@ Mahogany-FFC integration notes
 Mahogany-FFC is the driver's whole pixel path. It sits between the receiver macro,
 which delivers four recovered lanes, and the column drivers, and it is configured
 over a 32-bit AHB-Lite port. It is delivered as one hard block (``mahogany_ffc``)
-that contains four copies of the stripe partition (``ffc_stripe``). The ports,
-registers and protocols are in ``interface.rst``, and the design is in
-``specification.rst``.
+that contains four copies of the stripe partition (``ffc_stripe``) with two
+correction stages and twelve SRAMs. The present outline is 4022.40 x 1825.74 um
+and follows the RTL, so it can still change. The ports, registers and protocols
+are in ``interface.rst``, and the design is in ``specification.rst``.
+
+Picture timing
+--------------
+
+The source must leave at least three blank line periods between the last line of
+a field and the first line of the next (S+1 with S = 2). The four lanes must keep
+within eight words of each other. A row reaches the column drivers at most three
+line periods of the slowest lane plus 48 core cycles after the last lane presents
+its word 0. The testbench measures the values below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - latency, latency run (lanes at +250 to +300 ppm)
+     - 1575.6 core cycles
+     - 1581.1 core cycles
+   * - latency, worst over every run (a lane at -300 ppm)
+     - 1578.7 core cycles
+     - 1581.9 core cycles
+   * - throughput within a line
+     - 460.0 Mpixel/s
+     - at least 460 Mpixel/s
 
 Clocks
 ------
@@ -110,7 +136,7 @@ Power
 Our grid ends on TopMetal1, with straps over the whole die. TopMetal2 is left
 free for the chip grid. The chip grid drops onto our TopMetal1 at fixed points,
 and those points are also the supply sources that sign-off uses for the IR-drop
-check. They will be stated here with the floorplan.
+check. They are not fixed yet and will be stated here.
 
 The block uses the whole 3% static drop per rail, measured from those points
 (1.5% in the top and 1.5% in each partition). Any drop in the chip grid above

@@ -133,7 +133,7 @@ the first with ``laneK_field``. The source is expected to meet these rules:
 - all four lanes send the same line within eight words of each other;
 - lines may follow each other with no gap;
 - at least S+1 blank line periods (no valid words) lie between the last line of a field and the
-  first line of the next, S being the number of correction stages (four for S = 3).
+  first line of the next, S being the number of correction stages (three for S = 2).
 
 A lane that breaks the protocol (``laneK_line`` away from word 0, a line shorter
 or longer than 240 words, ``laneK_valid`` low inside a line, ``laneK_field``

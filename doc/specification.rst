@@ -4,7 +4,7 @@ Mahogany-FFC specification
 Mahogany-FFC is the pixel path of the LCoS microdisplay driver. It takes a
 1920-column picture as four stripes of 480 columns on four recovered lanes, flags
 neighbour pairs whose drive difference would cause a disclination, reduces that
-difference in a chain of correction stages, and sends the four stripes interleaved
+difference in two correction stages, and sends the four stripes interleaved
 to the column drivers. It is built in IHP SG13G2 at 115 MHz as a top level
 (``mahogany_ffc``) holding four copies of one hardened partition (``ffc_stripe``),
 one per stripe. Ports, registers, the lane and output protocols and error recovery
@@ -26,10 +26,10 @@ Each partition owns one stripe. Its units, in pipeline order:
   next line is visible to the core, found from the occupancy against the unread
   words of the current line.
 - ``ffc_detector`` flags the pairs of the row it holds (see `Flags`_).
-- ``ffc_stage``, S copies, each correcting the flagged pairs once. S = 3 is the
-  planned value (``ffc_pkg::STAGES``), and 2 to 4 are allowed.
+- ``ffc_stage``, S copies, each correcting the flagged pairs once. S is set by
+  ``ffc_pkg::STAGES`` and is 2 (see `Number of stages`_).
 - ``ffc_sram_2p`` wraps one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for the detector and
-  for each stage, so a partition holds S+1 SRAMs.
+  for each stage, so a partition holds S+1 = 3 SRAMs and the block twelve.
 - ``ffc_exchange`` sends the edge values of every unit to the neighbouring
   partitions between lines and collects theirs.
 - ``ffc_stripe`` is the partition itself.
@@ -52,6 +52,38 @@ The top contains:
 
 Kit cells appear in the RTL only inside the wrappers ``ffc_clock_gate``,
 ``ffc_sync`` and ``ffc_reset_sync``, and the SRAM only inside ``ffc_sram_2p``.
+
+Number of stages
+~~~~~~~~~~~~~~~~
+
+S may be 2 to 4, and we choose the value that comes nearest 78,000 placed cells for
+the block (17,000 a partition and 10,000 at the top). The first synthesis with
+S = 3 gave 46,118 cells a partition, so four partitions alone came to 184,472
+cells. Its parts were:
+
+.. list-table:: First synthesis of a partition, S = 3
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``ffc_stage``, each
+     - 13,890 (1,522 flip-flops)
+   * - ``ffc_detector``
+     - about 1,600
+   * - ``ffc_exchange``
+     - about 1,100
+   * - ``ffc_elastic_buffer``
+     - about 2,600
+
+A stage costs about 56,000 cells across the block, so S = 2 comes nearest the
+target. The RTL of run stripe-s2 synthesizes to 40,227 cells a partition at
+S = 2, which with the top's 2,275 cells gives about 163,000 for the block.
+
+This is still about twice the plan, and above the partition's sign-off ceiling
+of 34,000 cells. Most of it is in the stages, because every vertical and
+horizontal step computes all of its clamp terms in parallel to keep each loop
+to one cycle (see `Order of operations in a stage`_). With two stages the
+latency limit also has more room (see `Latency`_).
 
 Clocks, resets and modes
 ------------------------
@@ -112,7 +144,8 @@ reset. A reset of one domain alone then has these effects:
   no field until a copy of the settings has arrived.
 - Lane K reset. Lane K's capture and write side restart, all four buffers are
   emptied, and every lane waits for the next field start (the same recovery as
-  after a lane error).
+  after a lane error). A lane reset that lies inside a core reset is reported
+  only as ``CORE_RESET``.
 - Fabric reset. The registers return to their reset values. The core keeps its
   present settings until the reset values arrive through the handshake, and they
   take effect at the next field start. Because ``CONTROL.ENABLE`` resets to 0, the
@@ -337,8 +370,8 @@ Boundary exchange
 ~~~~~~~~~~~~~~~~~
 
 After every line, flush lines included, each partition sends toward each
-neighbour a burst of 1 + 3S words of 12 bits (10 for S = 3) with a valid bit, in
-this order:
+neighbour a burst of ``ffc_pkg::XCHG_WORDS`` = 1 + 3S = 7 words of 12 bits with a
+valid bit, in this order:
 
 #. the detector's arriving-row edge value, raw,
 #. for each stage 1 to S, the arriving-row edge value, its permitted upward move
@@ -350,10 +383,12 @@ become the held row. Outputs toward the outer edge of stripes 0 and 3 stay 0.
 word arrives one cycle after it leaves, and each boundary needs 13 wires each
 way.
 
-The burst starts at a fixed cycle after ``line_release``. The next release comes
-no sooner than ``ffc_pkg::MIN_LINE_CYCLES`` = 504 cycles later. A unit's line lasts
-483 cycles, which leaves 21 cycles at the shortest spacing for the last edge
-values to settle, the burst (10 cycles), the register and the boundary correction.
+The next release comes no sooner than ``ffc_pkg::MIN_LINE_CYCLES`` = 504 cycles
+after ``line_release``. A unit's line lasts 483 cycles, and the burst leaves in
+line cycles 492 to 498, once the last stage's edge values have settled. After
+the register the neighbour holds the last word in cycle 500. Each unit makes its
+boundary correction in the two cycles after its own words are in, so the last
+stage has finished by cycle 502, two cycles before the earliest next release.
 Flush lines are issued at that spacing.
 
 Latency and buffer budgets
@@ -370,12 +405,14 @@ least::
    239 x (18.524 - 2 x 8.695) ns = 271 ns = 31.2 core cycles
 
 Both words are seen through the same two-flop synchronizer, and the later one can
-take one more core cycle to resolve. We therefore require 33 core cycles from the
-cycle in which word 0 of the last lane becomes visible to the core to the cycle in
-which the partition reads it, and one more if a partition takes word w+1 a cycle
-early. The deskew's wait (``ffc_pkg::PREFILL_CYCLES``) is that figure less the
-registers on the way (the deskew's ``line_ready`` register, the release fan-out
-register and the first read). A shortfall shows as ``ERROR.UNDERFLOW``.
+take one more core cycle to resolve, so the read of word 0 must come at least 33
+core cycles after word 0 of the last lane became visible. The deskew counts
+``ffc_pkg::PREFILL_CYCLES`` = 32 cycles once all four ``line_ready`` inputs are
+high in its ready register, and then asserts ``line_release`` through the fan-out
+register. This puts 33 core edges between the ready register and the pop of word
+0, on top of the cycles from visibility to that register. A wait of 28 cycles
+underflowed on the slowest lane after line 0 in every field of the testbench
+(R2-6 in ``design_review.rst``). A shortfall shows as ``ERROR.UNDERFLOW``.
 
 Latency
 ~~~~~~~
@@ -386,41 +423,70 @@ add up to S+1 source line periods, and the remaining cycles must fit in 48. Flus
 lines come at 504 cycles, shorter than a source line (511.0 to 511.3 cycles), so
 the last rows of a field leave earlier than that.
 
-The table is planned. The exact per-unit figures will be filled from the
-testbench's ``FIGURE latency_cycles`` once the RTL is complete.
+The parts below are planned where the RTL does not fix them.
 
-.. list-table:: Latency beyond S+1 line periods (planned)
+.. list-table:: Latency beyond S+1 line periods, S = 2
    :header-rows: 1
 
    * - part
      - core cycles
-   * - word 0 on the pins, capture edge, Gray synchronizer, ``line_ready``
+     - basis
+   * - word 0 on the pins to the deskew's ready register (capture edge, Gray
+       synchronizer, ``line_ready``)
      - 6
-   * - prefill, including the deskew register and the release fan-out register
-     - 33
-   * - buffer read and detector
-     - 2
-   * - S stages, up to 2 cycles each
-     - 2S
+     - planned
+   * - prefill, from the ready register to ``line_release``
+     - 32
+     - ``ffc_pkg::PREFILL_CYCLES``
+   * - partition, from ``line_release`` to ``out_pixel`` (the buffer read, 1 for
+       the detector and 2 for each stage)
+     - 8
+     - RTL
    * - rounding and the formatter register at the pins
      - 1
-   * - total for S = 2, 3, 4
-     - 46, 48, 50
-   * - measured (testbench)
-     - to be filled
+     - RTL
+   * - total
+     - 47
+     - planned
+   * - measured, worst line of each of the ten testbench runs
+     - 42.4 to 44.8
+     - testbench
 
-With two cycles per stage the budget closes for S = 3 with no cycle to spare and
-is two cycles over for S = 4. S = 4 therefore needs one-cycle stages or a shorter
-prefill. No register may be added on this path, and the last stage's register
+The same parts come to 49 cycles at S = 3, so two stages also leave room in the
+latency. No register may be added on this path, and the last stage's register
 drives the formatter register through the rounding alone.
+
+The testbench checks every line of every field against the limit for the
+slowest lane of its run (``signoff run signoff/mahogany_ffc.toml --only bench``).
+The latency run, with its lanes at +250 to +300 ppm, gives ``FIGURE
+latency_cycles``. The reset runs have a lane at -300 ppm and the smallest margin.
+
+.. list-table:: Measured latency
+   :header-rows: 1
+
+   * - run
+     - slowest lane period (ns)
+     - limit (core cycles)
+     - worst latency (core cycles)
+     - margin (core cycles)
+   * - latency
+     - 18.514
+     - 1581.1
+     - 1575.6
+     - 5.5
+   * - reset_core, reset_all
+     - 18.524
+     - 1581.9
+     - 1578.7
+     - 3.2
 
 Buffer depth
 ~~~~~~~~~~~~
 
 The first read follows the capture edge of the last lane's word 0 by about 2
-cycles to visibility and 33 to 34 cycles of prefill, or 304 to 313 ns. In that
-time the last lane writes 17 to 18 words. A lane eight words ahead then holds 25
-to 26 words. The writer sees the first read through its own two-flop synchronizer
+cycles to visibility, the ready register and 33 edges of prefill, 35 to 37 cycles
+or 304 to 322 ns. In that time the last lane writes 17 to 18 words. A lane eight
+words ahead then holds 25 to 26 words. The writer sees the first read through its own two-flop synchronizer
 2 to 3 lane cycles late and writes 2 to 3 more words in that time, so its view
 peaks at about 28 to 29 words. After that the core reads faster than the lane
 writes, so occupancy falls for the rest of the line. With eight words of skew, 32
@@ -433,7 +499,7 @@ Within a line each partition takes one pixel per core cycle, so the four stripes
 give 4 x 115 = 460 Mpixel/s. The panel needs 1920 x 1080 pixels x 3 fields x 60 Hz
 = 373.2 Mpixel/s. The lanes deliver 4 x 2 x 54 = 432 Mpixel/s within a line, and a
 line of 480 cycles takes 94% of a 511-cycle source line. The workload run of the
-testbench reports the figure as ``FIGURE mpixel_per_s``.
+testbench measures ``FIGURE mpixel_per_s`` 460.0.
 
 Source assumptions
 ------------------
@@ -442,7 +508,7 @@ The budgets above hold only if the source meets these rules:
 
 - each line's 240 words come on consecutive lane cycles,
 - all four lanes send the same line timing, apart from up to eight words of skew,
-- at least S+1 blank line periods lie between the last line of a field and the
+- at least S+1 = 3 blank line periods lie between the last line of a field and the
   first line of the next.
 
 A violation is detected and reported, not absorbed. A gap or a misplaced marker
@@ -452,88 +518,103 @@ buffer (``ERROR.OVERFLOW``), and a lane slower than -300 ppm underflows
 end sets ``ERROR.OVERRUN``. Every case then follows the error recovery of the
 interface.
 
+On a buffer flush, or on an error of its own buffer, a partition stops reading the
+current line. The buffer is emptied behind the read, and further reads would
+report an underflow that did not happen.
+
 Floorplan
 ---------
 
-The die is a rectangle of about 2.2:1 with every wide interface on the north edge.
+The die is 4022.40 x 1825.74 um (2.2:1) with every wide interface on the north
+edge.
 
 - The four partitions stand from west to east in stripe order, so every exchange
-  is between neighbours. Channels between them are at most 30 um.
-- A strip about 130 um deep along the north edge holds the top logic and the lane
+  is between neighbours. The channels between them are 28.8 um.
+- A strip 128.5 um deep along the north edge holds the top logic and the lane
   and output routes. It runs over no SRAM.
 - Pins on the north edge, west to east: lanes 0 to 3 in receiver order, each group
   ``laneK_clk`` with its data and markers together, then the output bus centred on
   the die, then AHB-Lite. ``core_clk`` enters at the centre of the north edge.
   Lanes 0 and 1 drop straight into their partitions, and lanes 2 and 3 run east in
   the north strip with their clocks beside their data. The formatter sits under the
-  output pins, about 1.3 mm from the farthest partition output.
+  output pins, up to about 1.9 mm from the ``out_*`` pins of partition 3.
 - Scan and test pins are on the south edge, below the partitions whose chains they
   serve.
 
-Each partition has:
+Each partition is 979.20 x 1682.10 um and has:
 
-- a north band about 150 um deep with lane capture, the elastic buffer and the
-  line control, next to its north-edge pins (the lane clock tree stays in it),
-- on the west, a column of S+1 SRAMs, unrotated with pins south, each above an
+- a north band 150 um deep with lane capture, the elastic buffer and the line
+  control, next to its north-edge pins (the lane clock tree stays in it),
+- on the west, a column of three SRAMs, unrotated with pins south, each above an
   interface band that holds its address, data and read flip-flops, the hold buffers
   and part of its unit's datapath,
-- on the east, a logic column with the rest of each unit's datapath beside its own
-  SRAM. The detector is at the south end and the last stage at the north end, next
-  to the formatter.
+- on the east, a logic column 268.5 um wide with the rest of each unit's datapath
+  beside its own SRAM. The detector is at the south end and the last stage at the
+  north end, next to the formatter.
 
 The SRAMs block Metal1 to Metal4, and Metal5 over them carries supply straps, so
 signals cross a partition from north to south only in the logic column. Each
 unit's region is sized from its synthesized area at no more than 65% local
-density. Signals use Metal1 to Metal5, our grid TopMetal1, and TopMetal2 belongs
-to the chip.
+density. The regions are drawn for the floorplan check but do not bind the
+placer, because regions made of several boxes made global placement diverge or
+legalization move cells by about 114 um (``runs/fences.rst``). Signals use Metal1
+to Metal5, our grid TopMetal1, and TopMetal2 belongs to the chip.
 
 Outline
 ~~~~~~~
 
 Utilization is standard-cell area over partition core area less SRAM area, 52% at
 the target, measured by our own floorplan check. Sign-off's ``utilisation_pct``
-counts the SRAMs and reads about 76% for the same partition.
+counts the SRAMs as well and reads higher for the same partition.
 
 Let A be the partition's synthesized standard-cell area grown by 15% for scan,
-the clock tree and repair. A partition holds S+1 = 4 SRAMs of 685.49 x 219.77 um,
-0.6026 mm\ :sup:`2` together. For a partition of w x h um with core margins mx
-and my, channels of c and the top's margins of mt (width) and nt (height), the
+the clock tree and repair. With core margins mx = 9.6 um and my = 7.56 um,
+channels c = 28.8 um, a north strip n and three SRAMs of 685.49 x 219.77 um, the
 utilization target and the aspect give::
 
-   (w - 2 mx) (h - 2 my) = 0.6026e6 + A / 0.52
-   4 w + 3 c + mt = 2.2 (h + 130 + nt)
+   (w - 2 mx) (h - 2 my) = 3 x 685.49 x 219.77 + A / 0.52
+   4 w + 3 c + 2 mx = 2.2 (h + 2 my + n)
 
-Eliminating h leaves a quadratic in w. The flow solves it (``flow/outline.py``)
-and rounds the result to the site and row grid. The logic column is then
-w - 2 mx - 685.49 um less the SRAM keep-out, and each interface band is a quarter
-of the height that the SRAMs and the 150 um north band leave.
+Eliminating h leaves a quadratic in w. ``flow/outline.py`` solves it from the
+synthesis report and rounds the result to the 0.48 um site and the 3.78 um row.
+The logic column is then w - 2 mx - 685.49 um less the 6 um SRAM keep-out. Each
+interface band is given what its unit needs at 65% beyond its part of the logic
+column, and the spare height is split evenly.
 
-For A = 0.30 mm\ :sup:`2`, with mx = 9.6 um, my = 7.56 um and c = 28.8 um, this
-gives a partition of about 846 x 1441 um, a die of about 3490 x 1587 um, a logic
-column of about 135 um and interface bands of about 87 um. Note that a logic
-column this narrow cannot hold the datapath that the interface bands leave out
-(DR-10 in ``design_review.rst``), so the unit regions use the interface bands as
-well, and the first placement shows whether that is enough.
-
-The die width hardly depends on S, so S = 2 at 2.2:1 falls to about 31%
-utilization and would need rotated SRAMs or another arrangement, designed before
-the flow goes past placement. S = 4 needs a wider logic column.
-
-.. list-table:: Outline from the first synthesis (S = 3)
+.. list-table:: Outline from the synthesis of run stripe-s2 (S = 2)
    :header-rows: 1
 
    * - quantity
      - value
-   * - synthesized standard-cell area
-     - to be filled from the first synthesis
+   * - synthesized standard cells, less buffers and ties
+     - 40,227 cells, 519,530 um\ :sup:`2`
    * - A (with 15% growth)
-     - to be filled from the first synthesis
-   * - partition w x h
-     - to be filled from the first synthesis
-   * - die
-     - to be filled from the first synthesis
-   * - logic column, interface band
-     - to be filled from the first synthesis
+     - 597,460 um\ :sup:`2`
+   * - SRAMs
+     - 451,950 um\ :sup:`2`
+   * - partition core area, 597,460 / 0.52 + 451,950
+     - 1,600,910 um\ :sup:`2`
+   * - partition core, after rounding
+     - 960.00 x 1666.98 um, 52.0% utilization
+   * - partition die
+     - 979.20 x 1682.10 um
+   * - logic column
+     - 268.5 um
+   * - interface bands (detector, stage 1, stage 2)
+     - 83, 373 and 366 um
+   * - top width, 4 x 979.20 + 3 x 28.8 + 2 x 9.6
+     - 4022.40 um
+   * - top height, 1682.10 + 2 x 7.56 + 128.52
+     - 1825.74 um (483 rows)
+   * - aspect ratio
+     - 2.203
+   * - placed standard-cell area in stripe-s2
+     - 657,327 um\ :sup:`2`, 57% of the core less SRAMs
+
+At 40,227 cells the logic, not the SRAM column, sets the partition width, so the
+unrotated column fits at 52% with two stages. The placed area grew by 27% over
+the synthesized area instead of 15%, through scan replacement, buffering and
+timing repair, and the outline must be derived again when the RTL or S changes.
 
 Power grid
 ~~~~~~~~~~
@@ -607,6 +688,36 @@ checked at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
 
 The output budget leaves the top 3.7 ns of the period for the route to the
 formatter, the rounding and the formatter register.
+
+Placed timing
+~~~~~~~~~~~~~
+
+After detailed placement each level must reach -0.43 ns of setup on ``core_clk``
+at the slow corner, on placement parasitics with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - ``core_clk`` worst setup (ns)
+     - worst paths
+   * - partition, S = 2
+     - stripe-s2
+     - -2.233
+     - threshold inputs (``cfg_threshold_h``) into a stage's compare logic, then
+       the stage's horizontal move loop
+   * - top
+     - top-s2
+     - -0.232
+     - settings registers in ``u_field_timing`` to a partition's threshold inputs
+
+The partition has not met the placement goal yet, and work on both groups of
+paths is under way. The thresholds are constant within a field, so a register
+for them in every unit takes the first group off the critical list. The move
+loop, at about 36 levels of logic, must then be shortened in the RTL. The top's
+margin rests on the partition's 3.0 ns input budget for the settings, which the
+partition misses.
 
 Gray buses
 ~~~~~~~~~~

@@ -22,7 +22,7 @@ and the full sign-off run are the next work. The figures below name the run that
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns) | placed setup at the slow corner: partition -2.233 ns, top -0.232 ns | stripe-s2, top-s2 (`runs/`) |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
-| latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles = 1581.9 cycles | 1575.6 cycles | testbench `test=latency` |
+| latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
 | 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
 | cells | about 78,000 | about 163,000 (partition 40,227 at synthesis, top 2,275) | stripe-s2, top-s2 |

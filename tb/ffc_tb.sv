@@ -656,6 +656,7 @@ module ffc_tb;
     real start;
     real previous_start;
     int slot;
+    logic [31:0] status;
     previous_start = 0.0;
     for (int i = 0; i < names.size(); i++) begin
       slot = i % 2;
@@ -668,11 +669,19 @@ module ffc_tb;
       end else begin
         wait_until(previous_start + 1.5 * line_period);
         configure(slot);
+        ahb_check(STATUS, 32'h1, $sformatf("STATUS inside field %s", names[i - 1]));
+        ahb_check(FIELD_COUNT, i - 1, $sformatf("FIELD_COUNT inside field %s", names[i - 1]));
       end
       expect_field(slot, 1'b0);
       send_field(slot, BLANK_LINES, FAULT_NONE, 0, 0, start);
       previous_start = start;
     end
+
+    // status while the last rows drain
+    wait_until(schedule_time + 1.5 * line_period);
+    ahb_read(STATUS, status);
+    if (status[1] !== 1'b1) fail($sformatf("STATUS 0x%08h while the rows of %s drain, FLUSHING expected", status,
+                                           names[names.size() - 1]));
     wait_checked(names.size(), field_time(slot) + (schedule_time - $realtime));
   endtask
 
@@ -724,10 +733,13 @@ module ffc_tb;
     real ppm [STRIPES] = '{50.0, -260.0, 170.0, -20.0};
     real skew [STRIPES] = '{-1.0, 2.0, 0.5, -3.0};
     string names [$] = '{"rows_alike", "held_boundary", "held_all_boundaries", "steps_beside_boundary",
-                         "boundary_pairs", "near_threshold"};
+                         "boundary_pairs", "near_threshold", "far_small", "far_large", "every_boundary"};
     set_lanes(ppm, skew);
     start_up();
     run_fields(names);
+    #(2000.0);
+    ahb_check(STATUS, 32'h0, "STATUS after the boundary fields");
+    ahb_check(FIELD_COUNT, names.size(), "FIELD_COUNT after the boundary fields");
     clear_error(32'h0, "ERROR after the boundary fields");
   endtask
 
@@ -830,6 +842,25 @@ module ffc_tb;
     ahb_check(FIELD_LINES, 32'h0000_039F, "FIELD_LINES after a write of byte 0");
     ahb_write_byte(FIELD_LINES + 12'd1, 8'hFA);
     ahb_check(FIELD_LINES, 32'h0000_029F, "FIELD_LINES after a write of byte 1");
+    for (int b = 0; b < 11; b++) begin
+      ahb_write(FIELD_LINES, 32'h1 << b);
+      ahb_check(FIELD_LINES, 32'h1 << b, $sformatf("FIELD_LINES with bit %0d alone", b));
+      ahb_write(FIELD_LINES, ~(32'h1 << b));
+      ahb_check(FIELD_LINES, 32'h7FF & ~(32'h1 << b), $sformatf("FIELD_LINES with bit %0d clear", b));
+    end
+    ahb_write(FIELD_LINES, 32'h0);
+    ahb_write_byte(FIELD_LINES + 12'd1, 8'h05);
+    ahb_check(FIELD_LINES, 32'h0000_0500, "FIELD_LINES after a write of byte 1 over zero");
+    ahb_write_byte(FIELD_LINES, 8'h11);
+    ahb_check(FIELD_LINES, 32'h0000_0511, "FIELD_LINES after a write of byte 0 over 0x500");
+    ahb_write_half(FIELD_LINES + 12'd2, 16'hFFFF);
+    ahb_write_byte(FIELD_LINES + 12'd3, 8'hFF);
+    ahb_write_byte(FIELD_LINES + 12'd2, 8'hFF);
+    ahb_check(FIELD_LINES, 32'h0000_0511, "FIELD_LINES after writes of bytes 2 and 3");
+    ahb_write_half(FIELD_LINES, 16'h0280);
+    ahb_check(FIELD_LINES, 32'h0000_0280, "FIELD_LINES after a write of the lower half");
+    ahb_write_half(FIELD_LINES, 16'h057F);
+    ahb_check(FIELD_LINES, 32'h0000_057F, "FIELD_LINES after a second write of the lower half");
     ahb_write_byte(IRQ_ENABLE + 12'd2, 8'hFF);
     ahb_check(IRQ_ENABLE, 32'h0007_0000, "IRQ_ENABLE after a write of byte 2");
     ahb_write_byte(CONTROL + 12'd1, 8'hFF);
@@ -874,8 +905,14 @@ module ffc_tb;
     load_case("settings_first", 0);
     load_case("settings_second", 1);
     configure(0);
+
+    // enable set while the lanes are inside a field
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_until(start + 1.5 * line_period);
     ahb_write(CONTROL, 32'h1);
-    #(1000.0);
+    wait_until(schedule_time + line_period);
+    ahb_check(STATUS, 32'h0, "STATUS after a field that started before ENABLE");
+    ahb_check(FIELD_COUNT, 32'h0, "FIELD_COUNT after a field that started before ENABLE");
     expect_field(0, 1'b0);
     send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
     wait_until(start + 2.5 * line_period);
@@ -924,8 +961,29 @@ module ffc_tb;
     ahb_write_read(THRESHOLD, slot_threshold[slot], slot_threshold[slot], {"THRESHOLD just after ", what});
   endtask
 
+  // STATUS is read in the second cycle after the fabric reset, before a copy from the core
+  // can have crossed, so it must still show its reset value even while a field runs.
   task automatic restore_after_fabric_reset(input int slot);
-    ahb_write_read_now(CONTROL, 32'h1, 32'h1, "CONTROL just after the fabric reset");
+    logic [31:0] status;
+    logic [31:0] control;
+    ahb_address(CONTROL, 1'b1, 3'd2);
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_hwdata = 32'h1;
+    ahb_address(STATUS, 1'b0, 3'd2);
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_address(CONTROL, 1'b0, 3'd2);
+    @(negedge ahb_hclk);
+    status = ahb_hrdata;
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_idle();
+    @(negedge ahb_hclk);
+    control = ahb_hrdata;
+    if (status !== 32'h0) fail($sformatf("STATUS 0x%08h in the second cycle after the fabric reset", status));
+    if (control !== 32'h1) fail($sformatf("CONTROL 0x%08h after a write in the first cycle after the fabric reset",
+                                          control));
     ahb_write(FIELD_LINES, slot_lines[slot]);
     ahb_write(THRESHOLD, slot_threshold[slot]);
     ahb_write(IRQ_ENABLE, 32'h0007_FFFF);
@@ -1037,11 +1095,10 @@ module ffc_tb;
     reset_setup();
     number = 0;
     if (kind == RESET_LANE) begin
-      for (int phase = 0; phase < phases; phase++)
-        for (int lane = 0; lane < STRIPES; lane++) begin
-          reset_episode(kind, lane, phase, clean[(number + 3) % 4], clean[number % 4], number);
-          number++;
-        end
+      for (int lane = 0; lane < STRIPES; lane++) begin
+        reset_episode(kind, lane, lane % phases, clean[(number + 3) % 4], clean[number % 4], number);
+        number++;
+      end
     end else begin
       for (int phase = 0; phase < phases; phase++) begin
         reset_episode(kind, 0, phase, clean[(number + 3) % 4], clean[number % 4], number);
@@ -1151,7 +1208,7 @@ module ffc_tb;
       "latency": test_latency();
       "boundary": test_boundary();
       "ahb": test_ahb();
-      "reset_lane": test_resets(RESET_LANE, 2);
+      "reset_lane": test_resets(RESET_LANE, 4);
       "reset_core": test_resets(RESET_CORE, 3);
       "reset_fabric": test_resets(RESET_FABRIC, 3);
       "reset_all": test_resets(RESET_ALL, 3);

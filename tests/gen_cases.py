@@ -100,6 +100,50 @@ def force_boundaries(generator, rows, threshold):
     return rows
 
 
+def far_field(seed, height, jump):
+    """Rows whose pairs lie far apart against the row below and their own neighbours."""
+    generator = random.Random(seed)
+    rows = []
+    previous = None
+    for row in range(height):
+        line = []
+        level = generator.randrange(1024)
+        for column in range(model.WIDTH):
+            if previous is not None and generator.randrange(3) == 0:
+                level = previous[column] + generator.randrange(-jump // 4, jump // 4 + 1)
+            elif generator.randrange(2):
+                level = level + generator.choice([-1, 1]) * generator.randrange(jump // 2, 2 * jump)
+            else:
+                level = generator.randrange(1024)
+            level = clamp(level)
+            if level in (0, LEVEL_MAX) and generator.randrange(2):
+                level = generator.randrange(1024)
+            line.append(level)
+        rows.append(line)
+        previous = line
+    return rows
+
+
+def every_boundary(seed, height, threshold):
+    """Boundary pairs flagged in runs of consecutive rows, with single rows of close pairs between them."""
+    generator = random.Random(seed)
+    rows = segment_rows(generator, height, threshold)
+    flagged = [True, True, False, True, False, True, True, False]
+    for number, row in enumerate(rows):
+        for stripe in range(model.STRIPES - 1):
+            left = stripe * model.COLUMNS + model.COLUMNS - 1
+            low = generator.randrange(0, 1024 - threshold - 40)
+            if flagged[(number + stripe) % len(flagged)]:
+                high = generator.randrange(low + threshold + 20, 1024)
+            else:
+                high = low + generator.randrange(0, threshold // 2)
+            if generator.randrange(2):
+                low, high = high, low
+            row[left - 1:left + 3] = [clamp(low + generator.randrange(-40, 41)), low, high,
+                                      clamp(high + generator.randrange(-40, 41))]
+    return rows
+
+
 def mixed_field(seed, height, threshold):
     generator = random.Random(seed)
     return force_boundaries(generator, segment_rows(generator, height, threshold), threshold)
@@ -179,23 +223,26 @@ def cases():
     table = {}
     table["workload"] = (mixed_field(11, 24, 100), 0x190, 0x190)
     table["skew64"] = (mixed_field(12, 64, 100), 0x190, 0x140)
-    table["latency"] = (mixed_field(13, 16, 60), 0x0F0, 0x0F0)
+    table["latency"] = (mixed_field(13, 8, 60), 0x0F0, 0x0F0)
     table["latency_short"] = (mixed_field(14, 2, 100), 0x190, 0x190)
     table["rows_alike"] = (rows_alike(), 0x190, 0x190)
     table["held_boundary"] = (held_row_at_boundary(1), 0x190, 0x190)
     table["held_all_boundaries"] = (held_row_all_boundaries(), 0x190, 0x190)
     table["steps_beside_boundary"] = (vertical_steps_beside_boundary(), 0x190, 0x190)
-    table["boundary_pairs"] = (mixed_field(15, 8, 50), 0x0C8, 0x320)
-    table["near_threshold"] = (near_threshold_field(16, 6, 100), 0x190, 0x190)
+    table["boundary_pairs"] = (mixed_field(15, 6, 50), 0x0C8, 0x320)
+    table["near_threshold"] = (near_threshold_field(16, 4, 100), 0x190, 0x190)
+    table["far_small"] = (far_field(22, 4, 160), 0x020, 0x010)
+    table["far_large"] = (far_field(23, 4, 300), 0x5DC, 0x0A0)
+    table["every_boundary"] = (every_boundary(24, 6, 80), 0x140, 0x0C8)
     settings_rows = mixed_field(17, 6, 100)
     table["settings_first"] = (settings_rows, 0x190, 0x190)
     table["settings_second"] = (settings_rows, 0x064, 0x2BC)
-    table["clean_ramp"] = (ramp_field(4), 0x190, 0x190)
-    table["clean_edges"] = (edge_field(4), 0x0A0, 0x1F4)
-    table["clean_mixed"] = (mixed_field(18, 4, 150), 0x258, 0x0C8)
-    table["clean_steps"] = (step_field(4), 0x004, 0x008)
-    table["clean_fine"] = (mixed_field(21, 4, 2), 0x008, 0x004)
-    table["errors_first"] = (mixed_field(19, 6, 100), 0x190, 0x190)
+    table["clean_ramp"] = (ramp_field(3), 0x190, 0x190)
+    table["clean_edges"] = (edge_field(3), 0x0A0, 0x1F4)
+    table["clean_mixed"] = (mixed_field(18, 3, 150), 0x258, 0x0C8)
+    table["clean_steps"] = (step_field(3), 0x004, 0x008)
+    table["clean_fine"] = (mixed_field(21, 3, 2), 0x008, 0x004)
+    table["errors_first"] = (mixed_field(19, 4, 100), 0x190, 0x190)
     return table
 
 

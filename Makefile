@@ -127,19 +127,20 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION ABSTRACT
 # One corner a session, because a session with several corners writes the slow clock-to-output into every view.
-build/ffc_stripe/abstract.stamp: build/ffc_stripe/6_place.odb flow/abstract.tcl $(COMMON) FORCE
+# SIGNOFF_MODE holds test_mode and scan_en at 0 as in sign-off. The flow SDC leaves them free for placement and repair.
+build/ffc_stripe/abstract.stamp: build/ffc_stripe/6_place.odb build/ffc_stripe/func.sdc flow/abstract.tcl $(COMMON) FORCE
 	$(stamp)
 
 build/ffc_stripe/ffc_stripe.lef: build/ffc_stripe/abstract.stamp
-	DESIGN=ffc_stripe BUILD_DIR=build/ffc_stripe CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  flow/abstract.tcl 2>&1 | tee build/ffc_stripe/abstract_slow.log
+	SIGNOFF_MODE=func DESIGN=ffc_stripe BUILD_DIR=build/ffc_stripe CORNER=slow $(OPENROAD) -exit -no_init \
+	  -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/ffc_stripe/abstract_slow.log
 
 build/ffc_stripe/ffc_stripe_slow.lib: build/ffc_stripe/ffc_stripe.lef
 	@test -s $@
 
 build/ffc_stripe/ffc_stripe_%.lib: build/ffc_stripe/abstract.stamp
-	DESIGN=ffc_stripe BUILD_DIR=build/ffc_stripe CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  flow/abstract.tcl 2>&1 | tee build/ffc_stripe/abstract_$*.log
+	SIGNOFF_MODE=func DESIGN=ffc_stripe BUILD_DIR=build/ffc_stripe CORNER=$* $(OPENROAD) -exit -no_init \
+	  -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/ffc_stripe/abstract_$*.log
 
 FORCE:
 
@@ -165,3 +166,4 @@ flow-faults: build/ffc_stripe/2_floorplan.odb build/ffc_stripe/4_pdn.odb
 	$(call run_fault,unconstrained,flow/faults/unconstrained.tcl,check_setup found unconstrained endpoints)
 	$(call run_fault,overlap,flow/faults/overlap.py,overlaps)
 	$(call run_fault,stray_cell,flow/faults/stray_cell.tcl,PSM-0069)
+	$(call run_fault,floating_supply,flow/faults/floating_supply.tcl,supply pins off their supply net)

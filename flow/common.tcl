@@ -86,6 +86,29 @@ proc check_supplies { } {
   foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::build/[file rootname $::stage].$net.grid.rpt
   }
+  check_supply_pins
+}
+
+# check_power_grid judges the wires only and passes a cell whose supply pin is on no net,
+# so every supply pin of every instance is counted as well.
+proc check_supply_pins { } {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if { $kind ni {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != $kind } {
+        lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  puts "[llength $floating] supply pins off their supply net"
+  if { [llength $floating] } {
+    error "[llength $floating] supply pins off their supply net, first [lrange $floating 0 4]"
+  }
 }
 
 # TIMING REPORT

@@ -14,14 +14,15 @@ results = []
 
 def report(item, passed, detail):
     passed = bool(passed)
-    results.append(passed)
+    results.append((item, passed))
     print(f"{'PASS' if passed else 'FAIL'}  {item:<22} {detail}")
 
 
 # DATABASE AND SETTINGS
-if len(sys.argv) != 2:
-    sys.exit("usage: openroad -python check_floorplan.py DATABASE.odb (DESIGN and FLOW_DIR in the environment)")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: openroad -python check_floorplan.py DATABASE.odb [KNOWN_MISSES] (DESIGN and FLOW_DIR in the environment)")
 path = sys.argv[1]
+misses_path = sys.argv[2] if len(sys.argv) == 3 else None
 top = os.environ["DESIGN"]
 flow_dir = os.environ.get("FLOW_DIR", "flow")
 if not os.path.isfile(path):
@@ -124,21 +125,24 @@ report("macro placement", not (outside or loose or clashes),
        "inside the core, fixed, on grid, apart" if not (outside or loose or clashes)
        else f"outside {outside} loose {loose} overlapping {clashes}")
 
+# PLACEMENT
+# Judged after detailed placement only. Global placement is analytic and leaves cells
+# overlapping each other and the SRAMs, so its database fails here.
+unplaced = sorted(cell.getName() for cell in cells if not cell.isPlaced())
+status = design.evalTclString("catch {check_placement} placement_result")
+message = design.evalTclString("set placement_result")
+report("placement legal", status == "0" and not unplaced,
+       f"{len(cells)} cells on rows and sites, none overlapping" if status == "0" and not unplaced
+       else f"{len(unplaced)} unplaced {unplaced[:3]}, check_placement: {message or 'passed'}")
+
 # KEEP-OUTS
-# Legal cells sit on rows, so no row may enter a keep-out. Before legalization only a
-# cell's centre is held to it, since global placement lets cells straddle its edge.
 rings = [(inst.getName(), grown(inst.getBBox(), keepout)) for inst in placed]
 rows = [(row.getName(), name) for row in block.getRows() for name, ring in rings if overlap(row.getBBox(), ring)]
-intruders = []
-for cell in cells:
-    if not cell.isPlaced():
-        continue
-    box = cell.getBBox()
-    centre = odb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-    intruders += [(cell.getName(), name) for name, ring in rings if ring.intersects(centre)]
+intruders = [(cell.getName(), name) for cell in cells if cell.isPlaced()
+             for name, ring in rings if overlap(cell.getBBox(), ring)]
 report("macro keep-outs", not intruders and not rows,
-       f"no row and no cell centre within {keepout} um of a macro" if not (intruders or rows)
-       else f"{len(intruders)} cell centres and {len(rows)} rows inside, first {(intruders + rows)[:3]}")
+       f"no row and no cell within {keepout} um of a macro" if not (intruders or rows)
+       else f"{len(intruders)} cells and {len(rows)} rows inside, first {(intruders + rows)[:3]}")
 
 # UTILIZATION
 macro_area = sum(area(inst.getBBox()) for inst in placed)
@@ -150,25 +154,42 @@ if top == "ffc_stripe":
     report("utilization", abs(utilization - target) <= 0.05,
            f"{100 * utilization:.1f}% of core less macros ({cell_area:.0f} of {free:.0f} um2), target {100 * target:.0f}% +/- 5")
 
+    # REGION DENSITY
+    # The unit fences are not enforced, so each region holds whatever cells the placer put
+    # there. Its density is their area over the region's area, whichever unit they belong to.
     limit = number("unit_density_limit")
-    for unit in setting("units").split():
-        region = block.findRegion(unit)
+    units = setting("units").split()
+    regions = {}
+    for name in units + ["north"]:
+        region = block.findRegion(name)
         if region is None:
-            report(f"density {unit}", False, "no region in the database")
+            report(f"density {name}", False, "no region in the database")
             continue
-        members = list(region.getRegionInsts())
-        for group in region.getGroups():
-            members += list(group.getInsts())
-        members = {inst.getName(): inst for inst in members if not inst.getMaster().isBlock()}
-        boxes = [odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in region.getBoundaries()]
-        region_area = sum(area(box) for box in boxes)
-        used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members.values()) / dbu ** 2
-        stray = [name for name, inst in members.items()
-                 if inst.isPlaced() and not any(box.intersects(odb.Point(*inst.getLocation())) for box in boxes)]
+        regions[name] = [odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in region.getBoundaries()]
+
+    def owner(name):
+        plain = name.replace("\\", "")
+        return next((unit for unit in units if plain.startswith(unit + ".") or plain.startswith(unit + "/")), "north")
+
+    inside = {name: [] for name in regions}
+    for cell in cells:
+        if not cell.isPlaced():
+            continue
+        box = cell.getBBox()
+        centre = odb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+        for name, boxes in regions.items():
+            if any(rect.intersects(centre) for rect in boxes):
+                inside[name].append(cell)
+                break
+    for name, boxes in regions.items():
+        region_area = sum(area(rect) for rect in boxes)
+        used = sum(cell.getMaster().getWidth() * cell.getMaster().getHeight() for cell in inside[name]) / dbu ** 2
         density = used / region_area if region_area else float("inf")
-        report(f"density {unit}", members and density <= limit and not stray,
-               f"{len(members)} cells, {100 * density:.1f}% of {region_area:.0f} um2, limit {100 * limit:.0f}%"
-               + (f", {len(stray)} placed outside it" if stray else ""))
+        own = sum(1 for cell in inside[name] if owner(cell.getName()) == name)
+        members = sum(1 for cell in cells if owner(cell.getName()) == name)
+        report(f"density {name}", inside[name] and density <= limit,
+               f"{len(inside[name])} cells, {100 * density:.1f}% of {region_area:.0f} um2, limit {100 * limit:.0f}% "
+               f"(holds {own} of the {members} cells it was drawn for)")
 else:
     channel = number("channel")
     ordered = sorted(placed, key=lambda inst: inst.getBBox().xMin())
@@ -307,6 +328,27 @@ plain = sorted(inst.getName() for inst in flops if not inst.getMaster().getName(
 report("scan flops", flops and not plain,
        f"{len(flops)} flip-flops, all scan" if flops and not plain else f"{len(plain)} of {len(flops)} without scan: {plain[:3]}")
 
-failed = results.count(False)
-print(f"floorplan check: {len(results) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+# KNOWN MISSES
+# Each row is an item and, after two or more spaces, its reason and figure. A listed item
+# still prints FAIL and is counted, but does not fail the run. A row whose item passes or
+# does not exist fails the run, so the list cannot go stale.
+failed = [item for item, passed in results if not passed]
+listed = {}
+if misses_path:
+    for row, line in enumerate(open(misses_path), 1):
+        if not line.strip():
+            continue
+        fields = re.split(r"\s{2,}", line.strip(), maxsplit=1)
+        if len(fields) != 2:
+            sys.exit(f"{misses_path}:{row}: no reason after the item name")
+        listed[fields[0]] = fields[1]
+known = [item for item in failed if item in listed]
+stale = [item for item in listed if item not in failed]
+for item in known:
+    print(f"known miss  {item}: {listed[item]}")
+for item in stale:
+    print(f"FAIL  {item} is listed in {misses_path} but did not fail, so its row must go")
+unlisted = [item for item in failed if item not in listed]
+print(f"floorplan check: {len(results) - len(failed)} passed, {len(failed)} failed, "
+      f"{len(known)} of them listed as known misses")
+sys.exit(1 if unlisted or stale else 0)

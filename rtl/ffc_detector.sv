@@ -7,8 +7,8 @@ module ffc_detector
   input  logic        test_mode,
   input  logic        boundary_west,
   input  logic        boundary_east,
-  input  logic [11:0] threshold_h,
-  input  logic [11:0] threshold_v,
+  input  logic [11:0] cfg_threshold_h,
+  input  logic [11:0] cfg_threshold_v,
 
   // LINE CONTROL
   input  logic        start,                // column 0 arrives in the next cycle
@@ -55,6 +55,17 @@ module ffc_detector
   function automatic logic [11:0] distance(input logic [11:0] a, input logic [11:0] b);
     return (a > b) ? a - b : b - a;
   endfunction
+
+  // SETTINGS
+
+  // The settings change only between fields, so each unit takes its own copy a cycle late.
+  logic [11:0] threshold_h;
+  logic [11:0] threshold_v;
+
+  always_ff @(posedge clk) begin
+    threshold_h <= cfg_threshold_h;
+    threshold_v <= cfg_threshold_v;
+  end
 
   // LINE TIMING
 

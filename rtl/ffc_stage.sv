@@ -7,8 +7,8 @@ module ffc_stage
   input  logic        test_mode,
   input  logic        boundary_west,
   input  logic        boundary_east,
-  input  logic [11:0] threshold_h,
-  input  logic [11:0] threshold_v,
+  input  logic [11:0] cfg_threshold_h,
+  input  logic [11:0] cfg_threshold_v,
 
   // LINE CONTROL
   input  logic        start,                // column 0 arrives in the next cycle
@@ -56,11 +56,18 @@ module ffc_stage
   input  logic [11:0] neighbour_east_down
 );
 
-  localparam int W = 16;                    // signed width of loop terms
+  // Every term is a room or a difference of 12-bit values, within 2 * 4095 either way,
+  // so 14 bits hold it exactly. Operands on the way to a term may wrap.
+  localparam int W = 14;
   localparam int LAST = COLUMNS - 1;
   localparam int STORED = 4;                // leading columns held in flip-flops
 
   typedef logic signed [W-1:0] term_t;
+  typedef logic [6:0][6:0] order_t;
+  typedef struct packed {
+    term_t up;
+    term_t down;
+  } rooms_t;
 
   typedef struct packed {
     logic [11:0] value;
@@ -72,46 +79,50 @@ module ffc_stage
 
   // ARITHMETIC
 
-  function automatic term_t room(input logic [11:0] pixel, input logic [11:0] neighbour,
-                                 input logic [11:0] limit, input logic upward);
-    term_t d;
-    term_t near;
-    term_t far;
-    d = term_t'(neighbour) - term_t'(pixel);
-    if (!upward) d = -d;
-    near = term_t'(limit) + d;
-    far = d <<< 1;
-    if (far > near) near = far;
-    return (near < 0) ? '0 : near;
+  // Rooms up and down of a pixel against one neighbour. The limit is never negative, so the
+  // signs of the two near terms decide both maxima and no comparator is needed.
+  function automatic rooms_t select_rooms(input term_t rise, input term_t fall,
+                                          input term_t near_up, input term_t near_down);
+    rooms_t result;
+    if (near_down < 0) result.up = rise <<< 1;
+    else result.up = (near_up < 0) ? '0 : near_up;
+    if (near_up < 0) result.down = fall <<< 1;
+    else result.down = (near_down < 0) ? '0 : near_down;
+    return result;
   endfunction
 
-  function automatic logic [11:0] reserve(input logic [11:0] upper, input logic [11:0] lower,
-                                          input logic [11:0] threshold);
-    term_t d;
-    d = term_t'(upper) - term_t'(lower);
-    if (d < 0) d = -d;
-    d = term_t'(threshold) - d;
-    return (d < 0) ? 12'd0 : d[12:1];
+  function automatic rooms_t rooms(input logic [11:0] pixel, input logic [11:0] neighbour,
+                                   input logic [11:0] limit);
+    term_t rise;
+    term_t fall;
+    rise = term_t'(neighbour) - term_t'(pixel);
+    fall = term_t'(pixel) - term_t'(neighbour);
+    return select_rooms(rise, fall, term_t'(limit) + rise, term_t'(limit) + fall);
   endfunction
 
   function automatic term_t least(input term_t a, input term_t b);
     return (a < b) ? a : b;
   endfunction
 
-  // Minimum over groups, each group the maximum of its enabled terms. Ties are broken by term
-  // index, so one comparator serves each pair of terms and exactly one term wins.
-  function automatic logic [6:0] choose(input term_t t [7], input logic [6:0] enable, input int group [7]);
-    logic       below [7][7];               // term i orders before term j
-    logic [6:0] win;
-    logic       covered;
-    logic       present;
+  // One comparator serves each pair of terms. With ascending clear the order is reversed, for
+  // terms held negated, and ties fall to the higher index. Either way the order is total.
+  function automatic order_t rank(input term_t t [7], input logic ascending);
+    order_t below;                          // term i orders before term j
     for (int i = 0; i < 7; i++) begin
       for (int j = i + 1; j < 7; j++) begin
-        below[i][j] = t[i] <= t[j];
+        below[i][j] = (t[i] <= t[j]) == ascending;
         below[j][i] = !below[i][j];
       end
       below[i][i] = 1'b0;
     end
+    return below;
+  endfunction
+
+  // Minimum over groups, each group the maximum of its enabled terms. Exactly one term wins.
+  function automatic logic [6:0] choose(input order_t below, input logic [6:0] enable, input int group [7]);
+    logic [6:0] win;
+    logic       covered;
+    logic       present;
     for (int i = 0; i < 7; i++) begin
       win[i] = enable[i];
       for (int g = 0; g < 5; g++) begin
@@ -139,16 +150,23 @@ module ffc_stage
     return result;
   endfunction
 
-  function automatic term_t pick(input term_t t [7], input logic [6:0] enable, input int group [7]);
-    return merge(t, choose(t, enable, group));
-  endfunction
-
   localparam int VERTICAL_GROUP [7] = '{0, 1, 1, 2, 2, 3, 3};
   localparam int HORIZONTAL_GROUP [7] = '{0, 1, 2, 3, 3, 4, 4};
   localparam int LIMIT_GROUP [7] = '{0, 1, 2, 2, 3, 3, 4};
 
-  term_t th;
-  term_t tv;
+  // SETTINGS
+
+  // The settings change only between fields, so each unit takes its own copy a cycle late.
+  logic [11:0] threshold_h;
+  logic [11:0] threshold_v;
+  term_t       th;
+  term_t       tv;
+
+  always_ff @(posedge clk) begin
+    threshold_h <= cfg_threshold_h;
+    threshold_v <= cfg_threshold_v;
+  end
+
   assign th = term_t'(threshold_h);
   assign tv = term_t'(threshold_v);
 
@@ -228,14 +246,16 @@ module ffc_stage
 
   // HELD ROW WINDOW, column c in cycle c
 
-  pixel_t     next_pixel;
-  pixel_t     this_pixel;
-  pixel_t     this_pixel_q;
+  pixel_t      next_pixel;
+  pixel_t      this_pixel;
+  pixel_t      this_pixel_q;
+  term_t       this_up_q;                   // threshold less the value of this_pixel_q
+  term_t       this_down_q;                 // threshold plus the value of this_pixel_q
   logic [11:0] prior_value;
-  logic       window_stored;                // source of the next column, decided a cycle ahead
-  logic [1:0] window_index;
-  logic       window_last;
-  logic       window_end;
+  logic        window_stored;               // source of the next column, decided a cycle ahead
+  logic [1:0]  window_index;
+  logic        window_last;
+  logic        window_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,6 +281,8 @@ module ffc_stage
 
   always_ff @(posedge clk) begin
     this_pixel_q <= next_pixel;
+    this_up_q <= th - term_t'(next_pixel.value);
+    this_down_q <= th + term_t'(next_pixel.value);
     prior_value <= this_pixel.value;
   end
 
@@ -271,22 +293,32 @@ module ffc_stage
   pixel_t      e_pixel;
   logic [11:0] e_limit_up;
   logic [11:0] e_limit_down;
-  term_t       e_s1_up, e_s2_up, e_s1_down, e_s2_down;
+  term_t       e_s1_up, e_s1_down, e_s2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) e_live <= 1'b0;
     else e_live <= (step_count <= 9'(LAST));
   end
 
+  // The threshold is taken into the near terms a cycle ahead, so one adder follows the window.
   always_ff @(posedge clk) begin
-    term_t room_up;
-    term_t room_down;
-    term_t difference;
+    rooms_t right;
+    term_t  this_up;
+    term_t  this_down;
+    term_t  next;
+    term_t  room_up;
+    term_t  room_down;
+    term_t  difference;
+    this_up = start ? th - term_t'(stored[0].value) : this_up_q;
+    this_down = start ? th + term_t'(stored[0].value) : this_down_q;
+    next = term_t'(next_pixel.value);
+    right = select_rooms(next - term_t'(this_pixel.value), term_t'(this_pixel.value) - next,
+                         this_up + next, this_down - next);
     room_up = term_t'(this_pixel.budget);
     room_down = term_t'(this_pixel.budget);
     if (!window_end) begin
-      room_up = least(room_up, room(this_pixel.value, next_pixel.value, threshold_h, 1'b1));
-      room_down = least(room_down, room(this_pixel.value, next_pixel.value, threshold_h, 1'b0));
+      room_up = least(room_up, right.up);
+      room_down = least(room_down, right.down);
     end
     difference = term_t'(prior_value) - term_t'(this_pixel.value);
     e_column <= step_count;
@@ -294,13 +326,14 @@ module ffc_stage
     e_limit_up <= room_up[11:0];
     e_limit_down <= room_down[11:0];
     e_s1_up <= th + difference;
-    e_s2_up <= difference <<< 1;
-    e_s1_down <= th - difference;
-    e_s2_down <= -(difference <<< 1);
+    e_s1_down <= difference - th;
+    e_s2 <= difference <<< 1;
   end
 
   // VERTICAL STEP TERMS, arriving column c
 
+  // Each term is held in the sense of the held pixel's move, negated when that pixel moves
+  // down, so the loop below adds the last signed move without first turning it around.
   logic        p_live;
   logic [8:0]  p_column;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -312,8 +345,7 @@ module ffc_stage
   logic        p_right, p_down, p_left;
   logic        p_upward;
   logic [11:0] p_reserve;
-  term_t       p_limit;
-  term_t       p_s1, p_s2, p_q1, p_q2, p_r1, p_r2;
+  term_t       p_base [7];
   logic [11:0] arriving_prior;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,46 +354,49 @@ module ffc_stage
   end
 
   always_ff @(posedge clk) begin
-    term_t held;
-    term_t value;
-    term_t excess_up;
-    term_t excess_down;
-    term_t limit_up;
-    term_t limit_down;
-    term_t below;
-    term_t terms_up [7];
-    term_t terms_down [7];
-    term_t across;
-    logic  upward;
-    logic  allowed;
+    term_t      held;
+    term_t      value;
+    term_t      difference;
+    term_t      spare;
+    term_t      excess;
+    term_t      limit;
+    term_t      below;
+    term_t      terms [7];
+    term_t      across;
+    order_t     order;
+    logic [6:0] win;
+    logic       upward;
+    logic       allowed;
     held = term_t'(e_pixel.value);
     value = term_t'(in_value);
-    upward = held < value;
+    difference = value - held;
+    upward = difference > 0;
 
-    // both directions in parallel, the comparison above only selects
-    // the below room is the larger of its two terms, clamped with the others in one pick
-    excess_up = value - held - tv;
-    excess_down = held - value - tv;
+    // own limit, negated for a downward move like the loop terms
+    excess = upward ? difference - tv : -difference - tv;
+    spare = upward ? tv - difference : tv + difference;
     below = term_t'(in_preview) - value;
-    terms_up[0] = excess_up >>> 1;
-    terms_up[1] = term_t'(e_limit_up);
-    terms_up[2] = term_t'(in_share) - below;
-    terms_up[3] = -(below <<< 1);
-    terms_down[0] = excess_down >>> 1;
-    terms_down[1] = term_t'(e_limit_down);
-    terms_down[2] = term_t'(in_share) + below;
-    terms_down[3] = below <<< 1;
-    for (int i = 4; i < 7; i++) begin
-      terms_up[i] = '0;
-      terms_down[i] = '0;
-    end
-    limit_up = pick(terms_up, {3'b000, {2{in_preview_valid}}, 2'b11}, LIMIT_GROUP);
-    limit_down = pick(terms_down, {3'b000, {2{in_preview_valid}}, 2'b11}, LIMIT_GROUP);
+    terms[0] = upward ? excess >>> 1 : (difference + tv + 1) >>> 1;
+    terms[1] = upward ? term_t'(e_limit_up) : -term_t'(e_limit_down);
+    terms[2] = upward ? term_t'(in_share) - below : -term_t'(in_share) - below;
+    terms[3] = -(below <<< 1);
+    for (int i = 4; i < 7; i++) terms[i] = '0;
+    order = rank(terms, upward);
+    win = choose(order, {3'b000, {2{in_preview_valid}}, 2'b11}, LIMIT_GROUP);
+    limit = merge(terms, win);
     allowed = emitting && arriving_line && e_pixel.down
            && !(e_column == 9'd0 && boundary_west) && !(e_column == 9'(LAST) && boundary_east);
-    if (!(allowed && excess_up > 0 && limit_up > 0)) limit_up = '0;
-    if (!(allowed && excess_down > 0 && limit_down > 0)) limit_down = '0;
+    if (!(allowed && excess > 0 && (upward ? limit > 0 : limit < 0))) limit = '0;
     across = term_t'(arriving_prior) - value;
+
+    // loop terms less the moves still to come
+    p_base[0] <= limit;
+    p_base[1] <= upward ? e_s1_up : e_s1_down;
+    p_base[2] <= e_s2;
+    p_base[3] <= upward ? th - across : -th - across;
+    p_base[4] <= -(across <<< 1);
+    p_base[5] <= upward ? th + value : value - th;
+    p_base[6] <= value <<< 1;
 
     arriving_prior <= in_value;
     p_column <= e_column;
@@ -373,52 +408,39 @@ module ffc_stage
     p_down <= in_down;
     p_left <= in_left;
     p_upward <= upward;
-    p_reserve <= reserve(e_pixel.value, in_value, threshold_v);
-    p_limit <= upward ? limit_up : limit_down;
-    p_s1 <= upward ? e_s1_up : e_s1_down;
-    p_s2 <= upward ? e_s2_up : e_s2_down;
-    p_q1 <= upward ? th - across : th + across;
-    p_q2 <= upward ? -(across <<< 1) : across <<< 1;
-    p_r1 <= upward ? th + value : th - value;
-    p_r2 <= upward ? value <<< 1 : -(value <<< 1);
+    p_reserve <= (spare < 0) ? 12'd0 : 12'(spare >>> 1);
   end
 
   // VERTICAL STEP LOOP
 
-  logic [11:0] loop_move;
-  logic        loop_upward;
-  logic [11:0] vertical_move;
+  term_t       loop_move;                   // last held move, positive upward
+  term_t       vertical_move;
   logic        vertical_moved;
   logic [11:0] held_moved;
   logic [11:0] arriving_moved;
 
-  // The moved pixels are formed for every term beside the comparators, so that the winner
-  // selects them directly and no adder follows the selection.
   always_comb begin
     term_t      terms [7];
     term_t      held_terms [7];
     term_t      arriving_terms [7];
-    term_t      prior_move;
-    term_t      below_next;
     logic [6:0] win;
     logic [6:0] positive;
-    prior_move = (p_upward == loop_upward) ? term_t'(loop_move) : -term_t'(loop_move);
-    below_next = p_upward ? -term_t'(in_value) : term_t'(in_value);
-    terms[0] = p_limit;
-    terms[1] = p_s1 + prior_move;
-    terms[2] = p_s2 + (prior_move <<< 1);
-    terms[3] = p_q1 + prior_move;
-    terms[4] = p_q2 + (prior_move <<< 1);
-    terms[5] = p_r1 + below_next;
-    terms[6] = p_r2 + (below_next <<< 1);
+    terms[0] = p_base[0];
+    terms[1] = p_base[1] + loop_move;
+    terms[2] = p_base[2] + (loop_move <<< 1);
+    terms[3] = p_base[3] + loop_move;
+    terms[4] = p_base[4] + (loop_move <<< 1);
+    terms[5] = p_base[5] - term_t'(in_value);
+    terms[6] = p_base[6] - (term_t'(in_value) <<< 1);
     for (int i = 0; i < 7; i++) begin
-      held_terms[i] = p_upward ? term_t'(p_pixel.value) + terms[i] : term_t'(p_pixel.value) - terms[i];
-      arriving_terms[i] = p_upward ? term_t'(p_arriving) - terms[i] : term_t'(p_arriving) + terms[i];
-      positive[i] = terms[i] > 0;
+      held_terms[i] = term_t'(p_pixel.value) + terms[i];
+      arriving_terms[i] = term_t'(p_arriving) - terms[i];
+      positive[i] = p_upward ? terms[i] > 0 : terms[i] < 0;
     end
-    win = choose(terms, {{2{p_column != 9'(LAST)}}, {4{p_column != 9'd0}}, 1'b1}, VERTICAL_GROUP);
+    win = choose(rank(terms, p_upward), {{2{p_column != 9'(LAST)}}, {4{p_column != 9'd0}}, 1'b1},
+                 VERTICAL_GROUP);
     vertical_moved = |(win & positive);
-    vertical_move = vertical_moved ? 12'(merge(terms, win)) : 12'd0;
+    vertical_move = vertical_moved ? merge(terms, win) : '0;
     held_moved = vertical_moved ? 12'(merge(held_terms, win)) : p_pixel.value;
     arriving_moved = vertical_moved ? 12'(merge(arriving_terms, win)) : p_arriving;
   end
@@ -426,12 +448,10 @@ module ffc_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_move <= '0;
-      loop_upward <= 1'b0;
       out_valid <= 1'b0;
       out_line <= 1'b0;
     end else begin
-      loop_move <= p_live ? vertical_move : 12'd0;
-      loop_upward <= p_upward;
+      loop_move <= p_live ? vertical_move : '0;
       out_valid <= p_live && emitting;
       out_line <= p_live && emitting && p_column == 9'd0;
     end
@@ -485,7 +505,12 @@ module ffc_stage
   logic [11:0] h1_next_budget;
   term_t       h1_right_up, h1_right_down, h1_below_up, h1_below_down;
 
+  // The right pixel moves against the left one, so its down room limits an upward pair.
   always_ff @(posedge clk) begin
+    rooms_t right;
+    rooms_t below;
+    right = rooms(moved[1].value, moved[0].value, threshold_h);
+    below = rooms(moved[1].value, moved[1].preview, moved[1].share);
     h1_pixel <= moved[2];
     h1_next_value <= moved[1].value;
     h1_next_budget <= moved[1].budget;
@@ -493,12 +518,12 @@ module ffc_stage
       h1_right_up <= term_t'(12'hfff);
       h1_right_down <= term_t'(12'hfff);
     end else begin
-      h1_right_up <= room(moved[1].value, moved[0].value, threshold_h, 1'b0);
-      h1_right_down <= room(moved[1].value, moved[0].value, threshold_h, 1'b1);
+      h1_right_up <= right.down;
+      h1_right_down <= right.up;
     end
     if (preview_line) begin
-      h1_below_up <= room(moved[1].value, moved[1].preview, moved[1].share, 1'b0);
-      h1_below_down <= room(moved[1].value, moved[1].preview, moved[1].share, 1'b1);
+      h1_below_up <= below.down;
+      h1_below_down <= below.up;
     end else begin
       h1_below_up <= term_t'(12'hfff);
       h1_below_down <= term_t'(12'hfff);
@@ -508,82 +533,84 @@ module ffc_stage
   moved_t h2_pixel;
   logic   h2_step;
   term_t  h2_limit_up, h2_limit_down;
+  term_t  h2_budget, h2_budget_down;
   term_t  h2_across;
   term_t  h2_excess_up, h2_excess_down;
   term_t  h2_below_up, h2_below_down, h2_below_twice;
 
+  // Terms of the down direction are held negated, see the loop.
   always_ff @(posedge clk) begin
-    logic on_edge;
+    logic  on_edge;
+    term_t across;
+    term_t below;
+    across = term_t'(h1_pixel.value) - term_t'(h1_next_value);
+    below = term_t'(h1_pixel.preview) - term_t'(h1_pixel.value);
     on_edge = (h1_pixel.column == 9'd0 && boundary_west) || (h1_pixel.column == 9'(LAST - 1) && boundary_east);
     h2_pixel <= h1_pixel;
     h2_step <= h1_pixel.live && arriving_line && h1_pixel.right && !on_edge && h1_pixel.column != 9'(LAST);
     h2_limit_up <= least(term_t'(h1_next_budget), least(h1_right_up, h1_below_up));
-    h2_limit_down <= least(term_t'(h1_next_budget), least(h1_right_down, h1_below_down));
-    h2_across <= term_t'(h1_pixel.value) - term_t'(h1_next_value);
-    h2_excess_up <= term_t'(h1_next_value) - term_t'(h1_pixel.value) - th;
-    h2_excess_down <= term_t'(h1_pixel.value) - term_t'(h1_next_value) - th;
-    h2_below_up <= term_t'(h1_pixel.share) + term_t'(h1_pixel.preview) - term_t'(h1_pixel.value);
-    h2_below_down <= term_t'(h1_pixel.share) - term_t'(h1_pixel.preview) + term_t'(h1_pixel.value);
-    h2_below_twice <= (term_t'(h1_pixel.preview) - term_t'(h1_pixel.value)) <<< 1;
+    h2_limit_down <= -least(term_t'(h1_next_budget), least(h1_right_down, h1_below_down));
+    h2_budget <= term_t'(h1_pixel.budget);
+    h2_budget_down <= -term_t'(h1_pixel.budget);
+    h2_across <= across;
+    h2_excess_up <= -across - th;
+    h2_excess_down <= th + 1 - across;
+    h2_below_up <= below + term_t'(h1_pixel.share);
+    h2_below_down <= below - term_t'(h1_pixel.share);
+    h2_below_twice <= below <<< 1;
   end
 
   // HORIZONTAL STEP LOOP
 
-  // Both directions of the pair are evaluated in parallel and the sign of the moved difference
-  // picks one at the end, to keep the direction decision off the comparator inputs.
-  logic [11:0] pair_move;
-  logic        pair_upward;               // the left pixel of the last pair moved up
-  term_t       pair_left_up;              // terms of the last pair's difference for the next pair
-  term_t       pair_left_down;
-  term_t       pair_left_twice;
-  logic [11:0] horizontal_move;
-  logic        horizontal_upward;
-  term_t       horizontal_across;
-  term_t       left_value;
-  term_t       left_budget;
+  // Both directions are formed from the last signed move, and the direction of the pair picks
+  // one set before the comparators. Down terms are held negated, so the winner is already the
+  // signed move for the next pair. The budget term takes the sign of the last move from its
+  // top bit. The direction of the next pair is found beside the winner, from every term
+  // against the next pair's difference, to keep its comparator out of the loop.
+  term_t pair_move;                         // last pair's move, positive when its left pixel rose
+  logic  pair_upward;                       // this pair's left pixel is below its right pixel
+  logic  next_upward;
+  term_t pair_left_up;                      // terms of the last pair's difference for the next pair
+  term_t pair_left_down;
+  term_t pair_left_twice;
+  term_t rise_budget;
+  term_t next_move;
 
   always_comb begin
-    term_t terms_up [7];
-    term_t terms_down [7];
-    term_t prior_move;
-    term_t excess_up;
-    term_t excess_down;
-    term_t result_up;
-    term_t result_down;
-    logic  [6:0] enable;
-    logic  step_up;
-    logic  step_down;
-    prior_move = pair_upward ? term_t'(pair_move) : -term_t'(pair_move);
-    horizontal_across = h2_across - prior_move;
-    horizontal_upward = horizontal_across < 0;
-    left_value = term_t'(h2_pixel.value) - prior_move;
-    left_budget = term_t'(h2_pixel.budget) - term_t'(pair_move);
-    excess_up = h2_excess_up + prior_move;
-    excess_down = h2_excess_down - prior_move;
+    term_t      terms [7];
+    term_t      sum;
+    term_t      next_across;
+    logic       upward;
+    logic       excess;
+    logic       stepped;
+    logic [6:0] enable;
+    logic [6:0] win;
+    logic [6:0] positive;
+    logic [6:0] above;
+    upward = pair_upward;
+    rise_budget = pair_move[W-1] ? h2_budget + pair_move : h2_budget - pair_move;
+    sum = (upward ? h2_excess_up : h2_excess_down) + pair_move;
+    next_across = term_t'(h1_pixel.value) - term_t'(h1_next_value);
     enable = {{2{preview_line}}, {2{h2_pixel.column != 9'd0}}, 3'b111};
 
-    terms_up[0] = excess_up >>> 1;
-    terms_up[1] = left_budget;
-    terms_up[2] = h2_limit_up;
-    terms_up[3] = pair_left_up + (prior_move <<< 1);
-    terms_up[4] = pair_left_twice + (prior_move <<< 2);
-    terms_up[5] = h2_below_up + prior_move;
-    terms_up[6] = h2_below_twice + (prior_move <<< 1);
+    terms[0] = sum >>> 1;
+    if (upward) terms[1] = rise_budget;
+    else terms[1] = pair_move[W-1] ? h2_budget_down - pair_move : h2_budget_down + pair_move;
+    terms[2] = upward ? h2_limit_up : h2_limit_down;
+    terms[3] = (upward ? pair_left_up : pair_left_down) + (pair_move <<< 1);
+    terms[4] = pair_left_twice + (pair_move <<< 2);
+    terms[5] = (upward ? h2_below_up : h2_below_down) + pair_move;
+    terms[6] = h2_below_twice + (pair_move <<< 1);
 
-    terms_down[0] = excess_down >>> 1;
-    terms_down[1] = left_budget;
-    terms_down[2] = h2_limit_down;
-    terms_down[3] = pair_left_down - (prior_move <<< 1);
-    terms_down[4] = -pair_left_twice - (prior_move <<< 2);
-    terms_down[5] = h2_below_down - prior_move;
-    terms_down[6] = -h2_below_twice - (prior_move <<< 1);
-
-    result_up = pick(terms_up, enable, HORIZONTAL_GROUP);
-    result_down = pick(terms_down, enable, HORIZONTAL_GROUP);
-    step_up = h2_step && excess_up > 0 && result_up > 0;
-    step_down = h2_step && excess_down > 0 && result_down > 0;
-    if (horizontal_upward) horizontal_move = step_up ? result_up[11:0] : 12'd0;
-    else horizontal_move = step_down ? result_down[11:0] : 12'd0;
+    for (int i = 0; i < 7; i++) begin
+      positive[i] = upward ? terms[i] > 0 : terms[i] < 0;
+      above[i] = terms[i] > next_across;
+    end
+    excess = upward ? sum > 0 : sum <= 0;
+    win = choose(rank(terms, upward), enable, HORIZONTAL_GROUP);
+    stepped = h2_step && excess && |(win & positive);
+    next_move = stepped ? merge(terms, win) : '0;
+    next_upward = stepped ? |(win & above) : next_across < 0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -591,15 +618,17 @@ module ffc_stage
       pair_move <= '0;
       pair_upward <= 1'b0;
     end else begin
-      pair_move <= horizontal_move;
-      pair_upward <= horizontal_upward;
+      pair_move <= next_move;
+      pair_upward <= next_upward;
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_left_up <= th + horizontal_across;
-    pair_left_down <= th - horizontal_across;
-    pair_left_twice <= horizontal_across <<< 1;
+    term_t across;
+    across = h2_across - pair_move;
+    pair_left_up <= th + across;
+    pair_left_down <= across - th;
+    pair_left_twice <= across <<< 1;
   end
 
   // FINAL ARRIVING ROW
@@ -609,22 +638,20 @@ module ffc_stage
   term_t       f_value;
   term_t       f_budget;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0] f_move;
-  logic        f_upward;
 
   always_ff @(posedge clk) begin
     f_pixel <= h2_pixel;
-    f_value <= left_value;
-    f_budget <= left_budget;
-    f_move <= horizontal_move;
-    f_upward <= horizontal_upward;
+    f_value <= term_t'(h2_pixel.value) - pair_move;
+    f_budget <= rise_budget;
   end
 
-  pixel_t final_pixel;
+  pixel_t      final_pixel;
+  logic [11:0] final_move;
 
   always_comb begin
-    final_pixel.value = f_upward ? f_value[11:0] + f_move : f_value[11:0] - f_move;
-    final_pixel.budget = f_budget[11:0] - f_move;
+    final_move = pair_move[W-1] ? 12'(-pair_move) : 12'(pair_move);
+    final_pixel.value = f_value[11:0] + 12'(pair_move);
+    final_pixel.budget = f_budget[11:0] - final_move;
     final_pixel.right = f_pixel.right;
     final_pixel.down = f_pixel.down;
     final_pixel.left = f_pixel.left;
@@ -652,13 +679,13 @@ module ffc_stage
     if (f_pixel.live && f_pixel.column < 9'(STORED)) stored[f_pixel.column[1:0]] <= final_pixel;
     if (f_pixel.live && f_pixel.column == 9'(LAST)) last_column <= final_pixel;
     if (f_pixel.live && f_pixel.column == 9'(LAST - 1)) east_inner <= final_pixel.value;
-    if (f_pixel.live && f_pixel.column == 9'd0) begin
-      west_preview <= f_pixel.preview;
-      west_share <= f_pixel.share;
+    if (h1_pixel.live && h1_pixel.column == 9'd0) begin
+      west_preview <= h1_pixel.preview;
+      west_share <= h1_pixel.share;
     end
-    if (f_pixel.live && f_pixel.column == 9'(LAST)) begin
-      east_preview <= f_pixel.preview;
-      east_share <= f_pixel.share;
+    if (h1_pixel.live && h1_pixel.column == 9'(LAST)) begin
+      east_preview <= h1_pixel.preview;
+      east_share <= h1_pixel.share;
     end
 
     // boundary correction of the held edge pixels
@@ -717,8 +744,7 @@ module ffc_stage
     end
   end
 
-  assign edge_room_up = room(edge_pixel, edge_neighbour, edge_limit, 1'b1);
-  assign edge_room_down = room(edge_pixel, edge_neighbour, edge_limit, 1'b0);
+  assign {edge_room_up, edge_room_down} = rooms(edge_pixel, edge_neighbour, edge_limit);
 
   always_ff @(posedge clk) begin
     if (edge_inner && !edge_east) begin
@@ -760,22 +786,23 @@ module ffc_stage
   end
 
   always_ff @(posedge clk) begin
+    term_t difference;
     term_t excess;
     logic  upward;
     if (boundary_go) begin
       // west pair: the neighbour's column 479 is the left pixel
-      upward = neighbour_west_value < stored[0].value;
-      excess = upward ? term_t'(stored[0].value) - term_t'(neighbour_west_value) - th
-                      : term_t'(neighbour_west_value) - term_t'(stored[0].value) - th;
+      difference = term_t'(stored[0].value) - term_t'(neighbour_west_value);
+      upward = difference > 0;
+      excess = (upward ? difference : -difference) - th;
       west_half <= (stored[0].left && excess > 0) ? excess >>> 1 : '0;
       west_other <= upward ? term_t'(neighbour_west_up) : term_t'(neighbour_west_down);
       west_own <= upward ? term_t'(edge_west_down) : term_t'(edge_west_up);
       boundary_west_up <= upward;
 
       // east pair: the own column 479 is the left pixel
-      upward = last_column.value < neighbour_east_value;
-      excess = upward ? term_t'(neighbour_east_value) - term_t'(last_column.value) - th
-                      : term_t'(last_column.value) - term_t'(neighbour_east_value) - th;
+      difference = term_t'(neighbour_east_value) - term_t'(last_column.value);
+      upward = difference > 0;
+      excess = (upward ? difference : -difference) - th;
       east_half <= (last_column.right && excess > 0) ? excess >>> 1 : '0;
       east_other <= upward ? term_t'(neighbour_east_down) : term_t'(neighbour_east_up);
       east_own <= upward ? term_t'(edge_east_up) : term_t'(edge_east_down);

@@ -94,6 +94,17 @@ are after synthesis, and area is the placed standard-cell area.
      - not recorded
      - 40,227
      - ``stripe_s2.rst``
+   * - stripe-s2-loops
+     - partition, S = 2
+     - detailed placement
+     - -0.273
+     - -11.26
+     - -0.657
+     - 3,133
+     - not routed
+     - 607,258
+     - 34,892
+     - ``stage_timing.rst``
 
    * - top-s2
      - top, S = 2

@@ -33,7 +33,7 @@ ci-bench-ffc_stripe:
 	$(call signoff_step,signoff/ffc_stripe.toml --only lock$(comma)design$(comma)bench,bench-ffc_stripe)
 
 ci-bench-mahogany_ffc:
-	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench,bench-mahogany_ffc)
+	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(THREADS),bench-mahogany_ffc)
 
 ci-early-ffc_stripe: build/ffc_stripe/6_place.odb
 	$(call signoff_step,signoff/ffc_stripe.toml --early build/ffc_stripe/6_place.odb,early-ffc_stripe)

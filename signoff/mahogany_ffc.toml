@@ -76,3 +76,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ffc_ahb_regs"
+text = ["default: ahb_hrdata"]
+reason = "data_hit is set only for word addresses 0 to 6, so the read multiplexer never sees word 7"
+
+[[coverage.exclude]]
+module = "ffc_elastic_buffer"
+text = ["default: state_next = DRAINING"]
+reason = "state is reset to DRAINING and loaded only with its three named codes, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "ffc_lane_capture"
+text = ["default: state <= STOPPED"]
+reason = "state is reset to STOPPED and loaded only with its three named codes, so the fourth code never occurs"
+
+# FAULTS
+# Registers that ignore ahb_hready take the held transfer early and write another slave's data.
+[[fault]]
+name = "hready_ignored"
+build = "sed -i -e 's/ & ahb_hready;$/;/' -e 's/end else if (ahb_hready) begin/end else begin/' rtl/ffc_ahb_regs.sv"
+fails = "bench:run/test=ahb"

@@ -538,6 +538,25 @@ module ffc_tb;
     ahb_write_sized(address, word, 3'd1);
   endtask
 
+  // Another slave holds ahb_hready low for the given cycles and drives its write data of
+  // all ones, which must not reach the register.
+  task automatic ahb_write_waited(input logic [11:0] address, input logic [31:0] data, input int waits);
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_hready = 1'b0;
+    ahb_hwdata = 32'hFFFF_FFFF;
+    ahb_address(address, 1'b1, 3'd2);
+    repeat (waits) @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_hready = 1'b1;
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_idle();
+    ahb_hwdata = data;
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+  endtask
+
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
     @(posedge ahb_hclk);
     #(AHB_DELAY_NS);
@@ -733,7 +752,8 @@ module ffc_tb;
     real ppm [STRIPES] = '{50.0, -260.0, 170.0, -20.0};
     real skew [STRIPES] = '{-1.0, 2.0, 0.5, -3.0};
     string names [$] = '{"rows_alike", "held_boundary", "held_all_boundaries", "steps_beside_boundary",
-                         "boundary_pairs", "near_threshold", "far_small", "far_large", "every_boundary"};
+                         "boundary_pairs", "near_threshold", "far_small", "far_large", "far_fine",
+                         "every_boundary"};
     set_lanes(ppm, skew);
     start_up();
     run_fields(names);
@@ -886,8 +906,8 @@ module ffc_tb;
     ahb_write(ERROR, 32'h0000_1000);
     ahb_check(ERROR, 32'h0000_4000, "ERROR after clearing LANE_RESET[0]");
     check_irq(1'b1, "ahb_irq with LANE_RESET[2] still set");
-    ahb_write(ERROR, 32'h0);
-    ahb_check(ERROR, 32'h0000_4000, "ERROR after writing zero");
+    ahb_write_waited(ERROR, 32'h0, 2);
+    ahb_check(ERROR, 32'h0000_4000, "ERROR after writing zero through wait states");
     ahb_write_byte(ERROR + 12'd1, 8'h40);
     ahb_check(ERROR, 32'h0, "ERROR after a byte write to clear LANE_RESET[2]");
     check_irq(1'b0, "ahb_irq after clearing");

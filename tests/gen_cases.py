@@ -233,6 +233,7 @@ def cases():
     table["near_threshold"] = (near_threshold_field(16, 4, 100), 0x190, 0x190)
     table["far_small"] = (far_field(22, 4, 160), 0x020, 0x010)
     table["far_large"] = (far_field(23, 4, 300), 0x5DC, 0x0A0)
+    table["far_fine"] = (far_field(44, 3, 40), 0x080, 0x004)
     table["every_boundary"] = (every_boundary(24, 6, 80), 0x140, 0x0C8)
     settings_rows = mixed_field(17, 6, 100)
     table["settings_first"] = (settings_rows, 0x190, 0x190)

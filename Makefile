@@ -48,13 +48,17 @@ endef
 
 define level_rules
 B_$(1) := build/$(1)
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) gpl-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 scan-$(1): build/$(1)/3_scan.odb
 pdn-$(1): build/$(1)/4_pdn.odb
 gpl-$(1): build/$(1)/5_gpl.odb
 place-$(1): build/$(1)/6_place.odb build/$(1)/6_place.png build/$(1)/6_place.grt.log
+cts-$(1): build/$(1)/7_cts.odb
+grt-$(1): build/$(1)/8_grt.odb
+route-$(1): build/$(1)/9_route.odb
+gds-$(1): build/$(1)/final.gds build/$(1)/final.png
 
 # SYNTHESIS
 build/$(1)/1_synth.stamp: $$(RTL_FILES_$(1)) $$(foreach block,$$(BLACKBOXES_$(1)),$$(RTL_FILES_$$(block))) \
@@ -107,12 +111,56 @@ build/$(1)/5_gpl.odb: build/$(1)/5_gpl.stamp
 	  flow/gpl.tcl 2>&1 | tee build/$(1)/5_gpl.log
 
 # DETAILED PLACEMENT
-build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb flow/place.tcl $$(COMMON) FORCE
+build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb flow/place.tcl flow/stitch.tcl flow/repair.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/6_place.odb: build/$(1)/6_place.stamp
 	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
 	  flow/place.tcl 2>&1 | tee build/$(1)/6_place.log
+
+# CLOCK TREE
+build/$(1)/7_cts.stamp: build/$(1)/6_place.odb flow/cts.tcl flow/repair.tcl flow/legalize.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/cts.tcl 2>&1 | tee build/$(1)/7_cts.log
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+build/$(1)/8_grt.stamp: build/$(1)/7_cts.odb flow/grt.tcl flow/routed.tcl flow/repair.tcl flow/legalize.tcl $$(COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/8_grt.odb: build/$(1)/8_grt.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/grt.tcl 2>&1 | tee build/$(1)/8_grt.log
+
+# FILL AND DETAILED ROUTE
+build/$(1)/9_route.stamp: build/$(1)/8_grt.odb flow/route.tcl $$(COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/9_route.odb: build/$(1)/9_route.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/route.tcl 2>&1 | tee build/$(1)/9_route.log
+
+# HAND-OFF VIEWS
+build/$(1)/final.stamp: build/$(1)/9_route.odb flow/final.tcl $$(COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/final.odb: build/$(1)/final.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/final.tcl 2>&1 | tee build/$(1)/final.log
+
+build/$(1)/final.v build/$(1)/final.def: build/$(1)/final.odb
+	@test -s $$@
+
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(foreach block,$$(BLACKBOXES_$(1)),build/$$(block)/final.gds)
+	DESIGN=$(1) BUILD_DIR=build/$(1) HARD_BLOCKS="$$(BLACKBOXES_$(1))" klayout -b -zz -r flow/gds.py \
+	  2>&1 | tee build/$(1)/final.gds.log
+	@test -s $$@
+
+build/$(1)/final.png: build/$(1)/final.odb flow/image.tcl
+	ODB=final.odb DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init \
+	  -threads $$(THREADS) flow/image.tcl 2>&1 | tee build/$(1)/final.image.log
 
 build/$(1)/6_place.grt.log: build/$(1)/6_place.odb flow/congestion.tcl
 	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
@@ -120,15 +168,19 @@ build/$(1)/6_place.grt.log: build/$(1)/6_place.odb flow/congestion.tcl
 	mv $$@.new $$@
 
 build/$(1)/6_place.png: build/$(1)/6_place.odb flow/image.tcl
-	DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
-	  flow/image.tcl 2>&1 | tee build/$(1)/6_place.image.log
+	ODB=6_place.odb DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init \
+	  -threads $$(THREADS) flow/image.tcl 2>&1 | tee build/$(1)/6_place.image.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION ABSTRACT
 # One corner a session, because a session with several corners writes the slow clock-to-output into every view.
 # SIGNOFF_MODE holds test_mode and scan_en at 0 as in sign-off. The flow SDC leaves them free for placement and repair.
-build/ffc_stripe/abstract.stamp: build/ffc_stripe/6_place.odb build/ffc_stripe/func.sdc flow/abstract.tcl $(COMMON) FORCE
+# CI writes them from the placed partition, and ABSTRACT_SOURCE=7_cts.odb lets the top start before routing ends.
+ABSTRACT_SOURCE ?= final.odb
+export ABSTRACT_ODB := $(ABSTRACT_SOURCE)
+
+build/ffc_stripe/abstract.stamp: build/ffc_stripe/$(ABSTRACT_SOURCE) build/ffc_stripe/func.sdc flow/abstract.tcl $(COMMON) FORCE
 	$(stamp)
 
 build/ffc_stripe/ffc_stripe.lef: build/ffc_stripe/abstract.stamp

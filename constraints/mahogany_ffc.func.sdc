@@ -95,6 +95,13 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_fabric_sync.u_*/RESET_B]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# PARTITION CORE RESET INTO THE LANE SIDE
+# Each partition also takes its core reset into the reset synchronizer on the lane side
+# of its elastic buffer, which releases it on the lane clock. The partition's view shows
+# that as a lane-clock check. One core period bounds the fan-out register's path there.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
+
 # LANE RESETS
 # Asynchronous, synchronized inside each partition. The partition bounds its own
 # part from the pin, and the top keeps the route across the north strip to 4 ns.

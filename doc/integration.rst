@@ -133,10 +133,14 @@ are set in the flow's floorplan settings.
 Power
 -----
 
-Our grid ends on TopMetal1, with straps over the whole die. TopMetal2 is left
-free for the chip grid. The chip grid drops onto our TopMetal1 at fixed points,
-and those points are also the supply sources that sign-off uses for the IR-drop
-check. They are not fixed yet and will be stated here.
+Our grid ends on TopMetal1, with upright straps over the whole die (4 um wide,
+each net on a 60.48 um pitch, the two nets interleaved). TopMetal2 is left free for the chip
+grid. We take the chip's TopMetal2 straps to run east to west every 150 um,
+starting 75 um above the die's south edge, and to drop onto every TopMetal1 strap
+of their own net that they cross. Those crossings are the feed points, and
+sign-off uses them as the supply sources for the IR-drop check (the ``[power]``
+table of ``signoff/mahogany_ffc.toml``, written by ``scripts/power_sources.py``
+from the top's grid). A chip grid with fewer drops must be checked again.
 
 The block uses the whole 3% static drop per rail, measured from those points
 (1.5% in the top and 1.5% in each partition). Any drop in the chip grid above
@@ -172,9 +176,10 @@ Hand-off views
      - chip constraints for both modes
      - ``constraints/mahogany_ffc.func.sdc``, ``constraints/mahogany_ffc.shift.sdc``
 
-At present the Makefile builds both levels through placement (``make place``) and
-the partition's placed abstract (``make abstract``), a LEF and one Liberty view
-per corner, which the top uses. The top-level views come from the routing and
-hand-off stages, which are not yet in the flow. Until then no view of the top is
-available. Timing figures from the partition's placed abstract rest on placement
-parasitics and are estimates.
+``make gds-LEVEL`` builds a level through routing to ``build/LEVEL/final.gds``,
+with ``final.odb``, ``final.v`` and ``final.def`` beside it. The partition's
+abstract (``make abstract``), a LEF and one Liberty view per corner written in a
+session of its own, comes from the routed partition with the kit's extraction
+rules. Parasitics of either level in SPEF are written by the sign-off run
+(``build/signoff/LEVEL/parasitics``). Views of the top as a block are not built
+yet.

@@ -546,19 +546,21 @@ Each partition is 979.20 x 1682.10 um and has:
 - a north band 150 um deep with lane capture, the elastic buffer and the line
   control, next to its north-edge pins (the lane clock tree stays in it),
 - on the west, a column of three SRAMs, unrotated with pins south, each above an
-  interface band that holds its address, data and read flip-flops, the hold buffers
-  and part of its unit's datapath,
-- on the east, a logic column 268.5 um wide with the rest of each unit's datapath
-  beside its own SRAM. The detector is at the south end and the last stage at the
+  interface band across the partition that holds its unit, the SRAM's address,
+  data and read flip-flops and hold buffers among them,
+- on the east, a logic column 268.5 um wide beside the SRAMs, which carries the
+  wires between units. The detector is at the south end and the last stage at the
   north end, next to the formatter.
 
 The SRAMs block Metal1 to Metal4, and Metal5 over them carries supply straps, so
 signals cross a partition from north to south only in the logic column. Each
-unit's region is sized from its synthesized area at no more than 65% local
-density. The regions are drawn for the floorplan check but do not bind the
-placer, because regions made of several boxes made global placement diverge or
-legalization move cells by about 114 um (``runs/fences.rst``). Signals use Metal1
-to Metal5, our grid TopMetal1, and TopMetal2 belongs to the chip.
+unit is fenced in its interface band, one rectangle across the core below its
+SRAM, sized to hold the whole unit at no more than 65% local density after 15%
+growth. The rest of the netlist is fenced in the north band. The column beside
+each SRAM lies outside every fence and holds only the clock tree, repair buffers
+and the nets between units, so no unit's own nets cross an SRAM row
+(``runs/bands.rst``). Signals use Metal1 to Metal5, our grid TopMetal1, and
+TopMetal2 belongs to the chip.
 
 Outline
 ~~~~~~~

@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
+set source_odb [expr {[info exists ::env(ABSTRACT_ODB)] ? $::env(ABSTRACT_ODB) : "final.odb"}]
 
 read_views [list $corner]
-read_db $build/6_place.odb
+read_db $build/$source_odb
 
 # The views are written without the SDC's driving cells, which would add the input driver into every arc.
 set source [open $build/func.sdc]
@@ -12,9 +13,18 @@ set sdc $build/abstract.sdc
 set target [open $sdc w]
 puts -nonewline $target $text
 close $target
+set ::clock_tree_built [expr {$source_odb != "6_place.odb"}]
 read_sdc $sdc
 source $::env(FLOW_DIR)/rc.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# Extracted with the kit's rules once the block is routed, estimated before.
+if { [llength [[ord::get_db_block] getNets]] && $source_odb == "final.odb" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

@@ -161,9 +161,10 @@ proc unit_of { name } {
 }
 
 # Cells that the flow creates (new scan flops, ties, port and repair buffers) belong to no group, and the
-# fences keep them out. Each joins the unit its name names, else the group most of its neighbours are in,
-# else the north band.
-proc join_groups { } {
+# fences keep them out. Before global placement each joins the unit its name names, else the group most of
+# its neighbours are in, else the north band. Once cells are placed (by_location), each new cell joins the
+# fence that it stands in, and one in the logic column beside an SRAM stays free there.
+proc join_groups { { by_location 0 } } {
   set block [ord::get_db_block]
   if { ![llength $::units] || !$::unit_fences } {
     return
@@ -171,6 +172,13 @@ proc join_groups { } {
   set moves {}
   foreach inst [$block getInsts] {
     if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { $by_location } {
+      set owner [region_at $block $inst]
+      if { $owner != "" } {
+        lappend moves $inst $owner
+      }
       continue
     }
     set owner [unit_of [$inst getName]]
@@ -196,4 +204,52 @@ proc join_groups { } {
     [$block findGroup $owner] addInst $inst
   }
   puts "[expr {[llength $moves] / 2}] new cells joined the fences"
+}
+
+proc region_at { block inst } {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [$block getRegions] {
+    foreach bound [$region getBoundaries] {
+      if { $x >= [$bound xMin] && $x < [$bound xMax] && $y >= [$bound yMin] && $y < [$bound yMax] } {
+        return [$region getName]
+      }
+    }
+  }
+  return ""
+}
+
+# CLOCK ARRIVALS
+# Latest rising arrival at the slow corner, flip-flops and macro clock pins apart.
+proc report_clock_latency_summary { stage } {
+  set lines {}
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach kind {registers macros} {
+      set arrivals {}
+      foreach pin [get_pins -quiet [all_registers -clock $name -clock_pins]] {
+        set macro [get_property [get_cells -of_objects $pin] is_macro]
+        if { ($kind == "macros") != $macro } {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if { $arrival != "" && $arrival < 1e20 } {
+          lappend arrivals $arrival
+        }
+      }
+      if { ![llength $arrivals] } {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend lines [format "%-10s %-9s %5d pins  insertion min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
+        $name $kind [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  set file [open $::build/$stage.clock.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/6_place.odb
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/6_place.png
+read_db $build/$::env(ODB)
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/[file rootname $::env(ODB)].png

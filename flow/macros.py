@@ -58,7 +58,9 @@ def place_srams(design, tcl, setting, number, core, site_width, row_height):
     growth = number("growth")
     minimum_band = number("minimum_band")
     core_width = core[2] - core[0]
-    column_area = (core_width - sram_width - keepout) * (sram_height + 2 * keepout)
+    # With the fences enforced the logic column beside each SRAM holds no unit cells, so the bands hold all.
+    enforced = number("unit_fences") > 0
+    column_area = 0.0 if enforced else (core_width - sram_width - keepout) * (sram_height + 2 * keepout)
     members = {unit: [] for unit in units}
     for inst in block.getInsts():
         owner = unit_of(inst.getName(), units)
@@ -92,34 +94,23 @@ def place_srams(design, tcl, setting, number, core, site_width, row_height):
     tcl(f"cut_rows -halo_width_x {keepout} -halo_width_y {keepout}")
 
     # UNIT REGIONS
-    # Each fence holds its unit's interface band and as much of the logic column beside its SRAM as the
-    # unit needs at the density limit after growth.
-    # The global placer takes a fence with several boxes as its bounding box, which here covers the SRAMs,
-    # and legalization then moved cells 114 um on average. With unit_fences at 0 the regions are drawn
-    # and measured but hold no cells.
-    enforced = number("unit_fences") > 0
+    # Each unit is fenced in its interface band, one rectangle across the core below its SRAM. The global
+    # placer counts no macro inside a region, so a fence that takes in an SRAM gets cells placed over it,
+    # and legalization then moved them 79 um on average. The logic column beside each SRAM is left to the
+    # clock tree, repair buffers and the nets between units, which keeps each unit on its own side of the
+    # SRAMs and out of the column that all north-south wires share.
     boxes = {}
-    open_column = []
     for unit, floor, column, bottom, top in placed:
         if not members[unit]:
             sys.exit(f"region {unit} matches no cell")
-        cells = areas[unit]
-        need = cells * growth / density_limit
-        band_area = (core[2] - core[0]) * (bottom - floor)
-        height = max(0.0, min(top - bottom, (need - band_area) / (core[2] - column)))
-        height = min(top - bottom, snap_down(height + row_height - 1e-6, row_height, 0.0) if height else 0.0)
         boxes[unit] = [(core[0], floor, core[2], bottom)]
-        if height:
-            boxes[unit].append((column, bottom, core[2], bottom + height))
-        if bottom + height < top:
-            open_column.append((column, bottom + height, core[2], top))
         fence(block, unit, boxes[unit], members[unit], growth, density_limit, dbu, enforced)
 
     # NORTH BAND
-    # The rest of the netlist gets a fence of its own over the north band and the open parts of the logic
-    # column. Left free, it is drawn into the unit fences and the placer diverges.
+    # The rest of the netlist gets a fence of its own over the north band. Left free, it is drawn into
+    # the unit fences and the placer diverges.
     unit_floor = placed[-1][4]
-    boxes["north"] = [(core[0], unit_floor, core[2], core[3])] + open_column
+    boxes["north"] = [(core[0], unit_floor, core[2], core[3])]
     rest = [inst for inst in block.getInsts()
             if unit_of(inst.getName(), units) is None and not inst.getMaster().isBlock()]
     fence(block, "north", boxes["north"], rest, growth, density_limit, dbu, enforced)

@@ -1,7 +1,8 @@
 comma := ,
 CI_DIR := build/ci
 CI_STEPS := bench-ffc_stripe bench-mahogany_ffc gpl-ffc_stripe place-ffc_stripe flow-faults early-ffc_stripe \
-  abstract-ffc_stripe early-mahogany_ffc floorplan-ffc_stripe floorplan-fault model-properties model-fault
+  abstract-ffc_stripe early-mahogany_ffc floorplan-ffc_stripe floorplan-fault model-properties model-fault \
+  fourstate fourstate-fault scan-shift scan-shift-fault report-faults
 FLOORPLAN_CHECK = DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -python -exit -no_splash -threads $(THREADS) \
   scripts/check_floorplan.py $(2)
 
@@ -12,7 +13,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
+	  if $(MAKE) --no-print-directory ABSTRACT_SOURCE=6_place.odb ci-$$step; then \
 	    passed=$$((passed + 1)); echo "==== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "==== $$step FAILED"; \
@@ -33,7 +34,7 @@ ci-bench-ffc_stripe:
 	$(call signoff_step,signoff/ffc_stripe.toml --only lock$(comma)design$(comma)bench,bench-ffc_stripe)
 
 ci-bench-mahogany_ffc:
-	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(THREADS),bench-mahogany_ffc)
+	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage$(comma)faults -j $(THREADS),bench-mahogany_ffc)
 
 ci-early-ffc_stripe: build/ffc_stripe/6_place.odb
 	$(call signoff_step,signoff/ffc_stripe.toml --early build/ffc_stripe/6_place.odb,early-ffc_stripe)
@@ -92,3 +93,20 @@ ci-model-fault:
 	fi
 	@grep -m1 '^FAIL' $(CI_DIR)/model-fault.log
 	@echo "the property check rejected the full-share fault, as it must"
+
+# OWN SIMULATIONS AND REPORT SCRIPTS
+# The scan shift runs on the placed partition, whose chains are stitched, and each script is shown
+# rejecting its bad input.
+SIM_DIR ?= build/sim
+CI_SCAN_NETLIST := $(SIM_DIR)/ffc_stripe/6_place.v
+
+ci-fourstate: fourstate
+ci-fourstate-fault: fourstate-fault
+
+ci-scan-shift: $(CI_SCAN_NETLIST)
+	$(MAKE) --no-print-directory scan-shift-ffc_stripe NETLIST=$(CI_SCAN_NETLIST)
+
+ci-scan-shift-fault: $(CI_SCAN_NETLIST)
+	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(CI_SCAN_NETLIST)
+
+ci-report-faults: report-faults

@@ -155,8 +155,8 @@ if top == "ffc_stripe":
            f"{100 * utilization:.1f}% of core less macros ({cell_area:.0f} of {free:.0f} um2), target {100 * target:.0f}% +/- 5")
 
     # REGION DENSITY
-    # The unit fences are not enforced, so each region holds whatever cells the placer put
-    # there. Its density is their area over the region's area, whichever unit they belong to.
+    # Each region counts the cells placed in it, whichever unit they belong to, over its area
+    # less the SRAMs that it takes in.
     limit = number("unit_density_limit")
     units = setting("units").split()
     regions = {}
@@ -183,6 +183,13 @@ if top == "ffc_stripe":
                 break
     for name, boxes in regions.items():
         region_area = sum(area(rect) for rect in boxes)
+        for macro in macros:
+            box = macro.getBBox()
+            for rect in boxes:
+                width = min(rect.xMax(), box.xMax()) - max(rect.xMin(), box.xMin())
+                height = min(rect.yMax(), box.yMax()) - max(rect.yMin(), box.yMin())
+                if width > 0 and height > 0:
+                    region_area -= width * height / dbu ** 2
         used = sum(cell.getMaster().getWidth() * cell.getMaster().getHeight() for cell in inside[name]) / dbu ** 2
         density = used / region_area if region_area else float("inf")
         own = sum(1 for cell in inside[name] if owner(cell.getName()) == name)

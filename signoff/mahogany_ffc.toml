@@ -1,4 +1,4 @@
-include = "signoff/mahogany_ffc.limits.toml"
+include = ["signoff/mahogany_ffc.limits.toml", "signoff/mahogany_ffc.power.toml"]
 design = "designs/mahogany_ffc.json"
 
 [files]

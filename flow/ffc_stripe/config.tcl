@@ -17,7 +17,7 @@ set north_band 150.0
 set minimum_band 40.0
 set sram_keepout 6.0
 set unit_density_limit 0.65
-set unit_fences 0
+set unit_fences 1
 set growth 1.15
 set utilization_target 0.52
 
@@ -48,3 +48,8 @@ set signal_layers Metal2-Metal5
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# The SRAMs take core_clk from a buffer of the tree this many levels above the leaves.
+set sram_clock core_clk
+set sram_tap_lift 2

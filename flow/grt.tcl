@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/common.tcl
+set stage 8_grt.odb
+source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/legalize.tcl
+
+load_stage 7_cts.odb
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# PORT DIODES
+# Abstract views carry no antenna areas, so a net that crosses this block's edge is judged on one
+# side only. Each input gets a diode beside its first load, which covers the wire outside.
+set diode_master [[$block getDataBase] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set load ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set load [$iterm getInst]
+      break
+    }
+  }
+  if { $load == "" } {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master [$bterm getName]_diode]
+  lassign [$load getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+puts "$diodes port diodes"
+join_groups 1
+join_over_macros
+detailed_placement -max_displacement {800 400}
+connect_supplies
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 are derated most, because the cells' pins crowd them and detailed routing slows there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $build/8_grt.congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+report_timing_summary_routed 8_grt.before_repair
+global_route -start_incremental
+
+repair_design
+repair_setup 0.02
+repair_timing -hold -hold_margin 0.05
+join_groups 1
+join_over_macros
+detailed_placement -max_displacement {800 400}
+global_route -end_incremental -congestion_report_file $build/8_grt.incremental.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+join_groups 1
+join_over_macros
+detailed_placement -max_displacement {800 400}
+check_placement -verbose
+
+connect_supplies
+check_supplies
+estimate_parasitics -global_routing
+report_timing_summary_routed 8_grt
+report_clock_latency_summary 8_grt
+write_db $build/$stage

@@ -1,0 +1,145 @@
+# HIERARCHY REPORTS
+# Each sta session loads one corner of both levels and runs on one thread.
+STA ?= sta
+REPORTS ?= build/reports
+REPORT_JOBS ?= 4
+REPORT_LEVEL ?= mahogany_ffc
+REPORT_LIMITS ?= scripts/hierarchy_limits.tcl
+FINAL_mahogany_ffc ?= build/mahogany_ffc/final
+FINAL_ffc_stripe ?= build/ffc_stripe/final
+UTILIZATION_ODB ?= build/ffc_stripe/final.odb
+
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+TREE_RUNS := slow fast
+GRAY_RUNS := slow fast
+
+# One sta session: script, level, mode, corner, report. Its messages go beside the report.
+define sta_session
+	@mkdir -p $(dir $(5))
+	@rm -f $(5)
+	LEVEL=$(2) MODE=$(3) CORNER=$(4) REPORT=$(5) \
+	  TOP_NETLIST=$(FINAL_mahogany_ffc).v TOP_SPEF=$(FINAL_mahogany_ffc)_$(4).spef \
+	  PARTITION_NETLIST=$(FINAL_ffc_stripe).v PARTITION_SPEF=$(FINAL_ffc_stripe)_$(4).spef \
+	  SDC_DIR=constraints LIMITS=$(REPORT_LIMITS) CROSSINGS=signoff/ffc_stripe.toml PYTHON=$(PYTHON) \
+	  $(STA) -no_init -no_splash -exit scripts/$(1).tcl > $(basename $(5)).log 2>&1 \
+	  || { grep '^FAIL\|^ERROR\|^Error' $(basename $(5)).log | head -20; exit 1; }
+endef
+
+# Title, header and rows of every session's table, then every FAIL line. A session that wrote
+# no report fails here too.
+define join_reports
+	@{ echo "$(2)"; echo; \
+	  for file in $(3); do if test -s $$file; then head -n 1 $$file; break; fi; done; \
+	  for file in $(3); do test -s $$file && awk 'NR > 1 && /^$$/ { exit } NR > 1' $$file || true; done; \
+	  echo; \
+	  for file in $(3); do \
+	    if test -s $$file; then grep '^FAIL' $$file || true; else echo "FAIL  no report $$file, see its log"; fi; \
+	  done; } > $(1)
+	@cat $(1)
+endef
+
+# Runs the sessions side by side and carries on past a failed one, so every report is written.
+define run_sessions
+	@status=0; $(MAKE) --no-print-directory -k -j $(REPORT_JOBS) $(1) || status=1; \
+	$(MAKE) --no-print-directory $(2) || status=1; exit $$status
+endef
+
+.PHONY: flat-timing clock-tree-report gray-table utilization
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix clock-tree-,$(TREE_RUNS)) $(addprefix gray-table-,$(GRAY_RUNS))
+.PHONY: flat-timing-join clock-tree-join gray-table-join
+
+# FLAT TIMING
+flat-timing:
+	$(call run_sessions,$(addprefix flat-timing-,$(FLAT_RUNS)),flat-timing-join)
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	$(call sta_session,flat_timing,$(REPORT_LEVEL),$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(REPORTS)/flat_timing/$*.rpt)
+
+flat-timing-join:
+	$(call join_reports,$(REPORTS)/flat_timing.rpt,Flat timing of $(REPORT_LEVEL)$(comma) worst slack in ns by path group,$(foreach run,$(FLAT_RUNS),$(REPORTS)/flat_timing/$(run).rpt))
+	@! grep -q '^FAIL' $(REPORTS)/flat_timing.rpt
+
+# CLOCK TREES
+clock-tree-report:
+	$(call run_sessions,$(addprefix clock-tree-,$(TREE_RUNS)),clock-tree-join)
+
+clock-tree-slow clock-tree-fast: clock-tree-%:
+	$(call sta_session,clock_tree,$(REPORT_LEVEL),func,$*,$(REPORTS)/clock_tree/$*.rpt)
+
+clock-tree-join:
+	$(call join_reports,$(REPORTS)/clock_tree.rpt,Clock trees of $(REPORT_LEVEL)$(comma) nominal latency of the rising edge in ns,$(foreach run,$(TREE_RUNS),$(REPORTS)/clock_tree/$(run).rpt))
+	@! grep -q '^FAIL' $(REPORTS)/clock_tree.rpt
+
+# GRAY POINTERS
+gray-table:
+	$(call run_sessions,$(addprefix gray-table-,$(GRAY_RUNS)),gray-table-join)
+
+gray-table-slow gray-table-fast: gray-table-%:
+	$(call sta_session,gray_table,$(REPORT_LEVEL),func,$*,$(REPORTS)/gray_table/$*.txt)
+
+gray-table-join:
+	$(call join_reports,$(REPORTS)/gray_table.txt,Gray pointers of $(REPORT_LEVEL)$(comma) launch clock pin to first synchronizer D in ns,$(foreach run,$(GRAY_RUNS),$(REPORTS)/gray_table/$(run).txt))
+	@! grep -q '^FAIL' $(REPORTS)/gray_table.txt
+
+# UTILIZATION
+utilization:
+	@mkdir -p $(REPORTS)
+	FLOW_DIR=$(FLOW_DIR) LIMITS=$(REPORT_LIMITS) $(OPENROAD) -python -exit -no_splash \
+	  scripts/utilization.py $(UTILIZATION_ODB) $(REPORTS)/utilization.txt
+
+# BAD INPUTS
+# Each fault is built from the placed partition and timed alone with placement parasitics.
+# A fault passes only when its check fails with the message that names it.
+REPORT_FAULTS := $(REPORTS)/faults
+PLACED_PARTITION ?= build/ffc_stripe/6_place.odb
+
+.PHONY: report-faults flat-timing-fault clock-tree-fault gray-table-fault utilization-fault
+report-faults: flat-timing-fault clock-tree-fault gray-table-fault utilization-fault
+
+$(REPORT_FAULTS)/placed.odb: $(PLACED_PARTITION)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REPORT_FAULTS)/%.odb: $(PLACED_PARTITION) scripts/faults/%.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -python -exit -no_splash scripts/faults/$*.py $< $@
+
+$(REPORT_FAULTS)/%/ffc_stripe.v: $(REPORT_FAULTS)/%.odb scripts/estimated_views.tcl
+	DESIGN=ffc_stripe BUILD_DIR=$(@D) ODB=$< OUT_DIR=$(@D) $(OPENROAD) -no_init -exit \
+	  -threads $(REPORT_JOBS) scripts/estimated_views.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+
+# Fault name, the command that must fail, the message it must print.
+define expect_rejection
+	@if $(2) > $(REPORT_FAULTS)/$(1).log 2>&1; then \
+	  echo "fault $(1): the check passed a bad input"; exit 1; \
+	fi
+	@grep -m1 -E '$(3)' $(REPORT_FAULTS)/$(1).log | sed 's/^/fault $(1) rejected: /' | grep . \
+	  || { tail -5 $(REPORT_FAULTS)/$(1).log; echo "fault $(1): failed without the expected message"; exit 1; }
+endef
+
+# The partition alone, one corner: fault name, script, netlist, SPEF.
+fault_session = LEVEL=ffc_stripe MODE=func CORNER=slow REPORT=$(REPORT_FAULTS)/$(1).rpt \
+  PARTITION_NETLIST=$(3) PARTITION_SPEF=$(4) SDC_DIR=constraints LIMITS=$(REPORT_LIMITS) \
+  CROSSINGS=signoff/ffc_stripe.toml PYTHON=$(PYTHON) $(STA) -no_init -no_splash -exit scripts/$(2).tcl
+
+# A cell whose view is missing, a missing SPEF, and a SPEF without the net of Gray read bit 0.
+flat-timing-fault: $(REPORT_FAULTS)/placed/ffc_stripe.v
+	sed 's/^ sg13g2_sdfrbpq_1 \\u_buffer\.read_gray\[0\]_reg / sg13g2_sdfrbpq_9 \\u_buffer.read_gray[0]_reg /' \
+	  $< > $(REPORT_FAULTS)/unknown_cell.v
+	@grep -q sg13g2_sdfrbpq_9 $(REPORT_FAULTS)/unknown_cell.v
+	awk '/^\*D_NET / { skip = ($$2 == "u_buffer.g_read_gray\\[0\\].u_sync.d") } !skip' \
+	  $(REPORT_FAULTS)/placed/ffc_stripe_slow.spef > $(REPORT_FAULTS)/missing_net.spef
+	@! cmp -s $(REPORT_FAULTS)/placed/ffc_stripe_slow.spef $(REPORT_FAULTS)/missing_net.spef
+	$(call expect_rejection,unknown_cell,$(call fault_session,unknown_cell,flat_timing,$(REPORT_FAULTS)/unknown_cell.v,$(REPORT_FAULTS)/placed/ffc_stripe_slow.spef),unlinked instances.*read_gray\[0\]_reg)
+	$(call expect_rejection,absent_spef,$(call fault_session,absent_spef,flat_timing,$<,$(REPORT_FAULTS)/absent.spef),missing input files.*absent\.spef)
+	$(call expect_rejection,missing_net,$(call fault_session,missing_net,flat_timing,$<,$(REPORT_FAULTS)/missing_net.spef),loaded nets without parasitics.*read_gray\[0\]_reg/Q)
+
+clock-tree-fault: $(REPORT_FAULTS)/delay_lane_clock/ffc_stripe.v
+	$(call expect_rejection,delay_lane_clock,$(call fault_session,delay_lane_clock,clock_tree,$<,$(<D)/ffc_stripe_slow.spef),FAIL  lane_clk insertion .* at u_buffer\.u_capture\.write_pointer\[3\]_reg/CLK)
+
+gray-table-fault: $(REPORT_FAULTS)/move_gray_launch/ffc_stripe.v
+	$(call expect_rejection,move_gray_launch,$(call fault_session,move_gray_launch,gray_table,$<,$(<D)/ffc_stripe_slow.spef),FAIL  ffc_stripe read spread .* bit 2 at)
+
+utilization-fault: $(REPORT_FAULTS)/crowd_partition.odb
+	$(call expect_rejection,crowd_partition,FLOW_DIR=$(FLOW_DIR) LIMITS=$(REPORT_LIMITS) $(OPENROAD) -python -exit -no_splash \
+	  scripts/utilization.py $< $(REPORT_FAULTS)/crowd_partition.txt,FAIL  utilization .* above)

@@ -1,0 +1,63 @@
+SIM_DIR ?= build/sim
+FOURSTATE_FAULT := $(SIM_DIR)/fourstate-fault
+SCAN_FAULT := $(SIM_DIR)/scan-shift-fault
+SCAN_NETLIST_ffc_stripe := build/ffc_stripe/final.v
+SCAN_NETLIST_mahogany_ffc := build/mahogany_ffc/final.v build/ffc_stripe/final.v
+
+.PHONY: fourstate fourstate-fault scan-shift-fault $(addprefix scan-shift-,$(LEVELS))
+
+# FOUR-STATE RESET CHECK
+fourstate:
+	$(PYTHON) -B scripts/fourstate.py --design designs/mahogany_ffc.json --out $(SIM_DIR)/fourstate
+
+# The reset of field timing's flushing register is dropped from a copy of the RTL.
+# STATUS.FLUSHING then stays unknown, and the check must say so.
+fourstate-fault:
+	@rm -rf $(FOURSTATE_FAULT)
+	@mkdir -p $(FOURSTATE_FAULT)
+	@cp -r rtl $(FOURSTATE_FAULT)/rtl
+	@sed -i "0,/^      flushing <= 1'b0;/{//d}" $(FOURSTATE_FAULT)/rtl/ffc_field_timing.sv
+	@! cmp -s rtl/ffc_field_timing.sv $(FOURSTATE_FAULT)/rtl/ffc_field_timing.sv \
+	  || { echo "the fault did not change ffc_field_timing.sv"; exit 1; }
+	@if $(PYTHON) -B scripts/fourstate.py --design designs/mahogany_ffc.json --root $(FOURSTATE_FAULT) \
+	    --out $(FOURSTATE_FAULT)/sim > $(FOURSTATE_FAULT)/fourstate.log 2>&1; then \
+	  cat $(FOURSTATE_FAULT)/fourstate.log; echo "the four-state check passed RTL without the reset of flushing"; exit 1; \
+	fi
+	@grep -m1 '^UNKNOWN' $(FOURSTATE_FAULT)/fourstate.log \
+	  || { cat $(FOURSTATE_FAULT)/fourstate.log; echo "the four-state check failed without reporting an unknown"; exit 1; }
+	@echo "the four-state check rejected RTL without the reset of flushing, as it must"
+
+# NETLISTS OF SAVED STAGES
+# For example build/sim/ffc_stripe/3_scan.v, until the flow writes final.v.
+$(SIM_DIR)/%.v: build/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(OPENROAD) -exit -no_init -no_splash scripts/write_netlist.tcl
+
+# SCAN SHIFT
+# NETLIST takes a list, the top's netlist first and then those of its partitions.
+# UNSTITCHED=1 accepts flops whose scan input is still their own output.
+scan_shift = $(PYTHON) -B scripts/scan_shift.py --design designs/$(1).json --out $(2) --threads $(THREADS) \
+  $(if $(UNSTITCHED),--allow-unstitched) $(3)
+
+define scan_shift_rule
+scan-shift-$(1): $$(or $$(NETLIST),$$(SCAN_NETLIST_$(1)))
+	$$(call scan_shift,$(1),$$(SIM_DIR)/scan-shift-$(1),$$^)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+# Chain 0 of the partition is broken in its middle flop. A lost scan enable must fail the
+# shift itself, and a scan input tied low must stop the trace of the chain.
+define scan_fault
+	$(PYTHON) -B tests/faults/scan_netlist.py --design designs/ffc_stripe.json $(1) $< $(SCAN_FAULT)/$(1).v
+	@if $(call scan_shift,ffc_stripe,$(SCAN_FAULT)/$(1),$(SCAN_FAULT)/$(1).v) > $(SCAN_FAULT)/$(1).log 2>&1; then \
+	  cat $(SCAN_FAULT)/$(1).log; echo "the scan shift check passed the fault $(1)"; exit 1; \
+	fi
+	@grep -m1 '$(2)' $(SCAN_FAULT)/$(1).log \
+	  || { cat $(SCAN_FAULT)/$(1).log; echo "the scan shift check missed the fault $(1)"; exit 1; }
+	@echo "the scan shift check rejected the fault $(1), as it must"
+endef
+
+scan-shift-fault: $(or $(NETLIST),$(SCAN_NETLIST_ffc_stripe))
+	@mkdir -p $(SCAN_FAULT)
+	$(call scan_fault,enable,^chain 0 .* FAIL)
+	$(call scan_fault,data,^FAIL chain 0 stops)

@@ -1,0 +1,45 @@
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from scan_chains import ScanGraph, kit_liberty, read_liberty, read_netlists  # noqa: E402
+
+# The middle flop of chain 0 loses its scan enable (it then loads D while shifting)
+# or its scan data (the chain is cut there).
+PINS = {"enable": "SCE", "data": "SCD"}
+
+parser = argparse.ArgumentParser(description="Write a copy of a netlist with one scan chain broken.")
+parser.add_argument("--design", required=True)
+parser.add_argument("mode", choices=sorted(PINS))
+parser.add_argument("netlist")
+parser.add_argument("copy")
+arguments = parser.parse_args()
+
+design = json.loads(Path(arguments.design).read_text())
+cells = {}
+for path in kit_liberty(design):
+    read_liberty(path, cells)
+chains = ScanGraph(read_netlists([arguments.netlist]), design["top"], cells).trace()[0]
+if chains[0].error or not chains[0].flops:
+    sys.exit(f"chain 0 is already broken: {chains[0].error}")
+flop = chains[0].flops[len(chains[0].flops) // 2]
+if "/" in flop.name:
+    sys.exit(f"{flop.name} is not in the netlist's top module")
+
+text = Path(arguments.netlist).read_text()
+escaped = re.search(r"[^A-Za-z0-9_$]", flop.name) is not None
+instance = re.escape("\\" + flop.name) + r"\s" if escaped else re.escape(flop.name) + r"\b"
+start = re.search(r"(?m)^\s*" + re.escape(flop.cell.name) + r"\s+" + instance, text)
+if start is None:
+    sys.exit(f"no instance {flop.name} in {arguments.netlist}")
+end = text.index(");", start.end())
+pin = PINS[arguments.mode]
+statement, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}(1'b0)", text[start.start():end])
+if count != 1:
+    sys.exit(f"{flop.name} has {count} {pin} connections")
+Path(arguments.copy).write_text(text[:start.start()] + statement + text[end:])
+print(f"{arguments.copy}: {flop.name} ({flop.cell.name}) has {pin} tied low, "
+      f"flop {len(chains[0].flops) // 2 + 1} of {len(chains[0].flops)} in chain 0")

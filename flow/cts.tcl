@@ -114,6 +114,59 @@ proc tap_srams { sram_clock_pins } {
 if { [llength $sram_clock_pins] } {
   tap_srams $sram_clock_pins
 }
+
+# PARTITION TRUNK
+# The tree builder leaves the partitions' clock pins up to 1 ns apart, the near ones early, and then
+# delays the top's registers to the latest. Buffers ahead of each early pin bring every partition to
+# the latest arrival at the slow corner, so the flops of all levels clock together.
+proc balance_blocks { clock step } {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm $clock]
+    set arrival [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]
+    lappend pins [list $iterm $arrival]
+  }
+  if { ![llength $pins] } {
+    return
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+  set master [[$block getDataBase] findMaster sg13g2_buf_4]
+  foreach pin $pins {
+    lassign $pin iterm arrival
+    set count [expr {int(round(($latest - $arrival) / $step))}]
+    set name [[$iterm getInst] getName]
+    puts [format "%s/%s at %.3f ns of %.3f, %d trunk buffers" $name $clock $arrival $latest $count]
+    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set net [$iterm getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master ${name}_trunk_${index}_buffer]
+      $buffer setLocation [$box xMin] [expr {[$box yMax] + 2000}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_trunk_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+    }
+    if { $count } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  unset_propagated_clock [all_clocks]
+}
+
+if { [llength $hard_blocks] } {
+  balance_blocks core_clk $trunk_step
+  connect_supplies
+  detailed_placement -max_displacement {800 400}
+}
 connect_supplies
 
 # TIMING REPAIR

@@ -11,6 +11,18 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# FENCES
+# Every cell is placed by now, so the fences are taken off. The diodes and buffers that repair adds
+# from here on go to the free site nearest their net, which the legalizer could not reach across a
+# fence for a gate deep in a band.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+set unit_fences 0
+
 # PORT DIODES
 # Abstract views carry no antenna areas, so a net that crosses this block's edge is judged on one
 # side only. Each input gets a diode beside its first load, which covers the wire outside.
@@ -49,7 +61,9 @@ connect_supplies
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build/8_grt.congestion.rpt -verbose
+# A few overflowing edges are left to detailed routing, and the report lists them.
+global_route -congestion_iterations 50 -congestion_report_file $build/8_grt.congestion.rpt -verbose \
+  -allow_congestion
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
@@ -62,13 +76,12 @@ repair_timing -hold -hold_margin 0.05
 join_groups 1
 join_over_macros
 detailed_placement -max_displacement {800 400}
-global_route -end_incremental -congestion_report_file $build/8_grt.incremental.rpt
+global_route -end_incremental -congestion_report_file $build/8_grt.incremental.rpt -allow_congestion
 
 # ANTENNAS
+# The repair places its diodes on free sites itself. Each then joins the fence it stands in.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 join_groups 1
-join_over_macros
-detailed_placement -max_displacement {800 400}
 check_placement -verbose
 
 connect_supplies

@@ -49,3 +49,7 @@ set signal_layers Metal2-Metal5
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# Delay of one sg13g2_buf_4 of the partition trunk with its short net, slow corner
+set trunk_step 0.12

@@ -252,8 +252,10 @@ Error recovery
 After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERRUN``,
 lane reset or core reset, the core empties all four lane buffers, drops the field
 in progress, and every lane discards words until its next field start. Processing
-resumes at the first field start that all four lanes present within the skew window
-while ``CONTROL.ENABLE`` is 1. Rows already inside the pixel path are still sent, so
+resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` is 1.
+A field start seen on only some lanes is dropped without an error when the core
+cannot take a field, and otherwise held until the late lanes present it or the early
+lanes overflow. Rows already inside the pixel path are still sent, so
 an output field can end early, but a line on the output is never a mix of two input lines.
 
 Resets

@@ -22,6 +22,7 @@ module ffc_deskew
   input  logic        flush_wanted,          // a flush line is due
   input  logic        field_busy,            // a field or its closing flush is under way
   input  logic        field_accept,
+  input  logic        field_wanted,
   output logic        field_seen,            // all four lanes show a field start
   output logic [3:0]  lanes_ready,
   output logic [3:0]  lanes_first,
@@ -99,11 +100,13 @@ module ffc_deskew
 
   // LINES OUTSIDE A FIELD
   // Between fields, and while an error flush drains, a line that cannot be
-  // used is dropped by a buffer flush without raising an error.
+  // used is dropped by a buffer flush without raising an error. A field start
+  // that the core would take is kept past the window instead, so a lane that
+  // is too late overflows the buffers of the early lanes and is reported.
   assign window_expired = window_count == SKEW_BITS'(SKEW_CYCLES - 1);
   assign stray_line = |(lanes_ready & ~lanes_first);
   assign discard = ~field_busy & (|lanes_ready)
-                 & (stray_line | (window_expired & ~field_seen) | (field_seen & ~field_accept));
+                 & (stray_line | (window_expired & ~field_seen & ~field_wanted) | (field_seen & ~field_accept));
   assign flush_buffers = abort | discard;
 
   // COUNTERS

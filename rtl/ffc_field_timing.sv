@@ -25,6 +25,7 @@ module ffc_field_timing
   input  logic        spacing_clear,
   input  logic        abort,
   output logic        field_accept,
+  output logic        field_wanted,          // a field start seen now would be taken
   output logic        field_open,
   output logic        flush_wanted,
   output logic        field_busy,
@@ -66,7 +67,8 @@ module ffc_field_timing
   // A field start that arrives with a new copy is decided by the new CONTROL.ENABLE.
   assign enable_next = copy_arrived ? copy_enable : active_enable;
   assign apply = field_seen & idle & copy_arrived;
-  assign field_accept = field_seen & idle & enable_next & ~abort;
+  assign field_wanted = idle & enable_next;
+  assign field_accept = field_seen & field_wanted & ~abort;
 
   assign rows_next = {1'b0, rows_released} + 12'd1;
   assign last_row = rows_next >= {1'b0, active_field_lines};

@@ -100,6 +100,7 @@ module mahogany_ffc (
   logic [11:0]      cfg_threshold_v;
   logic             field_seen;
   logic             field_accept;
+  logic             field_wanted;
   logic             field_open;
   logic             flush_wanted;
   logic             field_busy;
@@ -408,6 +409,7 @@ module mahogany_ffc (
     .flush_wanted     (flush_wanted),
     .field_busy       (field_busy),
     .field_accept     (field_accept),
+    .field_wanted     (field_wanted),
     .field_seen       (field_seen),
     .lanes_ready      (lanes_ready),
     .lanes_first      (lanes_first),
@@ -440,6 +442,7 @@ module mahogany_ffc (
     .spacing_clear    (spacing_clear),
     .abort            (abort),
     .field_accept     (field_accept),
+    .field_wanted     (field_wanted),
     .field_open       (field_open),
     .flush_wanted     (flush_wanted),
     .field_busy       (field_busy),

@@ -99,3 +99,9 @@ reason = "state is reset to STOPPED and loaded only with its three named codes, 
 name = "hready_ignored"
 build = "sed -i -e 's/ & ahb_hready;$/;/' -e 's/end else if (ahb_hready) begin/end else begin/' rtl/ffc_ahb_regs.sv"
 fails = "bench:run/test=ahb"
+
+# A field start that the core would take is dropped at the end of the skew window, with no error.
+[[fault]]
+name = "late_lane_dropped"
+build = "sed -i 's/ & ~field_wanted)/)/' rtl/ffc_deskew.sv"
+fails = "bench:run/test=lane_errors"

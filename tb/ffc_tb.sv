@@ -11,6 +11,7 @@ module ffc_tb;
   localparam int FABRIC_RESET_CYCLES = 3;
   localparam real AHB_DELAY_NS = 2.0;
   localparam int BLANK_LINES = STAGES + 1;
+  localparam real LATE_WORDS = 20.0;       // lane offset of a late lane, well past the skew allowed
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] THRESHOLD = 12'h004;
@@ -113,7 +114,7 @@ module ffc_tb;
 
   line_job_t lane_jobs [STRIPES][$];
 
-  typedef enum {FAULT_NONE, FAULT_NO_LINE_MARKER, FAULT_STOP, FAULT_VALID_GAP} fault_t;
+  typedef enum {FAULT_NONE, FAULT_NO_LINE_MARKER, FAULT_STOP, FAULT_VALID_GAP, FAULT_LATE} fault_t;
 
   // OUTPUT CHECKING
   typedef struct {
@@ -310,6 +311,7 @@ module ffc_tb;
         job.slot = slot;
         job.line = line;
         job.start = start + line * line_period + (lane_skew[k] + 4.0) * NOMINAL_LANE_NS;
+        if (fault == FAULT_LATE && k == fault_lane) job.start += LATE_WORDS * NOMINAL_LANE_NS;
         job.skip = fault == FAULT_STOP && k == fault_lane && line >= fault_line && line < fault_line + 3;
         job.no_line_marker = fault == FAULT_NO_LINE_MARKER && k == fault_lane && line == fault_line;
         job.gap_word = fault == FAULT_VALID_GAP && k == fault_lane && line == fault_line ? 100 : -1;
@@ -1142,7 +1144,7 @@ module ffc_tb;
     wait_until(start + 1.5 * line_period);
     configure(1);
     wait_until(schedule_time + (BLANK_LINES - 1) * line_period);
-    if (fault == FAULT_STOP) begin
+    if (fault == FAULT_STOP || fault == FAULT_LATE) begin
       // Which of the running lanes overflows first is free, and the others may follow.
       ahb_read(ERROR, seen);
       others = 32'hF & ~(32'h1 << lane);
@@ -1205,6 +1207,9 @@ module ffc_tb;
     wait_checked(5, field_time(0) + (start - $realtime));
     #(3000.0);
     ahb_check(ERROR, 32'h0, "ERROR after the last field");
+
+    // field start of one lane far outside the skew window
+    error_episode(FAULT_LATE, 3, 0, 32'h0, "lane 3 late by twenty words", "clean_steps", 5);
   endtask
 
   // MAIN

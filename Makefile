@@ -86,8 +86,10 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -python -exit -threads $$(THREADS) \
 	  flow/floorplan.py 2>&1 | tee build/$(1)/2_floorplan.log
 
+# Every stage that times the design reads the partition's views at the top, so it reruns when they change.
+
 # SCAN REPLACEMENT
-build/$(1)/3_scan.stamp: build/$(1)/2_floorplan.odb flow/scan.tcl $$(COMMON) FORCE
+build/$(1)/3_scan.stamp: build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)) flow/scan.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
@@ -95,7 +97,7 @@ build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
 	  flow/scan.tcl 2>&1 | tee build/$(1)/3_scan.log
 
 # POWER GRID
-build/$(1)/4_pdn.stamp: build/$(1)/3_scan.odb flow/pdn.tcl flow/$(1)/pdn.tcl $$(COMMON) FORCE
+build/$(1)/4_pdn.stamp: build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)) flow/pdn.tcl flow/$(1)/pdn.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp
@@ -103,7 +105,7 @@ build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp
 	  flow/pdn.tcl 2>&1 | tee build/$(1)/4_pdn.log
 
 # GLOBAL PLACEMENT
-build/$(1)/5_gpl.stamp: build/$(1)/4_pdn.odb flow/gpl.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+build/$(1)/5_gpl.stamp: build/$(1)/4_pdn.odb $$(BLOCK_VIEWS_$(1)) flow/gpl.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/5_gpl.odb: build/$(1)/5_gpl.stamp
@@ -111,7 +113,7 @@ build/$(1)/5_gpl.odb: build/$(1)/5_gpl.stamp
 	  flow/gpl.tcl 2>&1 | tee build/$(1)/5_gpl.log
 
 # DETAILED PLACEMENT
-build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb flow/place.tcl flow/stitch.tcl flow/repair.tcl $$(COMMON) FORCE
+build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb $$(BLOCK_VIEWS_$(1)) flow/place.tcl flow/stitch.tcl flow/repair.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/6_place.odb: build/$(1)/6_place.stamp
@@ -119,7 +121,7 @@ build/$(1)/6_place.odb: build/$(1)/6_place.stamp
 	  flow/place.tcl 2>&1 | tee build/$(1)/6_place.log
 
 # CLOCK TREE
-build/$(1)/7_cts.stamp: build/$(1)/6_place.odb flow/cts.tcl flow/repair.tcl flow/legalize.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+build/$(1)/7_cts.stamp: build/$(1)/6_place.odb $$(BLOCK_VIEWS_$(1)) flow/cts.tcl flow/repair.tcl flow/legalize.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp
@@ -127,7 +129,7 @@ build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp
 	  flow/cts.tcl 2>&1 | tee build/$(1)/7_cts.log
 
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
-build/$(1)/8_grt.stamp: build/$(1)/7_cts.odb flow/grt.tcl flow/routed.tcl flow/repair.tcl flow/legalize.tcl $$(COMMON) FORCE
+build/$(1)/8_grt.stamp: build/$(1)/7_cts.odb $$(BLOCK_VIEWS_$(1)) flow/grt.tcl flow/routed.tcl flow/repair.tcl flow/legalize.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/8_grt.odb: build/$(1)/8_grt.stamp
@@ -142,8 +144,16 @@ build/$(1)/9_route.odb: build/$(1)/9_route.stamp
 	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
 	  flow/route.tcl 2>&1 | tee build/$(1)/9_route.log
 
+# ECO ON THE ROUTED DATABASE
+build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/routed.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+	$$(stamp)
+
+build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/eco.tcl 2>&1 | tee build/$(1)/10_eco.log
+
 # HAND-OFF VIEWS
-build/$(1)/final.stamp: build/$(1)/9_route.odb flow/final.tcl $$(COMMON) FORCE
+build/$(1)/final.stamp: build/$(1)/10_eco.odb flow/final.tcl $$(COMMON) FORCE
 	$$(stamp)
 
 build/$(1)/final.odb: build/$(1)/final.stamp

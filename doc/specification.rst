@@ -512,8 +512,9 @@ The budgets above hold only if the source meets these rules:
   first line of the next.
 
 A violation is detected and reported, not absorbed. A gap or a misplaced marker
-sets ``ERROR.MARKER``. Skew well beyond eight words overflows the early lane's
-buffer (``ERROR.OVERFLOW``), and a lane slower than -300 ppm underflows
+sets ``ERROR.MARKER``. A field start that the core would take is held until all
+four lanes present it, so skew beyond the buffer's margin, about eleven words,
+overflows the buffers of the early lanes (``ERROR.OVERFLOW``), and a lane slower than -300 ppm underflows
 (``ERROR.UNDERFLOW``). A field that starts before its predecessor's flush lines
 end sets ``ERROR.OVERRUN``. Every case then follows the error recovery of the
 interface.
@@ -617,6 +618,34 @@ At 40,227 cells the logic, not the SRAM column, sets the partition width, so the
 unrotated column fits at 52% with two stages. The placed area grew by 27% over
 the synthesized area instead of 15%, through scan replacement, buffering and
 timing repair, and the outline must be derived again when the RTL or S changes.
+
+The first routed partition (run stripe-bands) holds 656,856 um\ :sup:`2` of
+standard cells, 57.2% of the present core less SRAMs. Taking that area as A with
+no further growth, the same two equations give the outline that holds the
+partition at 52%:
+
+.. list-table:: Outline for 52% from the routed partition of run stripe-bands
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - partition core area, 656,856 / 0.52 + 451,950
+     - 1,715,135 um\ :sup:`2`
+   * - core width w - 2 mx, from 1.818 w\ :sup:`2` - 75.85 w = 1,715,135
+     - 992.33 um, 992.64 um on the 0.48 um site
+   * - core height, 1,715,135 / 992.33
+     - 1728.39 um, 1731.24 um on the 3.78 um row
+   * - partition die
+     - 1011.84 x 1746.36 um, 51.9% utilization
+   * - top width, 4 x 1011.84 + 3 x 28.8 + 2 x 9.6
+     - 4152.96 um
+   * - top height, 1746.36 + 2 x 7.56 + 128.52
+     - 1890.00 um
+   * - aspect ratio
+     - 2.197
+
+The flow still builds the outline of run stripe-s2 (4022.40 x 1825.74 um), so
+the partitions stand at 57.2% until the outline is changed.
 
 Power grid
 ~~~~~~~~~~

@@ -43,7 +43,9 @@ foreach bterm [$block getBTerms] {
   if { $load == "" } {
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master [$bterm getName]_diode]
+  # The port's bit index is kept out of the name, since a name such as scan_in[0]_diode reads back
+  # from SPEF as a bit of the port.
+  set diode [odb::dbInst_create $block $diode_master port_diode_[string map {[ _ ] {}} [$bterm getName]]]
   lassign [$load getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED

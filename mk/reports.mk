@@ -5,8 +5,14 @@ REPORTS ?= build/reports
 REPORT_JOBS ?= 4
 REPORT_LEVEL ?= mahogany_ffc
 REPORT_LIMITS ?= scripts/hierarchy_limits.tcl
-FINAL_mahogany_ffc ?= build/mahogany_ffc/final
-FINAL_ffc_stripe ?= build/ffc_stripe/final
+# Netlists and parasitics of the sign-off runs, so the reports time what sign-off extracted.
+SIGNOFF_OUT ?= build/signoff
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+NETLIST_mahogany_ffc ?= $(SIGNOFF_OUT)/mahogany_ffc/layout/final.v
+NETLIST_ffc_stripe ?= $(SIGNOFF_OUT)/ffc_stripe/layout/final.v
+SPEF_mahogany_ffc = $(SIGNOFF_OUT)/mahogany_ffc/parasitics/$(SPEF_CORNER_$(1)).spef
+SPEF_ffc_stripe = $(SIGNOFF_OUT)/ffc_stripe/parasitics/$(SPEF_CORNER_$(1)).spef
 UTILIZATION_ODB ?= build/ffc_stripe/final.odb
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
@@ -18,8 +24,8 @@ define sta_session
 	@mkdir -p $(dir $(5))
 	@rm -f $(5)
 	LEVEL=$(2) MODE=$(3) CORNER=$(4) REPORT=$(5) \
-	  TOP_NETLIST=$(FINAL_mahogany_ffc).v TOP_SPEF=$(FINAL_mahogany_ffc)_$(4).spef \
-	  PARTITION_NETLIST=$(FINAL_ffc_stripe).v PARTITION_SPEF=$(FINAL_ffc_stripe)_$(4).spef \
+	  TOP_NETLIST=$(NETLIST_mahogany_ffc) TOP_SPEF=$(call SPEF_mahogany_ffc,$(4)) \
+	  PARTITION_NETLIST=$(NETLIST_ffc_stripe) PARTITION_SPEF=$(call SPEF_ffc_stripe,$(4)) \
 	  SDC_DIR=constraints LIMITS=$(REPORT_LIMITS) CROSSINGS=signoff/ffc_stripe.toml PYTHON=$(PYTHON) \
 	  $(STA) -no_init -no_splash -exit scripts/$(1).tcl > $(basename $(5)).log 2>&1 \
 	  || { grep '^FAIL\|^ERROR\|^Error' $(basename $(5)).log | head -20; exit 1; }

@@ -2,12 +2,14 @@ Implementation runs
 ===================
 
 The flow (``Makefile`` and ``flow/``) takes each level from synthesis through
-detailed placement. The records below hold the runs that decided something.
+routing, an ECO on the routed database and GDS. The records below hold the
+runs that decided something.
 Setup figures are at the slow corner with 5 % OCV and the SDC's uncertainties,
 on placement parasitics and ideal clocks. Hold is at the fast corner and is not
 repaired before the clock tree. Overflow is the total of a global route with
-the flow's layer adjustments. Nothing is routed in detail yet, so there is no
-DRC count.
+the flow's layer adjustments. Sign-off figures are on extracted parasitics at
+the slow corner with its maximum RC. DRC is the router's own count after
+detailed routing.
 
 The stand-in runs used the real elastic buffer and lane capture with
 simplified units, before the pixel path RTL existed, and the committed SDC with
@@ -105,6 +107,50 @@ are after synthesis, and area is the placed standard-cell area.
      - 607,258
      - 34,892
      - ``stage_timing.rst``
+   * - stripe-grt-free
+     - partition, S = 2
+     - global route stopped (GRT-0116)
+     - -0.517 (tree)
+     - -18.08
+     - +0.069
+     - 4,293
+     - not routed
+     - not recorded
+     - 34,892
+     - ``bands.rst``
+   * - stripe-slabs
+     - partition, S = 2
+     - detailed placement
+     - -43.372
+     - not recorded
+     - not repaired
+     - not run
+     - not routed
+     - not recorded
+     - 34,892
+     - ``bands.rst``
+   * - stripe-bands-a
+     - partition, S = 2
+     - detailed placement
+     - -2.680
+     - not recorded
+     - not repaired
+     - not run
+     - not routed
+     - not recorded
+     - 34,892
+     - ``bands.rst``
+   * - stripe-bands
+     - partition, S = 2
+     - routed, GDS, full sign-off
+     - -1.033 (sign-off, extracted)
+     - -120.9
+     - met (sign-off)
+     - 0
+     - 0 router violations
+     - 656,856
+     - 34,892
+     - ``route.rst``
 
    * - top-s2
      - top, S = 2

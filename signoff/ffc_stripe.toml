@@ -97,8 +97,8 @@ reason = "buffer entries, read by the core only once the synchronized write poin
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "lane_rst_n", "u_buffer.entry[*]_reg"]
-reason = "test mode bypasses the reset synchronizers and scan_en opens every entry clock gate; both reset pins are held inactive and the core reads no entry while shifting"
+from = ["core_rst_n", "lane_rst_n"]
+reason = "test mode bypasses the reset synchronizers, so both reset pins reach the registers of both clocks; both are held inactive while shifting"
 
 # SCAN
 [[inserted]]

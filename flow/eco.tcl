@@ -1,0 +1,101 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/routed.tcl
+set stage 10_eco.odb
+
+load_stage 9_route.odb
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed wires with the kit's rules, one set for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build/10_eco.before_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_eco.before_repair.spef
+}
+report_timing_summary_routed 10_eco.before_repair
+
+# REPAIR
+# Fill comes out, repair sizes and buffers on the extracted parasitics, and the design is routed again.
+remove_fillers
+
+# Repair estimates the nets that it changes from global routes, which a loaded database lacks, so
+# every net is routed globally once more before the incremental session.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion
+global_route -start_incremental
+
+# RESET FAN-OUT
+# Repair sizes for setup but leaves the buffers that fan core_rst_n out to every register at the size
+# that repair_design chose, and the reset then misses its recovery check by about 0.4 ns. Each buffer
+# of that tree is taken to the strongest of the sizes in use.
+set reset_buffers 0
+set frontier [list [[$block findBTerm core_rst_n] getNet]]
+set strong [[$block getDataBase] findMaster sg13g2_buf_8]
+while { [llength $frontier] } {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* $master] } {
+        continue
+      }
+      if { $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
+        $inst swapMaster $strong
+        incr reset_buffers
+      }
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set frontier $next
+}
+puts "$reset_buffers reset fan-out buffers sized up"
+
+# Long nets to the exchange and settings pins break the slew and capacitance limits once extracted.
+repair_design
+
+# Our extraction is the kit's nominal one, and sign-off times the slow corner with 12% more
+# capacitance, so setup is repaired with a margin.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.03
+detailed_placement -max_displacement {800 400}
+
+global_route -end_incremental -allow_congestion
+
+# The router cannot take up some of its own earlier wires (DRT-1010, a non-orthogonal jog at a pin),
+# so every signal net is routed again in detail along the new global routes.
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+detailed_route -output_drc $build/10_eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+if { [check_antennas -report_file $build/10_eco.antenna.rpt] > 0 } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  connect_supplies
+  detailed_route -output_drc $build/10_eco.drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+  check_antennas -report_file $build/10_eco.antenna.rpt
+}
+
+connect_supplies
+check_supplies
+write_db $build/$stage
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build/10_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_eco.spef
+}
+report_timing_summary_routed 10_eco

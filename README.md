@@ -11,69 +11,95 @@ stripes on one line start, the boundary-column exchange between stripes, field t
 the output formatter that interleaves the stripes onto the 40-bit column-driver bus, and
 an AHB-Lite register port on the 50 MHz fabric clock.
 
-![Placed top level, four partitions west to east under the north strip (run top-s2)](runs/top.png)
+![Routed partition, units in their bands between the three SRAMs (run stripe-bands)](runs/stripe_bands.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing, GDS
-and the full sign-off run are the next work. The figures below name the run that made them.
+The design is **not signed off**. Both levels are routed to GDS by `make gds-LEVEL`; the
+full sign-off run and our own reports on the routed design are listed below with what
+they found. The figures name the run that made them (`runs/`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns); placed goal -0.43 ns | placed setup at the slow corner: partition -0.273 ns, top -0.232 ns (on the earlier partition views) | stripe-s2-loops, top-s2 (`runs/`) |
+| core clock | 115 MHz (8.695 ns) | partition setup -1.602 ns at slow after the ECO (147 of 8,478 endpoints); top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
+| hold | checked at fast | partition met (+0.07 ns on our extraction); top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
 | 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
 | cells | about 78,000 | about 142,000 at synthesis (partition 34,892, top 2,275) | stripe-s2-loops, top-s2 |
-| partition ceiling | 34,000 cells | 34,892 | stripe-s2-loops |
+| partition ceiling | 34,000 cells | 34,892 at synthesis | stripe-s2-loops |
 | outline | about 2.2:1 | 4022.40 x 1825.74 um (2.20:1) | `runs/outline.rst` |
-| utilization in partitions | 52% (standard cells over core less SRAMs) | 52.9% after detailed placement; unit regions 45% to 58% against 65% | CI placement of stripe-s2-loops RTL |
-| insertion delay, skew, Gray bus table, IR drop, DRC, LVS | see `doc/specification.rst` | not yet measured (no clock tree or routing) | |
+| utilization in partitions | 52% (standard cells over core less SRAMs) | 52.9% placed, 57.2% routed; outline for 52% derived in `doc/specification.rst` (4152.96 x 1890.00 um) | stripe-bands, `make utilization` |
+| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | partition alone 2.42 ns and 0.49 ns at slow; across the hierarchy not yet measured | stripe-bands, `runs/reports.rst` |
+| lane insertion delay and skew | 4.6 ns, 0.5 ns | partition alone 1.43 ns and 0.12 ns at slow | stripe-bands, `runs/reports.rst` |
+| Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | worst spread 0.148 ns, worst delay 0.503 ns (read pointer, slow) | stripe-bands before the ECO, `runs/reports.rst` |
+| global-route overflow | none before detailed routing | 0 in the partition (4,293 before the band fences) | stripe-bands, stripe-grt-free |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | CI |
+| static IR drop, DRC, LVS, antennas | 1.5% a level, clean | partition: IR, DRC, LVS, antenna and routing pass; top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
 
 ## Open items
 
 - The partition synthesizes to 34,892 cells against the specification's ceiling of
   34,000 and the plan's 17,000, because every clamp term of a correction step is
   computed in parallel to keep each loop to one cycle.
-- Placed slack on the partition loops is within 0.3 ns of zero, and hold is not
-  repaired before the clock tree. No clock tree, routing, GDS or full sign-off run
-  exists yet.
-- The mutant check catches 25 of 30 over all modules (the bar is 26).
-- Pairs that contain an inner stripe-edge pixel are corrected only through the boundary
-  pair (`doc/specification.rst`).
+- The unit bands of the partition hold their cells at 65.5% and the north band at
+  66.5% after placement, against 65% (`scripts/floorplan_misses.txt`).
+- Setup repair strings single-load buffer cells along side paths; the flow takes
+  them out and repairs again (`flow/repair.tcl`), but hold repair at the clock tree
+  still leaves delay cells on some setup paths of the top.
+- The partition's sign-off fails on setup (-1.602 ns), slew and capacitance on the
+  exchange nets, one clock pin's slew at typical, the register-by-register comparison
+  with the RTL (names not kept by synthesis) and the mutant bar at its own draw (24 of
+  30). Each is listed with its figure in `signoff/pending`.
+- The top's routed database is from run top-bands, which used the partition's views
+  before its ECO. With the final views, the top's global-route hold repair stops on
+  `GRT-0232` (226 endpoints), so `make gds-mahogany_ffc` does not yet finish.
+- Flat timing, insertion delay and skew across the hierarchy, and the scan shift
+  through the top's chains have not been run on the routed top.
 
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog, one module per file (`ffc_pkg.sv` holds the shared sizes).
 - `model/`: the bit-exact reference model (`ffc_model.py`) and its property check.
 - `tb/`, `tests/`: the self-checking top-level testbench, the case generator
-  (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`).
+  (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`), and the benches of
+  our own four-state and scan shift simulations.
 - `constraints/`: SDC by level and mode (`func`, `shift`).
 - `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
-- `signoff/`: sign-off configurations and the specification's locked limits.
+- `scripts/`: our own checks and reports (floorplan, flat timing, clock trees, Gray
+  buses, utilization, scan chains, four-state simulation, supply feed points).
+- `signoff/`: sign-off configurations, the specification's locked limits and the
+  list of open items (`signoff/pending`).
 - `doc/`: specification, interface, integration notes, design review.
 - `runs/`: the table of runs, their records and layout pictures.
 
 ## Tools
 
 The project needs the machine's EDA tools: Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed
-`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` at every level
-is signed off.
+Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
+installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` at every
+level is signed off.
 
 ## Test command
 
     make ci
 
-It runs the testbench through `signoff` at both levels with the mutant check at the top,
-the flow of the partition through global and detailed placement with its stage checks
-and their fault tests, the partition's abstract views, `signoff run --early` at both
-levels, the floorplan check with its rejection of bad inputs, and the model's property
-check with its fault. Known misses are listed in `signoff/pending` (the mutant bar,
-25 of 30 caught against 26) and, for the floorplan check, `scripts/floorplan_misses.txt`
-(empty now).
+It runs the testbench through `signoff` at both levels with the mutant, coverage and
+fault checks at the top, the flow of the partition through global and detailed
+placement with its stage checks and their fault tests, the partition's abstract views,
+`signoff run --early` at both levels, the floorplan check with its rejection of bad
+inputs, the model's property check with its fault, the four-state and scan shift
+simulations, and the bad inputs of the hierarchy reports. Known misses are listed in
+`signoff/pending` and, for the floorplan check, `scripts/floorplan_misses.txt`.
 `.ci/run` installs what CI needs and calls it.
 
-`make place` builds both levels through placement; the stages save a database each
-under `build/`.
+## Building
+
+`make gds-ffc_stripe`, then `make gds-mahogany_ffc`, build each level through every
+stage to `build/LEVEL/final.gds`, saving a database after each stage under `build/`.
+`make signoff` rebuilds every level from the committed files, runs `signoff run` on
+the partition and then the top, and then our own reports (`flat-timing`,
+`clock-tree-report`, `gray-table`, `utilization`, `fourstate`, `scan-shift-LEVEL`);
+it takes hours and runs outside CI.

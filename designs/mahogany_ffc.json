@@ -82,7 +82,7 @@
   {
    "port": "ahb_hresetn",
    "active": "low",
-   "sync": true
+   "sync": false
   }
  ],
  "bench": {

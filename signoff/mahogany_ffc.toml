@@ -105,3 +105,21 @@ fails = "bench:run/test=ahb"
 name = "late_lane_dropped"
 build = "sed -i 's/ & ~field_wanted)/)/' rtl/ffc_deskew.sv"
 fails = "bench:run/test=lane_errors"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["partition_reset_fanout[*]_reg"]
+to = ["u_stripe*.core_rst_n"]
+reason = "the synchronized core reset enters each partition, which releases it into its lane side through its own reset synchronizer; the partition's crossing check covers that synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]", "ahb_hreadyout", "ahb_hresp"]
+reason = "no register has a field above bit 27, and the slave answers every transfer with no wait state and OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer is taken on NONSEQ and SEQ alike, which htrans[1] tells from IDLE and BUSY, and no register has a writable bit above bit 27"

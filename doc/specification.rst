@@ -677,6 +677,14 @@ band, with 4.6 ns of insertion and 0.5 ns of skew. Lane inputs are timed at the
 pins, so a lane tree that arrives later than its data costs hold buffers, not
 setup.
 
+In the partition the tree builder makes both trees with leaf clusters of at most
+eight sinks, the kit's fanout limit. The SRAM clock pins are held off the tree
+while it is built and then driven from a buffer of the tree two levels above the
+leaves. At the top the trunk to the four partitions' ``core_clk`` pins is
+balanced to the latest pin with buffers ahead of the early ones, and the builder
+delays the top's own registers to the partitions' internal latency, which their
+timing views state. The flow's SDC is read again once the trees are built.
+
 Timing budgets
 --------------
 
@@ -769,3 +777,8 @@ latches are needed. Each partition has two core chains and one lane chain, and t
 top has one core chain and one fabric chain, 14 chains in all. No chain ends on a
 synchronizer's first stage. The chain order on ``scan_in`` and ``scan_out`` is
 given in ``interface.rst``.
+
+The flow stitches the chains after global placement, in a serpentine through
+20 um bands of the placement, and splits each clock's flops evenly over its
+chains. Each partition's chains hold 1,708, 1,708 and 749 flops, and the top's
+357 and 167.

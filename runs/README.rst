@@ -152,6 +152,17 @@ are after synthesis, and area is the placed standard-cell area.
      - 34,892
      - ``route.rst``
 
+   * - top-bands
+     - top, S = 2
+     - routed, GDS, full sign-off
+     - -1.578 (sign-off, extracted)
+     - -1.578
+     - -0.880
+     - 4 (global route)
+     - 0 router violations
+     - not recorded
+     - 2,275 at synthesis
+     - ``top_route.rst``
    * - top-s2
      - top, S = 2
      - detailed placement

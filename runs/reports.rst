@@ -1,12 +1,13 @@
 Own reports on the routed partition
 ===================================
 
-These come from our own scripts (``make gray-table clock-tree-report
-REPORT_LEVEL=ffc_stripe``) on the netlist and the extracted parasitics of the
-first sign-off run of stripe-bands, before the ECO stage existed. They time the
-partition alone, so the core clock figures leave out the top's trunk; the flat
-figures across the hierarchy need the top's sign-off run, which had not been
-made when these were written.
+The partition figures come from our own scripts (``make gray-table
+clock-tree-report REPORT_LEVEL=ffc_stripe``) on the netlist and the extracted
+parasitics of the first sign-off run of stripe-bands, before the ECO stage
+existed. The flat figures across the hierarchy further down time the netlists
+and parasitics of the sign-off runs of stripe-bands (after its ECO) and
+top-bands, linked at the top (``make flat-timing clock-tree-report
+gray-table``).
 
 Gray pointers
 -------------
@@ -46,3 +47,47 @@ Utilization
 cells in 1,148,350 um\ :sup:`2` of core less SRAMs, 57.2% against 52%
 (accepted 47% to 54%), so the check fails. ``doc/specification.rst`` derives
 the outline that brings it back to 52%.
+
+Across the hierarchy
+--------------------
+
+Clock trees, flat, nominal latency from the top's pins::
+
+    clock      corner   flops  earliest insertion      skew      limits  result   latest sink
+    core_clk   slow     14021     2.649     4.309     1.660   5.1 / 0.8  FAIL     u_formatter.col_data[26]_reg/CLK
+    lane0_clk  slow       749     1.741     1.864     0.123   4.6 / 0.5  pass
+    lane2_clk  slow       749     2.119     2.242     0.123   4.6 / 0.5  pass
+    core_clk   fast     14021     1.241     2.221     0.980   5.1 / 0.8  FAIL     u_settings_handshake.target_data[8]_reg/CLK
+
+The core insertion delay meets 5.1 ns, but the top's registers at the formatter
+and the settings handshake clock up to 1.66 ns after the earliest partition
+register. The lane trees meet both limits.
+
+Flat timing, worst slack by path group (ns)::
+
+    group         mode   corner   setup_ns    hold_ns
+    core_clk      func   slow       -1.845      0.110
+    asynchronous  func   slow       -4.310      0.857
+    core_clk      func   fast        2.529     -0.143
+    lane3_clk     func   slow        1.941      0.337
+    ahb_hclk      func   slow        7.022      0.385
+    core_clk      shift  slow       17.369      0.110
+
+The core setup miss is the partition's own move loop; the recovery miss is the
+top's reset fan-out and test-mode multiplexer ahead of each partition's own
+reset tree, which the partition's 3.0 ns input budget assumed to be short.
+
+Gray pointers, flat, every partition: write pointers 0.368 to 0.408 ns with a
+spread of 0.040 ns, read pointers 0.356 to 0.463 ns with a spread of 0.107 ns at
+slow, all 16 rows within 6.0 ns and 1.0 ns.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` on the routed top's netlist and the routed
+partition's, with test_mode and scan_en held at 1 and every clock at the 40 ns
+shift period: all 14 chains (1,708, 1,708 and 749 flops in each partition, 357
+in the top's core chain and 167 in its fabric chain, 17,184 flops in all) shift
+alternating, marker and random patterns through unchanged, 6 of 6 on every
+chain. Icarus's four-state run of the RTL (``make fourstate``) shows no unknown
+control output after reset.

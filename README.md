@@ -21,8 +21,8 @@ they found. The figures name the run that made them (`runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition setup -1.602 ns at slow after the ECO (147 of 8,478 endpoints); top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
-| hold | checked at fast | partition met (+0.07 ns on our extraction); top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
+| core clock | 115 MHz (8.695 ns) | setup -1.602 ns in the partition (147 of 8,478 endpoints), -1.578 ns at the top, -1.845 ns flat | stripe-bands, top-bands sign-off; `make flat-timing` |
+| hold | checked at fast | partition met; top -0.880 ns (scan inputs into the partitions) and -0.621 ns (partition outputs into the formatter); flat -0.143 ns | stripe-bands, top-bands sign-off; `make flat-timing` |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
 | 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
@@ -31,13 +31,14 @@ they found. The figures name the run that made them (`runs/`).
 | partition ceiling | 34,000 cells | 34,892 at synthesis | stripe-s2-loops |
 | outline | about 2.2:1 | 4022.40 x 1825.74 um (2.20:1) | `runs/outline.rst` |
 | utilization in partitions | 52% (standard cells over core less SRAMs) | 52.9% placed, 57.2% routed; outline for 52% derived in `doc/specification.rst` (4152.96 x 1890.00 um) | stripe-bands, `make utilization` |
-| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | partition alone 2.42 ns and 0.49 ns at slow; across the hierarchy not yet measured | stripe-bands, `runs/reports.rst` |
-| lane insertion delay and skew | 4.6 ns, 0.5 ns | partition alone 1.43 ns and 0.12 ns at slow | stripe-bands, `runs/reports.rst` |
-| Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | worst spread 0.148 ns, worst delay 0.503 ns (read pointer, slow) | stripe-bands before the ECO, `runs/reports.rst` |
+| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 4.309 ns and 1.660 ns flat at slow (skew fails) | stripe-bands, top-bands, `runs/reports.rst` |
+| lane insertion delay and skew | 4.6 ns, 0.5 ns | worst 2.242 ns and 0.124 ns flat at slow | stripe-bands, top-bands, `runs/reports.rst` |
+| Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | worst spread 0.107 ns, worst delay 0.463 ns, all 16 buses (flat, slow) | stripe-bands, top-bands, `runs/reports.rst` |
 | global-route overflow | none before detailed routing | 0 in the partition (4,293 before the band fences) | stripe-bands, stripe-grt-free |
+| scan shift through every chain | each chain shifts its patterns unchanged | 14 chains, 17,184 flops, 6 of 6 patterns each | top-bands netlists, `runs/reports.rst` |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | CI |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | CI |
-| static IR drop, DRC, LVS, antennas | 1.5% a level, clean | partition: IR, DRC, LVS, antenna and routing pass; top: see `runs/top_route.rst` | stripe-bands sign-off, top-bands sign-off |
+| static IR drop, DRC, LVS, antennas | 1.5% a level, clean | DRC, LVS, antennas and routing pass at both levels; IR passes in the partition, VSS drops 6.51% at the top | stripe-bands, top-bands sign-off |
 
 ## Open items
 
@@ -56,8 +57,12 @@ they found. The figures name the run that made them (`runs/`).
 - The top's routed database is from run top-bands, which used the partition's views
   before its ECO. With the final views, the top's global-route hold repair stops on
   `GRT-0232` (226 endpoints), so `make gds-mahogany_ffc` does not yet finish.
-- Flat timing, insertion delay and skew across the hierarchy, and the scan shift
-  through the top's chains have not been run on the routed top.
+- Across the hierarchy the core clock's skew is 1.66 ns against 0.8 ns and flat
+  setup -1.845 ns (`runs/reports.rst`).
+- The top's sign-off misses (reset multiplexer net, hold at the partitions' scan and
+  pixel ports, port skew at the formatter, VSS drop in the channels) are listed in
+  `signoff/pending`. Its rtl, structure and crossings misses were answered in the
+  configuration after the run and have not been run again.
 
 ## Layout of the repository
 

@@ -221,15 +221,17 @@ Open points
 - A partition synthesizes to 40,227 cells, about 163,000 for the block against
   78,000 planned, and above the sign-off ceiling of 34,000 a partition. Every
   step computes its clamp terms in parallel to keep its loop to one cycle.
-- Placed setup of the partition is -2.233 ns in stripe-s2 against the goal of
-  -0.43 ns, on paths from the threshold inputs and in the stage's horizontal move
-  loop.
-- The placed standard-cell area of stripe-s2 is 57% of the core less SRAMs,
-  above the 52% target, because it grew by 27% instead of the 15% allowed.
+- Routed setup of the partition is -1.602 ns in run stripe-bands, on the stage's
+  horizontal move loop and on nets between units that run up the logic column.
+- The routed standard-cell area of stripe-bands is 57.2% of the core less SRAMs,
+  above the 52% target, because it grew by 37% instead of the 15% allowed.
+- A field start 12 or more words late on one lane was dropped with ERROR at 0.
+  The deskew now holds a field start that the core would take, and the early
+  buffers report the overflow (lane_errors run, fault late_lane_dropped).
 - No run has more than seven words of skew between lanes, while DR-2 and DR-13
   are stated for eight.
-- The scan shift simulation of DR-3 is not written, and the Gray bus table of
-  DR-14 needs the routed partition.
+- The scan shift simulation of DR-3 passes on every chain of the routed top, and
+  the Gray bus table of DR-14 passes on all 16 buses (``runs/reports.rst``).
 - The review asked for the rounding rule to be checked on every odd excess. The
   field runs compare rounded output with the model, but there is no separate sweep
   of odd excesses.

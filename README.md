@@ -13,9 +13,11 @@ an AHB-Lite register port on the 50 MHz fabric clock.
 
 ![Routed partition, units in their bands between the three SRAMs (run stripe-bands)](runs/stripe_bands.png)
 
-The design is **not signed off**. Both levels are routed to GDS by `make gds-LEVEL`; the
-full sign-off run and our own reports on the routed design are listed below with what
-they found. The figures name the run that made them (`runs/`).
+The design is **not signed off**. Both levels have been routed to GDS and run through
+the full sign-off (runs stripe-bands and top-bands); what failed is listed in
+`signoff/pending` with its figure. `make gds-ffc_stripe` rebuilds the partition;
+`make gds-mahogany_ffc` on the final partition views stops in hold repair at global
+route (see Open items). The figures name the run that made them (`runs/`).
 
 ## Targets and results
 

@@ -73,7 +73,10 @@ report_timing_summary_routed 8_grt.before_repair
 global_route -start_incremental
 
 repair_design
-repair_setup 0.02
+# Sign-off reads the slow corner with its maximum RC, about 0.1 ns worse on the long nets than these estimates.
+# The rebuffer chains are left in place here: remove_buffers inside the incremental session crashes
+# the router (signal 11 in GlobalRouter::removeNet).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 join_groups 1
 join_over_macros

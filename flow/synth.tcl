@@ -31,7 +31,8 @@ foreach block [split $::env(BLACKBOXES)] {
 # Units keep their own modules until mapping is done, so every cell is named after its instance once flattened.
 read_slang --threads 1 --keep-hierarchy --top $top {*}$files
 hierarchy -check -top $top
-synth -top $top -noabc
+# State machines keep the RTL's encoding, so the netlist compares with the RTL register by register.
+synth -top $top -noabc -nofsm
 
 # MAPPING
 dfflibmap -liberty $slow_lib {*}$dont_use_args

@@ -110,7 +110,7 @@ pass.
      - Each unit's region is sized from its synthesized area at no more than 65%
        local density, the interface bands also hold datapath, the exchange is
        serial, and the floorplan check reports density by region. At S = 2 the
-       logic column is 268.5 um.
+       logic column is 301.6 um.
      - placement run stripe-s2, which still has a global-route overflow of
        11,866, mostly on Metal4 (open)
    * - DR-11
@@ -120,7 +120,8 @@ pass.
      - The partition width follows from the outline equation for each S. At
        40,227 cells the logic sets the width, and three unrotated SRAMs fit at
        52%.
-     - outline derived from the synthesis of run stripe-s2, 979.20 x 1682.10 um
+     - outline for 52% derived from the routed partition of run stripe-bands,
+       1012.32 x 1746.36 um (run stripe-rc)
    * - DR-12
      - The pair 100 and 201 with an excess of 51 becomes 125.5 and 175.5, and
        rounding each pixel gives a sum of 300 or 302.

@@ -5,7 +5,7 @@ Mahogany-FFC is the driver's whole pixel path. It sits between the receiver macr
 which delivers four recovered lanes, and the column drivers, and it is configured
 over a 32-bit AHB-Lite port. It is delivered as one hard block (``mahogany_ffc``)
 that contains four copies of the stripe partition (``ffc_stripe``) with two
-correction stages and twelve SRAMs. The present outline is 4022.40 x 1825.74 um
+correction stages and twelve SRAMs. The present outline is 4154.88 x 1890.00 um
 and follows the RTL, so it can still change. The ports, registers and protocols
 are in ``interface.rst``, and the design is in ``specification.rst``.
 

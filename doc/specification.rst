@@ -526,7 +526,7 @@ report an underflow that did not happen.
 Floorplan
 ---------
 
-The die is 4022.40 x 1825.74 um (2.2:1) with every wide interface on the north
+The die is 4154.88 x 1890.00 um (2.2:1) with every wide interface on the north
 edge.
 
 - The four partitions stand from west to east in stripe order, so every exchange
@@ -541,23 +541,31 @@ edge.
   output pins, up to about 1.9 mm from the ``out_*`` pins of partition 3.
 - Scan and test pins are on the south edge, below the partitions whose chains they
   serve.
+- The top's logic stays in the north strip, except the exchange registers beside
+  the partition pins that they serve. Global placement draws the gates that read
+  the south test pins down the channel between partitions 1 and 2, so the flow
+  moves them back into the strip before legalization, and repair buffers the
+  test nets up the channel.
 
-Each partition is 979.20 x 1682.10 um and has:
+Each partition is 1012.32 x 1746.36 um and has:
 
-- a north band 150 um deep with lane capture, the elastic buffer and the line
-  control, next to its north-edge pins (the lane clock tree stays in it),
+- a north band at least 150 um deep (162.5 um now) with lane capture, the elastic
+  buffer and the line control, next to its north-edge pins (the lane clock tree
+  stays in it),
 - on the west, a column of three SRAMs, unrotated with pins south, each above an
   interface band across the partition that holds its unit, the SRAM's address,
   data and read flip-flops and hold buffers among them,
-- on the east, a logic column 268.5 um wide beside the SRAMs, which carries the
+- on the east, a logic column 301.6 um wide beside the SRAMs, which carries the
   wires between units. The detector is at the south end and the last stage at the
   north end, next to the formatter.
 
 The SRAMs block Metal1 to Metal4, and Metal5 over them carries supply straps, so
 signals cross a partition from north to south only in the logic column. Each
 unit is fenced in its interface band, one rectangle across the core below its
-SRAM, sized to hold the whole unit at no more than 65% local density after 15%
-growth. The rest of the netlist is fenced in the north band. The column beside
+SRAM, sized to hold the whole unit at no more than 65% local density after the
+growth measured from synthesis to the routed partition. The rest of the netlist
+is fenced in the north band, which is made deeper than 150 um where its logic
+needs it. The column beside
 each SRAM lies outside every fence and holds only the clock tree, repair buffers
 and the nets between units, so no unit's own nets cross an SRAM row
 (``runs/bands.rst``). Signals use Metal1 to Metal5, our grid TopMetal1, and
@@ -570,8 +578,8 @@ Utilization is standard-cell area over partition core area less SRAM area, 52% a
 the target, measured by our own floorplan check. Sign-off's ``utilisation_pct``
 counts the SRAMs as well and reads higher for the same partition.
 
-Let A be the partition's synthesized standard-cell area grown by 15% for scan,
-the clock tree and repair. With core margins mx = 9.6 um and my = 7.56 um,
+Let A be the partition's synthesized standard-cell area grown for scan, the clock
+tree, repair and routing. With core margins mx = 9.6 um and my = 7.56 um,
 channels c = 28.8 um, a north strip n and three SRAMs of 685.49 x 219.77 um, the
 utilization target and the aspect give::
 
@@ -579,73 +587,49 @@ utilization target and the aspect give::
    4 w + 3 c + 2 mx = 2.2 (h + 2 my + n)
 
 Eliminating h leaves a quadratic in w. ``flow/outline.py`` solves it from the
-synthesis report and rounds the result to the 0.48 um site and the 3.78 um row.
-The logic column is then w - 2 mx - 685.49 um less the 6 um SRAM keep-out. Each
-interface band is given what its unit needs at 65% beyond its part of the logic
-column, and the spare height is split evenly.
+synthesis report and rounds the core up to the 0.48 um site and the 3.78 um row,
+so the utilization stays at or below the target. The logic column is then
+w - 2 mx - 685.49 um less the 6 um SRAM keep-out. Each interface band is given
+what its unit needs at 65%, the north band at least 150 um, and the spare height
+is split evenly between the interface bands.
 
-.. list-table:: Outline from the synthesis of run stripe-s2 (S = 2)
+The first outline allowed 15% of growth. The routed partition of run
+stripe-bands held 656,856 um\ :sup:`2` of standard cells against 472,632 um\ :sup:`2`
+at synthesis, a growth of 39%, and stood at 57.2% of its core less SRAMs. The
+outline below uses the measured growth.
+
+.. list-table:: Outline for 52% (``flow/outline.py`` on the synthesis of run stripe-bands)
    :header-rows: 1
 
    * - quantity
      - value
    * - synthesized standard cells, less buffers and ties
-     - 40,227 cells, 519,530 um\ :sup:`2`
-   * - A (with 15% growth)
-     - 597,460 um\ :sup:`2`
+     - 34,892 cells, 472,632 um\ :sup:`2`
+   * - A (with 39% growth)
+     - 656,958 um\ :sup:`2`
    * - SRAMs
      - 451,950 um\ :sup:`2`
-   * - partition core area, 597,460 / 0.52 + 451,950
-     - 1,600,910 um\ :sup:`2`
-   * - partition core, after rounding
-     - 960.00 x 1666.98 um, 52.0% utilization
+   * - partition core area, 656,958 / 0.52 + 451,950
+     - 1,715,331 um\ :sup:`2`
+   * - partition core, rounded up
+     - 993.12 x 1731.24 um, 51.8% utilization after growth
    * - partition die
-     - 979.20 x 1682.10 um
+     - 1012.32 x 1746.36 um
    * - logic column
-     - 268.5 um
-   * - interface bands (detector, stage 1, stage 2)
-     - 83, 373 and 366 um
-   * - top width, 4 x 979.20 + 3 x 28.8 + 2 x 9.6
-     - 4022.40 um
-   * - top height, 1682.10 + 2 x 7.56 + 128.52
-     - 1825.74 um (483 rows)
-   * - aspect ratio
-     - 2.203
-   * - placed standard-cell area in stripe-s2
-     - 657,327 um\ :sup:`2`, 57% of the core less SRAMs
-
-At 40,227 cells the logic, not the SRAM column, sets the partition width, so the
-unrotated column fits at 52% with two stages. The placed area grew by 27% over
-the synthesized area instead of 15%, through scan replacement, buffering and
-timing repair, and the outline must be derived again when the RTL or S changes.
-
-The first routed partition (run stripe-bands) holds 656,856 um\ :sup:`2` of
-standard cells, 57.2% of the present core less SRAMs. Taking that area as A with
-no further growth, the same two equations give the outline that holds the
-partition at 52%:
-
-.. list-table:: Outline for 52% from the routed partition of run stripe-bands
-   :header-rows: 1
-
-   * - quantity
-     - value
-   * - partition core area, 656,856 / 0.52 + 451,950
-     - 1,715,135 um\ :sup:`2`
-   * - core width w - 2 mx, from 1.818 w\ :sup:`2` - 75.85 w = 1,715,135
-     - 992.33 um, 992.64 um on the 0.48 um site
-   * - core height, 1,715,135 / 992.33
-     - 1728.39 um, 1731.24 um on the 3.78 um row
-   * - partition die
-     - 1011.84 x 1746.36 um, 51.9% utilization
-   * - top width, 4 x 1011.84 + 3 x 28.8 + 2 x 9.6
-     - 4152.96 um
+     - 301.6 um
+   * - north band and interface bands (detector, stage 1, stage 2)
+     - 162.5, 51.5, 413.6 and 408.3 um
+   * - top width, 4 x 1012.32 + 3 x 28.8 + 2 x 9.6
+     - 4154.88 um
    * - top height, 1746.36 + 2 x 7.56 + 128.52
-     - 1890.00 um
+     - 1890.00 um (500 rows)
    * - aspect ratio
-     - 2.197
+     - 2.198
 
-The flow still builds the outline of run stripe-s2 (4022.40 x 1825.74 um), so
-the partitions stand at 57.2% until the outline is changed.
+The synthesis of run stripe-rc, which keeps the state encodings of the RTL, has
+35,063 cells and 474,072 um\ :sup:`2`. With the same growth it would give a
+partition 0.96 um wider, and on the outline above it stands at 52.0%. The outline
+must be derived again when the RTL or S changes.
 
 Power grid
 ~~~~~~~~~~
@@ -654,7 +638,10 @@ The partition grid has Metal1 rails, Metal4 straps over the logic and Metal5
 straps across the whole partition, which also pick up the SRAMs' Metal4 supply
 pins. The partition's supply pins are its Metal5 straps. The top adds TopMetal1
 straps over the whole die, joined to the partitions' Metal5 pins and to the top's
-own grid in the north strip. The chip grid drops onto our TopMetal1 at fixed
+own grid in the north strip and the channels. The top's Metal4 straps alternate
+between VDD and VSS at a pitch that divides the partition pitch (37.185 um for
+1041.12 um), with half a pitch short enough that every channel holds a strap of
+each net 4 um clear of both partitions. The chip grid drops onto our TopMetal1 at fixed
 points, which sign-off takes as the supply sources. The 3% static drop per rail is
 shared as 1.5% for the partition from its pins and 1.5% for the top, since the
 drops of the two levels add.

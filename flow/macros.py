@@ -1,3 +1,4 @@
+import math
 import sys
 
 import odb
@@ -5,6 +6,10 @@ import odb
 
 def snap_down(value, pitch, origin):
     return origin + int((value - origin) / pitch + 1e-9) * pitch
+
+
+def snap_up(value, pitch):
+    return math.ceil(value / pitch - 1e-9) * pitch
 
 
 def unit_of(name, units):
@@ -69,6 +74,13 @@ def place_srams(design, tcl, setting, number, core, site_width, row_height):
     areas = {unit: sum(instance_area(inst, dbu) for inst in members[unit]) for unit in units}
     bands = {unit: max(minimum_band, (areas[unit] * growth / density_limit - column_area) / core_width)
              for unit in units}
+
+    # The north band is at least its planned depth, deeper where the logic outside the units needs it.
+    rest = [inst for inst in block.getInsts()
+            if unit_of(inst.getName(), units) is None and not inst.getMaster().isBlock()]
+    rest_area = sum(instance_area(inst, dbu) for inst in rest)
+    north_band = max(north_band, snap_up(rest_area * growth / density_limit / core_width, row_height))
+    print(f"north band: {north_band:.1f} um for {rest_area:.0f} um2 of cells")
     spare = core[3] - core[1] - north_band - len(units) * (sram_height + 2 * keepout) - sum(bands.values())
     if spare < 0:
         sys.exit(f"the core is {-spare:.1f} um short of the interface bands that the units need")
@@ -111,8 +123,6 @@ def place_srams(design, tcl, setting, number, core, site_width, row_height):
     # the unit fences and the placer diverges.
     unit_floor = placed[-1][4]
     boxes["north"] = [(core[0], unit_floor, core[2], core[3])]
-    rest = [inst for inst in block.getInsts()
-            if unit_of(inst.getName(), units) is None and not inst.getMaster().isBlock()]
     fence(block, "north", boxes["north"], rest, growth, density_limit, dbu, enforced)
     return boxes
 

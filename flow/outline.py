@@ -47,8 +47,9 @@ c = -2 * mxp * (fixed_width / aspect - fixed_height - 2 * myp) - core_area
 width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
 height = (4 * width + fixed_width) / aspect - fixed_height
 
-core_width = round((width - 2 * mxp) / SITE) * SITE
-core_height = round((height - 2 * myp) / ROW) * ROW
+# Rounded up, so the utilization stays at or below the target.
+core_width = math.ceil((width - 2 * mxp) / SITE) * SITE
+core_height = math.ceil((height - 2 * myp) / ROW) * ROW
 die_width = core_width + 2 * mxp
 die_height = core_height + 2 * myp
 top_width = 4 * die_width + fixed_width

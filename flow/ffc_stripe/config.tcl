@@ -4,8 +4,8 @@ set hard_blocks {}
 set abc_period_ps 8695
 
 # OUTLINE
-set die_width 979.20
-set die_height 1682.10
+set die_width 1012.32
+set die_height 1746.36
 set core_margin_x 9.60
 set core_margin_y 7.56
 
@@ -18,7 +18,7 @@ set minimum_band 40.0
 set sram_keepout 6.0
 set unit_density_limit 0.65
 set unit_fences 1
-set growth 1.15
+set growth 1.39
 set utilization_target 0.52
 
 # PINS

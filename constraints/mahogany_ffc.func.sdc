@@ -99,8 +99,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Each partition also takes its core reset into the reset synchronizer on the lane side
 # of its elastic buffer, which releases it on the lane clock. The partition's view shows
 # that as a lane-clock check. One core period bounds the fan-out register's path there.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_cells partition_reset_fanout*] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
+set_false_path -hold -from [get_cells partition_reset_fanout*] -through [get_pins u_stripe*/core_rst_n] -to [get_clocks lane*_clk]
 
 # LANE RESETS
 # Asynchronous, synchronized inside each partition. The partition bounds its own

@@ -12,6 +12,7 @@ module ffc_tb;
   localparam real AHB_DELAY_NS = 2.0;
   localparam int BLANK_LINES = STAGES + 1;
   localparam real LATE_WORDS = 20.0;       // lane offset of a late lane, well past the skew allowed
+  localparam int BUFFER_ENTRIES = 32;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] THRESHOLD = 12'h004;
@@ -110,6 +111,7 @@ module ffc_tb;
     bit skip;
     bit no_line_marker;
     int gap_word;                   // word preceded by a cycle with valid low, or -1
+    int words;                      // words sent, fewer than WORDS for a cut line
   } line_job_t;
 
   line_job_t lane_jobs [STRIPES][$];
@@ -223,7 +225,7 @@ module ffc_tb;
             lane_field[k] = 1'b0;
             continue;
           end
-          for (int word = 0; word < WORDS; word++) begin
+          for (int word = 0; word < job.words; word++) begin
             if (word != 0) @(posedge lane_clk[k]);
             if (word == 1) capture_time[job.slot][k][job.line] = $realtime;
             if (word == job.gap_word) begin
@@ -315,6 +317,7 @@ module ffc_tb;
         job.skip = fault == FAULT_STOP && k == fault_lane && line >= fault_line && line < fault_line + 3;
         job.no_line_marker = fault == FAULT_NO_LINE_MARKER && k == fault_lane && line == fault_line;
         job.gap_word = fault == FAULT_VALID_GAP && k == fault_lane && line == fault_line ? 100 : -1;
+        job.words = WORDS;
         lane_jobs[k].push_back(job);
       end
     end
@@ -1163,6 +1166,32 @@ module ffc_tb;
     ahb_check(ERROR, 32'h0, {"ERROR after the field that followed ", what});
   endtask
 
+  // A field start on one lane alone is held until the other lanes present it, so nothing
+  // is read behind it. A cut line that fits ends in a marker error, one word more overflows.
+  task automatic fill_buffer(input int lane, input int words);
+    line_job_t job;
+    logic [31:0] wanted;
+    job.slot = 0;
+    job.line = 0;
+    job.start = $realtime;
+    job.skip = 1'b0;
+    job.no_line_marker = 1'b0;
+    job.gap_word = -1;
+    job.words = words;
+    lane_jobs[lane].push_back(job);
+    wanted = words > BUFFER_ENTRIES ? 32'h1 << lane : 32'h100 << lane;
+    wait_until(job.start + (words + 2) * lane_period[lane] + 1500.0);
+    clear_error(wanted, $sformatf("ERROR after %0d words on lane %0d alone", words, lane));
+  endtask
+
+  // The lane side judges a full buffer from the read pointer after its crossing, so the
+  // fills are repeated with a 31-word fill between them to start from other pointer values.
+  task automatic test_buffer_depth();
+    int words [8] = '{32, 33, 31, 32, 33, 31, 32, 33};
+    for (int lane = 0; lane < STRIPES; lane++)
+      foreach (words[i]) fill_buffer(lane, words[i]);
+  endtask
+
   task automatic test_lane_errors();
     real ppm [STRIPES] = '{200.0, -300.0, 40.0, 300.0};
     real skew [STRIPES] = '{-2.0, 1.0, 3.5, -3.5};
@@ -1207,6 +1236,9 @@ module ffc_tb;
     wait_checked(5, field_time(0) + (start - $realtime));
     #(3000.0);
     ahb_check(ERROR, 32'h0, "ERROR after the last field");
+
+    // buffer depth, one lane at a time
+    test_buffer_depth();
 
     // field start of one lane far outside the skew window
     error_episode(FAULT_LATE, 3, 0, 32'h0, "lane 3 late by twenty words", "clean_steps", 5);

@@ -222,10 +222,11 @@ Open points
 - A partition synthesizes to 40,227 cells, about 163,000 for the block against
   78,000 planned, and above the sign-off ceiling of 34,000 a partition. Every
   step computes its clamp terms in parallel to keep its loop to one cycle.
-- Routed setup of the partition is -1.602 ns in run stripe-bands, on the stage's
-  horizontal move loop and on nets between units that run up the logic column.
-- The routed standard-cell area of stripe-bands is 57.2% of the core less SRAMs,
-  above the 52% target, because it grew by 37% instead of the 15% allowed.
+- Routed setup of the partition is -1.263 ns at sign-off in run stripe-rc, -0.406 ns
+  before its ECO, on nets between units that run up the logic column
+  (``runs/estimates.rst``).
+- The routed standard-cell area of stripe-rc is 53.2% of the core less SRAMs on the
+  outline derived for 52% from the growth measured in stripe-bands (39%).
 - A field start 12 or more words late on one lane was dropped with ERROR at 0.
   The deskew now holds a field start that the core would take, and the early
   buffers report the overflow (lane_errors run, fault late_lane_dropped).

@@ -152,6 +152,39 @@ are after synthesis, and area is the placed standard-cell area.
      - 34,892
      - ``route.rst``
 
+   * - stripe-dup
+     - partition, S = 2, three copies of ``pair_upward`` (not kept)
+     - clock tree, then global route in a scratch session
+     - -1.53 (global route, before repair)
+     - -278.58
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - 35,068
+     - ``estimates.rst``
+   * - stripe-rc
+     - partition, S = 2, outline for 52%
+     - routed, ECO, GDS; sign-off timing checks
+     - -1.263 (sign-off, extracted)
+     - -46.89
+     - met (flow, extracted)
+     - 0
+     - 0 router violations
+     - 674,763
+     - 35,063
+     - ``estimates.rst``
+   * - top-rc
+     - top, S = 2, outline for 52%
+     - routed, ECO, GDS; sign-off timing, power and IR checks
+     - -0.418 (sign-off, extracted)
+     - not recorded
+     - -0.061 (output hold, fast); -0.874 in shift
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+     - 2,289 at synthesis
+     - ``estimates.rst``
    * - top-bands
      - top, S = 2
      - routed, GDS, full sign-off

@@ -1,0 +1,200 @@
+Routed estimates and the 52% outline
+====================================
+
+Runs stripe-rc and top-rc rebuild both levels on the outline for 52%
+(partition 1012.32 x 1746.36 um, top 4154.88 x 1890.00 um) after two faults in
+the flow's parasitics were found. Setup is at the slow corner and hold at the
+fast one, with 5 % OCV.
+
+Global-route estimates
+----------------------
+
+In run stripe-bands the partition read +0.062 ns at global route, -1.181 ns once
+extracted after detailed routing, and -1.602 ns at sign-off. Repair at global
+route had nothing to repair, so the worst paths reached routing untouched.
+
+``estimate_parasitics -global_routing`` takes its values per layer. The flow set
+only ``set_wire_rc``, which serves placement estimates, so global-route
+estimates used the tech LEF's layer values: about 0.093 fF/um on Metal2
+against 0.169 fF/um from the correlation that our placement estimates already
+use. We routed the 8_grt database of stripe-bands globally again in a scratch
+session and estimated it both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer values
+     - WNS (ns)
+     - TNS (ns)
+     - worst path
+   * - tech LEF
+     - 0.00
+     - 0.00
+     -
+   * - correlated (``flow/rc.tcl``)
+     - -1.29
+     - -304.45
+     - ``g_stage[1].u_stage.pair_upward_reg`` to ``pair_move[1]_reg``, the
+       path that sign-off reported
+
+``flow/rc.tcl`` now sets the per-layer values as well. Repair at global route
+keeps a margin of 0.1 ns for sign-off's maximum RC. It no longer removes the
+single-load rebuffer chains there, because ``remove_buffers`` inside the
+incremental router session stopped the stage::
+
+   Signal 11 received
+    2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+
+Repair in the ECO
+-----------------
+
+The ECO stage reads the extracted SPEF and repairs on it. On stripe-rc it went
+from -0.406 ns before repair to -1.109 ns after its re-route, while its repair
+reported +0.063 ns. ``repair_design`` had built fan-out trees of
+``sg13g2_buf_1`` on the nets it made, and repair took those nets for unloaded,
+since the SPEF does not cover them::
+
+     8    0.174    1.088    0.935    3.558 ^ fanout29778/X (sg13g2_buf_1)
+     8    0.170    0.872    0.819    5.431 v fanout29775/X (sg13g2_buf_1)
+
+Three changes were tried on the same routed database and none finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to ``flow/eco.tcl``
+     - result
+   * - estimates from a new global route after the SPEF was read
+     - stopped in ``repair_design``: ``EST-0104 inconsistent parasitics state``
+   * - the same, with the extraction left out and the reset buffers sized first
+     - stopped in ``repair_design``: ``RSZ-0074 Failed to build tree from global
+       routes``
+   * - repair on the SPEF without ``repair_design``
+     - stopped in ``repair_timing``: ``RSZ-0074 ... found route to 1 pins,
+       expected 8``
+
+The committed ECO is unchanged, so stripe-rc keeps its -1.109 ns. The setup
+that routing left (-0.406 ns) is the better figure, and an ECO that only sizes
+on extracted parasitics, with the touched nets routed again, is the next step.
+
+Partition results
+-----------------
+
+.. list-table:: Run stripe-rc against stripe-bands, slow corner
+   :header-rows: 1
+
+   * - figure
+     - stripe-bands
+     - stripe-rc
+   * - setup at global route, after repair (flow estimate)
+     - +0.062 ns (LEF layer values)
+     - -0.844 ns (correlated values)
+   * - setup on extraction before the ECO (flow, nominal RC)
+     - -1.181 ns
+     - -0.406 ns
+   * - setup at sign-off, after the ECO (maximum RC)
+     - -1.602 ns, 147 endpoints
+     - -1.263 ns, 105 endpoints
+   * - hold at sign-off
+     - met
+     - met (+0.046 ns)
+   * - slew and capacitance, slow
+     - 31 and 64 pins
+     - 45 and 45 pins
+   * - standard cells, routed (``make utilization``)
+     - 656,856 um\ :sup:`2`, 57.2%
+     - 674,763 um\ :sup:`2`, 53.2%
+   * - band densities at detailed placement
+     - 65.4 to 66.5%
+     - 57.8 to 61.3%
+
+The sign-off figures of stripe-rc are from ``signoff run --only timing``. DRC,
+LVS, antennas, IR and the logic checks were not run on it; the router and
+``check_antennas`` report 0 violations after the ECO.
+
+A copy of the direction register
+--------------------------------
+
+Before the estimates were fixed, the worst path started at ``pair_upward``,
+which selects about a hundred gates at the start of the horizontal loop. A
+scratch run (stripe-dup) held it in three equal registers, each for a part of
+its loads, and went through global placement and the clock tree like
+stripe-rc. Routed globally with the correlated values, the loop's worst slack
+was -0.772 ns against -0.760 ns without the copies, so the change was not
+kept. The worst paths at global route are now the nets between units:
+
+.. list-table:: Worst slack at global route, 7_cts database routed again (ns)
+   :header-rows: 1
+
+   * - endpoints
+     - stripe-rc
+     - stripe-dup
+     - worst start
+   * - horizontal loop (``pair_move``)
+     - -0.760
+     - -0.772
+     - the loop's own registers
+   * - stage 1 input (``p_base``)
+     - -1.609
+     - -1.326
+     - ``u_detector.out_value``
+   * - boundary words (``west_half``)
+     - -1.282
+     - -1.533
+     - ``u_exchange.west_received``
+   * - vertical loop (``loop_move``)
+     - -1.124
+     - -0.794
+     - ``u_detector.out_value``
+The top on the new views
+------------------------
+
+Run top-rc built the top through every stage on the views of stripe-rc, with
+three changes from top-bands:
+
+- Metal4 straps alternate between VDD and VSS at 37.185 um, which divides the
+  partition pitch of 1041.12 um, so each channel holds a strap of both nets.
+- Global placement had drawn the gates that read the south test pins, the reset
+  fan-out registers among them, up to 1.5 mm down the channel between partitions
+  1 and 2. The register tree branched there and reached four formatter registers
+  1.3 ns late through one wire. The flow now moves such cells back into the north
+  strip before legalization (220 cells in top-rc).
+- The bound on the core reset into each partition's lane side names the fan-out
+  registers. Sign-off matches exceptions on paths timed without exceptions, and
+  there ``-from [get_clocks core_clk]`` found no path while the registers find
+  all four.
+
+``make gds-mahogany_ffc`` now finishes. Global route had no hold explosion: hold
+read -0.009 ns before repair and +0.038 ns after it.
+
+.. list-table:: Top sign-off checks of the timing, power and IR groups
+   :header-rows: 1
+
+   * - item
+     - top-bands
+     - top-rc
+   * - setup, func, slow
+     - -1.578 ns (reset multiplexer net)
+     - -0.418 ns, 7 endpoints in the deskew (``first_seen`` to ``line_release``)
+   * - hold, func
+     - -0.880 ns (scan inputs into the partitions)
+     - met; output hold -0.061 ns at fast on 4 ``col_data`` pins
+   * - hold, shift, slow
+     - -0.880 ns
+     - -0.874 ns, lane inputs into the partitions' lane pins (74 endpoints)
+   * - port skew, core_clk, slow
+     - 1.172 ns
+     - 0.148 ns
+   * - VSS drop
+     - 6.51%
+     - 0.13% (VDD 0.13%)
+   * - exceptions matching no path
+     - 2
+     - 0
+   * - slew and capacitance, slow
+     - 80 and 6 pins
+     - 55 and 9 pins (``u_formatter._451_/A`` 2.86 ns, ``u_field_timing._356_/Y``
+       800 fF)
+
+These checks ran on the top of top-rc with ``--only timing,power,ir``; DRC, LVS,
+the bench and the logic checks were not run on it.

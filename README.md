@@ -30,8 +30,8 @@ that made them (`runs/`).
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
 | 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
-| cells | about 78,000 | about 142,000 at synthesis (partition 34,892, top 2,275) | stripe-s2-loops, top-s2 |
-| partition ceiling | 34,000 cells | 34,892 at synthesis | stripe-s2-loops |
+| cells | about 78,000 | about 142,500 at synthesis (partition 35,063, top 2,289) | stripe-rc, top-rc |
+| partition ceiling | 34,000 cells | 35,063 at synthesis | stripe-rc |
 | outline | about 2.2:1 | 4154.88 x 1890.00 um (2.198:1), partitions 1012.32 x 1746.36 um | stripe-rc, top-rc, `doc/specification.rst` |
 | utilization in partitions | 52% (standard cells over core less SRAMs) | 53.2% routed, within the floorplan check's 47% to 54%; 47.7% at detailed placement | stripe-rc, `make utilization` |
 | core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 4.309 ns and 1.660 ns flat at slow (skew fails) | stripe-bands, top-bands, `runs/reports.rst` |

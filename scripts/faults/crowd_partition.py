@@ -4,8 +4,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# Adds unconnected buffers over the core until the standard-cell area grows by 3 points of
-# the core less SRAMs, so utilization lands above the accepted band.
+# Adds unconnected buffers over the core until the standard-cell area grows by 10 points of
+# the core less SRAMs. The accepted band is 7 points wide, so utilization lands above it from
+# anywhere inside it.
 source, target = sys.argv[1:]
 tech = Tech()
 design = Design(tech)
@@ -16,7 +17,7 @@ master = tech.getDB().findMaster("sg13g2_buf_16")
 
 free = core.dx() * core.dy() - sum(inst.getBBox().getDX() * inst.getBBox().getDY()
                                     for inst in block.getInsts() if inst.getMaster().isBlock())
-count = math.ceil(0.03 * free / (master.getWidth() * master.getHeight()))
+count = math.ceil(0.10 * free / (master.getWidth() * master.getHeight()))
 for index in range(count):
     inst = odb.dbInst.create(block, master, f"crowd_{index}")
     inst.setLocation(core.xMin(), core.yMin())

@@ -45,8 +45,9 @@ scan-shift-$(1): $$(or $$(NETLIST),$$(SCAN_NETLIST_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
-# Chain 0 of the partition is broken in its middle flop. A lost scan enable must fail the
-# shift itself, and a scan input tied low must stop the trace of the chain.
+# Chain 0 of the partition is broken in its middle flop. A lost scan enable, or one that a
+# functional input can turn off, must fail the shift itself, and a scan input tied low must stop
+# the trace of the chain.
 define scan_fault
 	$(PYTHON) -B tests/faults/scan_netlist.py --design designs/ffc_stripe.json $(1) $< $(SCAN_FAULT)/$(1).v
 	@if $(call scan_shift,ffc_stripe,$(SCAN_FAULT)/$(1),$(SCAN_FAULT)/$(1).v) > $(SCAN_FAULT)/$(1).log 2>&1; then \
@@ -61,3 +62,4 @@ scan-shift-fault: $(or $(NETLIST),$(SCAN_NETLIST_ffc_stripe))
 	@mkdir -p $(SCAN_FAULT)
 	$(call scan_fault,enable,^chain 0 .* FAIL)
 	$(call scan_fault,data,^FAIL chain 0 stops)
+	$(call scan_fault,input,^chain 0 .* FAIL)

@@ -43,7 +43,10 @@ def dut_hookup(design, module):
     for needed in ("test_mode", "scan_en", "scan_in", "scan_out"):
         if needed not in module.directions:
             raise ChainError(f"{module.name} has no port {needed}")
+    # Every other input toggles at random each shift cycle, so a chain that any functional input
+    # reaches in shift mode is caught.
     connections = []
+    noise_bits = 0
     for port in module.ports:
         direction = module.directions[port]
         if port == "scan_in":
@@ -59,9 +62,13 @@ def dut_hookup(design, module):
         elif port in ("test_mode", "scan_en"):
             value = "1'b1"
         else:
-            value = "'0" if port in module.ranges else "1'b0"
+            width = abs(module.ranges[port][0] - module.ranges[port][1]) + 1 if port in module.ranges else 1
+            value = f"noise[{noise_bits + width - 1}:{noise_bits}]"
+            noise_bits += width
         connections.append(f"    .{port} ({value})")
-    return f"  {module.name} dut (\n" + ",\n".join(connections) + "\n  );\n"
+    return (f"  localparam int NOISE_BITS = {max(noise_bits, 1)};\n"
+            f"  logic [NOISE_BITS-1:0] noise = '0;\n\n"
+            f"  {module.name} dut (\n" + ",\n".join(connections) + "\n  );\n")
 
 
 def main():

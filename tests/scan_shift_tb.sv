@@ -55,10 +55,13 @@ module scan_shift_tb;
 
     // SHIFT
     // scan_in changes on the falling edge and scan_out is read before the next one,
-    // half a period after the rising edge that moved the chain.
+    // half a period after the rising edge that moved the chain. The functional inputs
+    // change at random with scan_in, and no chain may see them.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         chain_in[chain] = stream_bit(chain, cycle);
+      foreach (noise[bit_index])
+        noise[bit_index] = 1'($urandom);
       #(SHIFT_PERIOD / 2) shift_clock = 1'b1;
       #(SHIFT_PERIOD / 2) shift_clock = 1'b0;
 

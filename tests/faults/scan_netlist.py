@@ -7,9 +7,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from scan_chains import ScanGraph, kit_liberty, read_liberty, read_netlists  # noqa: E402
 
-# The middle flop of chain 0 loses its scan enable (it then loads D while shifting)
-# or its scan data (the chain is cut there).
-PINS = {"enable": "SCE", "data": "SCD"}
+# The middle flop of chain 0 loses its scan enable (it then loads D while shifting), its
+# scan data (the chain is cut there), or has its scan enable taken from a functional input,
+# inverted (it then loads D whenever lane_valid is high).
+PINS = {"enable": "SCE", "data": "SCD", "input": "SCE"}
+VALUES = {"enable": "1'b0", "data": "1'b0", "input": "!lane_valid"}
 
 parser = argparse.ArgumentParser(description="Write a copy of a netlist with one scan chain broken.")
 parser.add_argument("--design", required=True)
@@ -37,9 +39,10 @@ if start is None:
     sys.exit(f"no instance {flop.name} in {arguments.netlist}")
 end = text.index(");", start.end())
 pin = PINS[arguments.mode]
-statement, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}(1'b0)", text[start.start():end])
+statement, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}({VALUES[arguments.mode]})",
+                           text[start.start():end])
 if count != 1:
     sys.exit(f"{flop.name} has {count} {pin} connections")
 Path(arguments.copy).write_text(text[:start.start()] + statement + text[end:])
-print(f"{arguments.copy}: {flop.name} ({flop.cell.name}) has {pin} tied low, "
+print(f"{arguments.copy}: {flop.name} ({flop.cell.name}) has {pin} on {VALUES[arguments.mode]}, "
       f"flop {len(chains[0].flops) // 2 + 1} of {len(chains[0].flops)} in chain 0")

@@ -58,12 +58,14 @@ while { [llength $frontier] } {
 }
 puts "$reset_buffers reset fan-out buffers sized up"
 
-# Long nets to the exchange and settings pins break the slew and capacitance limits once extracted.
-repair_design
-
+# Repair only sizes cells and swaps pins here. The SPEF covers no net that repair makes, so in run
+# stripe-rc repair_design built fan-out trees of buf_1 at 0.9 ns a stage that repair took for
+# unloaded, and setup went from -0.406 to -1.109 ns. Repair on global-route estimates instead
+# stopped on EST-0104 and RSZ-0074. Slew and capacitance are repaired at global route.
 # Our extraction is the kit's nominal one, and sign-off times the slow corner with 12% more
 # capacitance, so setup is repaired with a margin.
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement -max_displacement {800 400}
 

@@ -72,7 +72,9 @@ estimate_parasitics -global_routing
 report_timing_summary_routed 8_grt.before_repair
 global_route -start_incremental
 
-repair_design
+# Sign-off reads the slow corner with its maximum RC, about 10% over these estimates, so slew and
+# capacitance keep a margin: without it the exchange nets broke both limits at sign-off.
+repair_design -slew_margin 20 -cap_margin 20
 # Sign-off reads the slow corner with its maximum RC, about 0.1 ns worse on the long nets than these estimates.
 # The rebuffer chains are left in place here: remove_buffers inside the incremental session crashes
 # the router (signal 11 in GlobalRouter::removeNet).

@@ -149,3 +149,24 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 8.695 -ignore_clock_latency -from [get_ports {test_mode scan_en core_rst_n lane*_rst_n}]
   set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
+
+# LANE INPUT HOLD IN THE FLOW
+# In shift mode the lane inputs have no minimum delay after the mean arrival of their
+# clock, and the partition's view keeps the hold check of the lane capture, which sits
+# about 1.5 ns down the partition's lane tree. The flow repairs hold on this file only,
+# so it takes the lane inputs' hold from shift mode. The functional window is 2.0 ns
+# later, and setup from these pins has over 5 ns to spare.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  foreach lane {0 1 2 3} {
+    set inputs [get_ports [list lane${lane}_data* lane${lane}_valid lane${lane}_line lane${lane}_field]]
+    set_input_delay {*}[at_mean_arrival lane${lane}_clk] -min 0.0 $inputs
+  }
+}
+
+# COLUMN-DRIVER OUTPUT HOLD IN THE FLOW
+# Sign-off's fast corner with its minimum RC read up to 0.06 ns less hold than the flow's
+# own timing at the col_* pins, so the flow repairs them against 0.6 ns, 0.1 ns over the
+# specification's 0.5 ns.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_output_delay {*}[at_mean_arrival core_clk] -min -0.6 [get_ports col_*]
+}

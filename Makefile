@@ -30,6 +30,9 @@ BLOCK_VIEWS_ffc_stripe :=
 BLOCK_VIEWS_mahogany_ffc := $(ABSTRACT)
 
 COMMON := flow/common.tcl flow/rc.tcl
+# Every stage sources the level's settings and reads its SDC, so both are inputs of every stage.
+STAGE_INPUTS_ffc_stripe := build/ffc_stripe/func.sdc flow/ffc_stripe/config.tcl $(COMMON)
+STAGE_INPUTS_mahogany_ffc := build/mahogany_ffc/func.sdc flow/mahogany_ffc/config.tcl $(COMMON)
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
@@ -89,7 +92,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 # Every stage that times the design reads the partition's views at the top, so it reruns when they change.
 
 # SCAN REPLACEMENT
-build/$(1)/3_scan.stamp: build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)) flow/scan.tcl $$(COMMON) FORCE
+build/$(1)/3_scan.stamp: build/$(1)/2_floorplan.odb $$(BLOCK_VIEWS_$(1)) flow/scan.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
@@ -97,7 +100,7 @@ build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
 	  flow/scan.tcl 2>&1 | tee build/$(1)/3_scan.log
 
 # POWER GRID
-build/$(1)/4_pdn.stamp: build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)) flow/pdn.tcl flow/$(1)/pdn.tcl $$(COMMON) FORCE
+build/$(1)/4_pdn.stamp: build/$(1)/3_scan.odb $$(BLOCK_VIEWS_$(1)) flow/pdn.tcl flow/$(1)/pdn.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp
@@ -105,7 +108,7 @@ build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp
 	  flow/pdn.tcl 2>&1 | tee build/$(1)/4_pdn.log
 
 # GLOBAL PLACEMENT
-build/$(1)/5_gpl.stamp: build/$(1)/4_pdn.odb $$(BLOCK_VIEWS_$(1)) flow/gpl.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+build/$(1)/5_gpl.stamp: build/$(1)/4_pdn.odb $$(BLOCK_VIEWS_$(1)) flow/gpl.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/5_gpl.odb: build/$(1)/5_gpl.stamp
@@ -113,7 +116,7 @@ build/$(1)/5_gpl.odb: build/$(1)/5_gpl.stamp
 	  flow/gpl.tcl 2>&1 | tee build/$(1)/5_gpl.log
 
 # DETAILED PLACEMENT
-build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb $$(BLOCK_VIEWS_$(1)) flow/place.tcl flow/stitch.tcl flow/repair.tcl $$(COMMON) FORCE
+build/$(1)/6_place.stamp: build/$(1)/5_gpl.odb $$(BLOCK_VIEWS_$(1)) flow/place.tcl flow/stitch.tcl flow/repair.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/6_place.odb: build/$(1)/6_place.stamp
@@ -121,7 +124,7 @@ build/$(1)/6_place.odb: build/$(1)/6_place.stamp
 	  flow/place.tcl 2>&1 | tee build/$(1)/6_place.log
 
 # CLOCK TREE
-build/$(1)/7_cts.stamp: build/$(1)/6_place.odb $$(BLOCK_VIEWS_$(1)) flow/cts.tcl flow/repair.tcl flow/legalize.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+build/$(1)/7_cts.stamp: build/$(1)/6_place.odb $$(BLOCK_VIEWS_$(1)) flow/cts.tcl flow/repair.tcl flow/legalize.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp
@@ -129,7 +132,7 @@ build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp
 	  flow/cts.tcl 2>&1 | tee build/$(1)/7_cts.log
 
 # GLOBAL ROUTE, REPAIR AND ANTENNAS
-build/$(1)/8_grt.stamp: build/$(1)/7_cts.odb $$(BLOCK_VIEWS_$(1)) flow/grt.tcl flow/routed.tcl flow/repair.tcl flow/legalize.tcl $$(COMMON) FORCE
+build/$(1)/8_grt.stamp: build/$(1)/7_cts.odb $$(BLOCK_VIEWS_$(1)) flow/grt.tcl flow/routed.tcl flow/repair.tcl flow/legalize.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/8_grt.odb: build/$(1)/8_grt.stamp
@@ -137,7 +140,7 @@ build/$(1)/8_grt.odb: build/$(1)/8_grt.stamp
 	  flow/grt.tcl 2>&1 | tee build/$(1)/8_grt.log
 
 # FILL AND DETAILED ROUTE
-build/$(1)/9_route.stamp: build/$(1)/8_grt.odb flow/route.tcl $$(COMMON) FORCE
+build/$(1)/9_route.stamp: build/$(1)/8_grt.odb flow/route.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/9_route.odb: build/$(1)/9_route.stamp
@@ -145,7 +148,7 @@ build/$(1)/9_route.odb: build/$(1)/9_route.stamp
 	  flow/route.tcl 2>&1 | tee build/$(1)/9_route.log
 
 # ECO ON THE ROUTED DATABASE
-build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/routed.tcl flow/$(1)/config.tcl $$(COMMON) FORCE
+build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/routed.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
@@ -153,7 +156,7 @@ build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
 	  flow/eco.tcl 2>&1 | tee build/$(1)/10_eco.log
 
 # HAND-OFF VIEWS
-build/$(1)/final.stamp: build/$(1)/10_eco.odb flow/final.tcl $$(COMMON) FORCE
+build/$(1)/final.stamp: build/$(1)/10_eco.odb flow/final.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
@@ -190,7 +193,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 ABSTRACT_SOURCE ?= final.odb
 export ABSTRACT_ODB := $(ABSTRACT_SOURCE)
 
-build/ffc_stripe/abstract.stamp: build/ffc_stripe/$(ABSTRACT_SOURCE) build/ffc_stripe/func.sdc flow/abstract.tcl $(COMMON) FORCE
+build/ffc_stripe/abstract.stamp: build/ffc_stripe/$(ABSTRACT_SOURCE) build/ffc_stripe/func.sdc flow/abstract.tcl $(STAGE_INPUTS_ffc_stripe) FORCE
 	$(stamp)
 
 build/ffc_stripe/ffc_stripe.lef: build/ffc_stripe/abstract.stamp

@@ -170,3 +170,13 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_output_delay {*}[at_mean_arrival core_clk] -min -0.6 [get_ports col_*]
 }
+
+# ELECTRICAL LIMITS IN THE FLOW
+# Global-route estimates read the long nets of the north strip well under sign-off's
+# extraction: a settings net to all four partitions (cfg_threshold_v[8]) passed repair
+# and reached 878 fF at sign-off, a pixel output of a partition 3.5 ns of slew. The flow
+# holds the top's nets to half of the kit's limits, so repair buffers them.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_capacitance 0.3 [current_design]
+  set_max_transition 1.25 [current_design]
+}

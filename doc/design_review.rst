@@ -222,10 +222,10 @@ Open points
 - A partition synthesizes to 40,227 cells, about 163,000 for the block against
   78,000 planned, and above the sign-off ceiling of 34,000 a partition. Every
   step computes its clamp terms in parallel to keep its loop to one cycle.
-- Routed setup of the partition is -1.263 ns at sign-off in run stripe-rc, -0.406 ns
-  before its ECO, on nets between units that run up the logic column
-  (``runs/estimates.rst``).
-- The routed standard-cell area of stripe-rc is 53.2% of the core less SRAMs on the
+- Routed setup of the partition is -0.408 ns at sign-off in run stripe-eco, on nets
+  from the detector's output registers and the exchange's received words that run up
+  the logic column into stage 1 (``runs/estimates.rst``).
+- The routed standard-cell area of stripe-eco is 53.3% of the core less SRAMs on the
   outline derived for 52% from the growth measured in stripe-bands (39%).
 - A field start 12 or more words late on one lane was dropped with ERROR at 0.
   The deskew now holds a field start that the core would take, and the early

@@ -174,6 +174,39 @@ are after synthesis, and area is the placed standard-cell area.
      - 674,763
      - 35,063
      - ``estimates.rst``
+   * - stripe-eco
+     - partition, S = 2, outline for 52%
+     - routed, ECO, GDS, full sign-off
+     - -0.408 (sign-off, extracted)
+     - -5.93
+     - met (+0.052, sign-off)
+     - 0
+     - 0 router violations
+     - 675,530
+     - 35,065
+     - ``estimates.rst``
+   * - top-eco
+     - top, S = 2, outline for 52%
+     - routed, ECO, GDS, full sign-off
+     - -0.139 (sign-off, extracted)
+     - not recorded
+     - met (sign-off)
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+     - 2,289 at synthesis
+     - ``estimates.rst``
+   * - top-lim
+     - top, S = 2, outline for 52%, tighter electrical limits in the flow
+     - routed, ECO, GDS, full sign-off
+     - met (sign-off, extracted)
+     - 0
+     - met (sign-off)
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+     - 2,289 at synthesis
+     - ``estimates.rst``
    * - top-rc
      - top, S = 2, outline for 52%
      - routed, ECO, GDS; sign-off timing, power and IR checks

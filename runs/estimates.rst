@@ -73,44 +73,72 @@ Three changes were tried on the same routed database and none finished:
      - stopped in ``repair_timing``: ``RSZ-0074 ... found route to 1 pins,
        expected 8``
 
-The committed ECO is unchanged, so stripe-rc keeps its -1.109 ns. The setup
-that routing left (-0.406 ns) is the better figure, and an ECO that only sizes
-on extracted parasitics, with the touched nets routed again, is the next step.
+Run stripe-eco therefore repairs slew and capacitance at global route with
+20% margins for sign-off's maximum RC, and its ECO only sizes cells and swaps
+pins on the extracted parasitics (``repair_timing -skip_buffering
+-skip_gate_cloning``), then routes again as before. Repair then read what
+extraction read after the re-route:
+
+.. list-table:: Partition setup on extraction, slow corner, nominal RC (ns)
+   :header-rows: 1
+
+   * - run
+     - before the ECO
+     - ECO repair's own figure
+     - after the ECO and its re-route
+   * - stripe-rc (``repair_design`` and buffering on the SPEF)
+     - -0.406
+     - +0.063
+     - -1.109
+   * - stripe-eco (sizing and pin swaps only)
+     - -0.463
+     - +0.006
+     - -0.348
 
 Partition results
 -----------------
 
-.. list-table:: Run stripe-rc against stripe-bands, slow corner
+.. list-table:: Partition runs, slow corner
    :header-rows: 1
 
    * - figure
      - stripe-bands
      - stripe-rc
+     - stripe-eco
    * - setup at global route, after repair (flow estimate)
      - +0.062 ns (LEF layer values)
      - -0.844 ns (correlated values)
+     - -0.904 ns
    * - setup on extraction before the ECO (flow, nominal RC)
      - -1.181 ns
      - -0.406 ns
+     - -0.463 ns
    * - setup at sign-off, after the ECO (maximum RC)
      - -1.602 ns, 147 endpoints
      - -1.263 ns, 105 endpoints
+     - -0.408 ns, 31 endpoints, -5.93 ns in all
    * - hold at sign-off
      - met
      - met (+0.046 ns)
+     - met (+0.052 ns)
    * - slew and capacitance, slow
      - 31 and 64 pins
      - 45 and 45 pins
-   * - standard cells, routed (``make utilization``)
+     - 2 and 18 pins
+   * - standard cells, routed
      - 656,856 um\ :sup:`2`, 57.2%
      - 674,763 um\ :sup:`2`, 53.2%
+     - 675,530 um\ :sup:`2`, 53.3%
    * - band densities at detailed placement
      - 65.4 to 66.5%
      - 57.8 to 61.3%
+     - as stripe-rc
 
-The sign-off figures of stripe-rc are from ``signoff run --only timing``. DRC,
-LVS, antennas, IR and the logic checks were not run on it; the router and
-``check_antennas`` report 0 violations after the ECO.
+stripe-rc had only the timing checks of sign-off. stripe-eco had a full run:
+DRC, LVS, IR, antennas, routing, equivalence, gate simulation, crossings,
+coverage and power pass; setup, slew and capacitance, one clock pin's slew
+(156 ps at typical), the comparison with the RTL and the mutant bar at the
+partition's draw (25 of 30) stay open in ``signoff/pending``.
 
 A copy of the direction register
 --------------------------------
@@ -198,3 +226,44 @@ read -0.009 ns before repair and +0.038 ns after it.
 
 These checks ran on the top of top-rc with ``--only timing,power,ir``; DRC, LVS,
 the bench and the logic checks were not run on it.
+
+The electrical limits of the top
+--------------------------------
+
+Run top-eco, on the views of stripe-eco with the ECO that only sizes, met hold in
+both modes and missed setup by 0.139 ns in the deskew, but broke the slew limit
+on 272 pins and the capacitance limit on 13. Repair at global route had read
+these nets within the limits: a settings net from the field timing to all four
+partitions (``cfg_threshold_v[8]``, 878 fF at sign-off on an ``sg13g2_inv_2``) and
+the pixel outputs of a partition to the formatter (``out_row[3]`` of
+``u_stripe0``, 3.52 ns of slew with 16 antenna diodes on it). The top's flow SDC
+now holds its nets to 0.3 pF and 1.25 ns, half of the kit's limits, outside
+sign-off. In run top-lim placement repair buffered 112 nets (421 buffers), and
+sign-off reads:
+
+.. list-table:: Top sign-off, full runs
+   :header-rows: 1
+
+   * - item
+     - top-eco
+     - top-lim
+   * - setup, func, slow
+     - -0.139 ns, 3 endpoints in the deskew
+     - met
+   * - hold and output hold, both modes
+     - met
+     - met
+   * - slew and capacitance, slow
+     - 272 and 13 pins
+     - 41 pins at up to 2.511 ns against 2.507 ns, and 2 exchange registers
+       at up to 348.9 fF against 300 fF
+   * - DRC, LVS, IR, antennas, routing, equivalence, gate simulation, crossings,
+       rtl, mutants, coverage, faults
+     - pass
+     - pass
+
+The flat timing of stripe-eco with top-lim misses setup by 0.660 ns inside a
+partition and hold by 0.208 ns on the exchange words from the top's registers
+in the channels into a partition. The core clock's skew across the hierarchy is
+1.283 ns at slow against 0.8 ns (0.631 ns at fast). The lane trees and all 16
+Gray buses pass.

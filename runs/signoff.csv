@@ -21,11 +21,11 @@ mahogany_ffc,core_area_um2,7.7539e+06
 mahogany_ffc,die_area_um2,7.85272e+06
 mahogany_ffc,excepted_endpoints,1104
 mahogany_ffc,exceptions,39
-mahogany_ffc,hold_slack_ns,0.083484
+mahogany_ffc,hold_slack_ns,0.068444
 mahogany_ffc,max_delays_ns,146.39
 mahogany_ffc,period_ns,8.695
 mahogany_ffc,power_mw,291.406
-mahogany_ffc,setup_slack_ns,-0.138535
+mahogany_ffc,setup_slack_ns,0.180258
 mahogany_ffc,synth_cells,2289
 mahogany_ffc,timed_endpoints,3754
 mahogany_ffc,wire_length_um,553002

@@ -163,6 +163,17 @@ are after synthesis, and area is the placed standard-cell area.
      - not recorded
      - 35,068
      - ``estimates.rst``
+   * - stripe-handoff
+     - partition, S = 2, output registers in the next unit's band (not kept)
+     - global route, stopped in repair
+     - -2.232 (global route, before repair)
+     - -271.33
+     - -0.191 (before repair)
+     - not recorded
+     - not routed
+     - not recorded
+     - 35,065
+     - ``estimates.rst``
    * - stripe-rc
      - partition, S = 2, outline for 52%
      - routed, ECO, GDS; sign-off timing checks

@@ -227,6 +227,21 @@ read -0.009 ns before repair and +0.038 ns after it.
 These checks ran on the top of top-rc with ``--only timing,power,ir``; DRC, LVS,
 the bench and the logic checks were not run on it.
 
+Output registers in the next unit's band
+----------------------------------------
+
+A unit's output registers feed the next unit up the column far more than their
+own (``u_detector.out_value``: 115 loads in stage 1, 12 in the detector, its scan
+chain). A scratch run (stripe-handoff) fenced them in the next unit's band, so
+the long run up the logic column would come ahead of them. At global route,
+before repair, the worst slack fell from -1.523 ns to -2.232 ns while the total
+rose from -298 to -271 ns. The detector's own logic now drove the long wire::
+
+     1    0.150    1.941    1.522   11.846 ^ u_detector._1701_/X (sg13g2_xor2_1)
+                   1.951    0.119   11.964 ^ u_detector.out_share[4]_reg/D
+
+The run was stopped in repair at global route and the change was not kept.
+
 The electrical limits of the top
 --------------------------------
 

@@ -1,7 +1,8 @@
 # Mahogany-FFC stripe partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                  # ceiling: twice the partition estimate of 17,000
+cells = 70000                  # ceiling: twice the planned 35,000 of a two-stage partition,
+                               # from its trial synthesis (first estimate 17,000)
 
 [limits]
 ir_drop_pct = 1.5              # this level's share of the 3% per rail
@@ -41,3 +42,9 @@ uncertainty_ns = [0.05, 1.2]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# OUTLINE
+# Frozen with the RTL: the partition that 52% utilization gives, 1012.32 x 1746.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 1768000.0

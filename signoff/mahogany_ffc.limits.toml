@@ -81,3 +81,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 460.0
+
+# OUTLINE
+# Frozen with the RTL: 4154.88 x 1890.00 um, four partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7853000.0

@@ -63,14 +63,14 @@ lines = [
     f"{'SRAM area':<36} {macro_area:>11.0f} um2 ({len(macros)} SRAMs)",
     f"{'core less SRAMs':<36} {free:>11.0f} um2",
     f"{'utilization':<36} {100 * utilization:>13.1f}%",
-    f"{'accepted':<36} {100 * lowest:>5.0f}% to {100 * highest:.0f}%, target {100 * target:.0f}%",
+    f"{'accepted':<36} {100 * lowest:>5.1f}% to {100 * highest:.1f}%, target {100 * target:.0f}%",
     "",
 ]
 if passed:
-    lines.append(f"PASS  utilization {100 * utilization:.1f}% within {100 * lowest:.0f}% to {100 * highest:.0f}%")
+    lines.append(f"PASS  utilization {100 * utilization:.1f}% within {100 * lowest:.1f}% to {100 * highest:.1f}%")
 else:
     side = "above" if utilization > highest else "below"
-    lines.append(f"FAIL  utilization {100 * utilization:.1f}% is {side} the accepted {100 * lowest:.0f}% to {100 * highest:.0f}%")
+    lines.append(f"FAIL  utilization {100 * utilization:.1f}% is {side} the accepted {100 * lowest:.1f}% to {100 * highest:.1f}%")
 os.makedirs(os.path.dirname(os.path.abspath(report_path)), exist_ok=True)
 with open(report_path, "w") as report:
     report.write("\n".join(lines) + "\n")

@@ -87,6 +87,17 @@ gray-table-join:
 	$(call join_reports,$(REPORTS)/gray_table.txt,Gray pointers of $(REPORT_LEVEL)$(comma) launch clock pin to first synchronizer D in ns,$(foreach run,$(GRAY_RUNS),$(REPORTS)/gray_table/$(run).txt))
 	@! grep -q '^FAIL' $(REPORTS)/gray_table.txt
 
+# GRAY POINTER DOCUMENT
+# RUN and COMMIT name the build that the gray-table reports come from.
+GRAY_DOC ?= doc/gray_table.rst
+GRAY_PARTITIONS := $(shell sed -n 's/^set partitions {\(.*\)}/\1/p' flow/mahogany_ffc/config.tcl)
+gray_doc = $(PYTHON) -B scripts/gray_doc.py --run "$(RUN)" --commit "$(COMMIT)" --limits $(REPORT_LIMITS) \
+  --partitions "$(GRAY_PARTITIONS)" --output $(2) $(foreach run,$(GRAY_RUNS),$(run)=$(1)/$(run).txt)
+
+.PHONY: gray-doc
+gray-doc:
+	$(call gray_doc,$(REPORTS)/gray_table,$(GRAY_DOC))
+
 # UTILIZATION
 utilization:
 	@mkdir -p $(REPORTS)
@@ -145,6 +156,17 @@ clock-tree-fault: $(REPORT_FAULTS)/delay_lane_clock/ffc_stripe.v
 
 gray-table-fault: $(REPORT_FAULTS)/move_gray_launch/ffc_stripe.v
 	$(call expect_rejection,move_gray_launch,$(call fault_session,move_gray_launch,gray_table,$<,$(<D)/ffc_stripe_slow.spef),FAIL  ffc_stripe read spread .* bit 2 at)
+
+# The slow report without the read pointer of u_stripe2. Needs the reports of gray-table.
+.PHONY: gray-doc-fault
+gray-doc-fault: RUN = missing-bus
+gray-doc-fault: COMMIT = none
+gray-doc-fault:
+	@mkdir -p $(REPORT_FAULTS)/gray_doc
+	cp $(REPORTS)/gray_table/fast.txt $(REPORT_FAULTS)/gray_doc/fast.txt
+	grep -v '^u_stripe2 \+read ' $(REPORTS)/gray_table/slow.txt > $(REPORT_FAULTS)/gray_doc/slow.txt
+	@! cmp -s $(REPORTS)/gray_table/slow.txt $(REPORT_FAULTS)/gray_doc/slow.txt
+	$(call expect_rejection,missing_bus,$(call gray_doc,$(REPORT_FAULTS)/gray_doc,$(REPORT_FAULTS)/gray_doc/gray_table.rst),missing at slow: u_stripe2 read pointer)
 
 utilization-fault: $(REPORT_FAULTS)/crowd_partition.odb
 	$(call expect_rejection,crowd_partition,FLOW_DIR=$(FLOW_DIR) LIMITS=$(REPORT_LIMITS) $(OPENROAD) -python -exit -no_splash \

@@ -37,7 +37,7 @@ HANDOFF_VIEWS := $(HANDOFF)/mahogany_ffc.gds $(HANDOFF)/mahogany_ffc.lef $(HANDO
   $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
 .PHONY: handoff handoff-pins handoff-fault
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/port_slacks.txt
 	$(call check_pins,$(HANDOFF)/mahogany_ffc.v,$(HANDOFF)/mahogany_ffc.lef,$(HANDOFF_LIB),$(HANDOFF_SDC))
 	@ls -l $(HANDOFF_VIEWS)
 
@@ -104,6 +104,25 @@ $(HANDOFF)/mahogany_ffc_$(1).lib: $(HANDOFF)/mahogany_ffc.func.$(1).sdc $(TOP_NE
 	  flow/handoff/liberty.tcl,liberty_$(1))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_rule,$(corner))))
+
+# PORT SLACKS
+# Each port group timed with the source SDC and with the hand-off SDC, side by side.
+define port_slack_rule
+$(HANDOFF_WORK)/port_slacks_$(1).txt: $(HANDOFF_WORK)/arrivals_func_$(1).txt $(HANDOFF)/mahogany_ffc.func.$(1).sdc \
+    flow/handoff/budgets.tcl
+	$$(call handoff_session,SDC=$(HANDOFF)/mahogany_ffc.func.$(1).sdc $$(call top_session,$(1)) flow/handoff/budgets.tcl,budgets_$(1))
+	grep -h '^port slack' $(HANDOFF_WORK)/arrivals_func_$(1).log $(HANDOFF_WORK)/budgets_$(1).log > $$@
+	@test "$$$$(wc -l < $$@)" = 12
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call port_slack_rule,$(corner))))
+
+$(HANDOFF)/port_slacks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_slacks_$(corner).txt)
+	{ echo "Worst port slack of mahogany_ffc in ns, func mode"; echo; \
+	  printf '%-9s %-6s %14s %14s %14s %14s\n' ports corner "source setup" "source hold" "hand-off setup" "hand-off hold"; \
+	  awk '{ key = $$4 " " $$5; slack[$$3, key] = $$7 " " $$9; keys[key] = 1 } \
+	    END { for (key in keys) { split(key, k, " "); split(slack["source", key], a, " "); split(slack["handoff", key], b, " "); \
+	      printf "%-9s %-6s %14s %14s %14s %14s\n", k[1], k[2], a[1], a[2], b[1], b[2] } }' $^ | sort -k1,1 -k2,2r; } > $@
+	@cat $@
 
 # PIN CHECK
 # Netlist ports, LEF pins, Liberty pins and the ports that each SDC names, by name and direction.

@@ -36,3 +36,7 @@ set target [open $::env(OUT) w]
 puts $target [join $lines \n]
 close $target
 puts [join $lines \n]
+
+if { $mode == "func" } {
+  port_slacks source
+}

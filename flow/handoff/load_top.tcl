@@ -69,3 +69,24 @@ proc read_parasitics { } {
     stop "read_spef $::spef: $message $line"
   }
 }
+
+# PORT SLACKS
+# Worst setup and hold slack of each group of ports, so the hand-off SDC can be set beside the source.
+proc port_slacks { label } {
+  foreach {group direction patterns} {
+    lanes -from {lane*_data* lane*_valid lane*_line lane*_field}
+    col -to {col_*}
+    ahb_in -from {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
+    ahb_out -to {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}
+    scan_in -from {scan_in*}
+    scan_out -to {scan_out*}
+  } {
+    set line [format "port slack %-8s %-6s %-5s" $label $group $::corner]
+    foreach check {max min} {
+      set paths [find_timing_paths $direction [get_ports $patterns] -path_delay $check -group_path_count 1]
+      set slack [expr { [llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none" }]
+      append line [format "  %s %7s" [expr { $check == "max" ? "setup" : "hold" }] $slack]
+    }
+    puts $line
+  }
+}

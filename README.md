@@ -123,3 +123,6 @@ stage to `build/LEVEL/final.gds`, saving a database after each stage under `buil
 the partition and then the top, and then our own reports (`flat-timing`,
 `clock-tree-report`, `gray-table`, `utilization`, `fourstate`, `scan-shift-LEVEL`);
 it takes hours and runs outside CI.
+`make handoff` writes the views of the top for the chip (GDS, LEF, Liberty, netlist,
+SPEF and SDC) into `build/handoff` from the signed-off build and checks their pins.
+They are described in `doc/integration.rst`.

@@ -25,7 +25,8 @@ BLACKBOXES_ffc_stripe :=
 BLACKBOXES_mahogany_ffc := ffc_stripe
 export RTL_FILES_ffc_stripe
 
-ABSTRACT := build/ffc_stripe/ffc_stripe.lef $(foreach corner,slow fast typ,build/ffc_stripe/ffc_stripe_$(corner).lib)
+ABSTRACT := build/ffc_stripe/ffc_stripe.lef $(foreach corner,slow fast typ,build/ffc_stripe/ffc_stripe_$(corner).lib) \
+  build/ffc_stripe/ffc_stripe_latency.tcl
 BLOCK_VIEWS_ffc_stripe :=
 BLOCK_VIEWS_mahogany_ffc := $(ABSTRACT)
 
@@ -124,7 +125,7 @@ build/$(1)/6_place.odb: build/$(1)/6_place.stamp
 	  flow/place.tcl 2>&1 | tee build/$(1)/6_place.log
 
 # CLOCK TREE
-build/$(1)/7_cts.stamp: build/$(1)/6_place.odb $$(BLOCK_VIEWS_$(1)) flow/cts.tcl flow/repair.tcl flow/legalize.tcl \
+build/$(1)/7_cts.stamp: build/$(1)/6_place.odb $$(BLOCK_VIEWS_$(1)) flow/cts.tcl flow/clock_balance.tcl flow/repair.tcl flow/legalize.tcl \
     $$(wildcard flow/$(1)/skew.tcl) $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
@@ -149,7 +150,7 @@ build/$(1)/9_route.odb: build/$(1)/9_route.stamp
 	  flow/route.tcl 2>&1 | tee build/$(1)/9_route.log
 
 # ECO ON THE ROUTED DATABASE
-build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/routed.tcl flow/extract.tcl $$(STAGE_INPUTS_$(1)) FORCE
+build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
@@ -202,6 +203,9 @@ build/ffc_stripe/ffc_stripe.lef: build/ffc_stripe/abstract.stamp
 	  -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/ffc_stripe/abstract_slow.log
 
 build/ffc_stripe/ffc_stripe_slow.lib: build/ffc_stripe/ffc_stripe.lef
+	@test -s $@
+
+build/ffc_stripe/ffc_stripe_latency.tcl: build/ffc_stripe/ffc_stripe.lef
 	@test -s $@
 
 build/ffc_stripe/ffc_stripe_%.lib: build/ffc_stripe/abstract.stamp

@@ -653,9 +653,9 @@ drops of the two levels add.
 Clock trees
 -----------
 
-The core tree is a trunk from the centre of the north edge to each partition's
-``core_clk`` pin and to the top's own registers, balanced against the partitions'
-internal insertion delay. The budget is at most 5.1 ns of insertion and 0.8 ns of
+The core tree has three parts: a trunk from the centre of the north edge to each
+partition's ``core_clk`` pin, each partition's own tree, and the tree of the top's
+own registers. The budget is at most 5.1 ns of insertion and 0.8 ns of flip-flop
 skew across the hierarchy, both measured flat by our own script. The cap of 5.1 ns
 balances the column-driver interface's branch.
 
@@ -668,6 +668,40 @@ band, with 4.6 ns of insertion and 0.5 ns of skew. Lane inputs are timed at the
 pins, so a lane tree that arrives later than its data costs hold buffers, not
 setup.
 
+Core skew budget
+~~~~~~~~~~~~~~~~
+
+Let partition k's clock pin see the clock at a\ :sub:`k`, and its flip-flops at
+a\ :sub:`k` + e to a\ :sub:`k` + l, with e and l the same in all four partitions.
+The flip-flops of the four partitions then span (l - e) + T, where T is the spread
+of the a\ :sub:`k`. The top's registers add to the skew only where they reach
+beyond that window, so we balance them to its centre and share the 0.8 ns as
+follows.
+
+.. list-table:: Shares of the core clock's 0.8 ns of flip-flop skew
+   :header-rows: 1
+
+   * - share
+     - budget
+     - what it holds
+   * - partition's own span, l - e
+     - 0.55 ns
+     - the partition tree's skew and the useful skew into stage 2 (about 0.3 ns)
+   * - trunk, T
+     - 0.10 ns
+     - the spread of the clock's arrival inside the four partitions' clock pins
+   * - top's registers
+     - 0.15 ns
+     - how far the top's registers reach before or after the partitions' window
+
+The clock-tree report (``make clock-tree-report``) prints each share at both
+corners beside the total. The partition's span is fixed by its own tree and is
+the same at the top. The trunk and the top's registers are built for these shares
+as follows.
+
+Trees as built
+~~~~~~~~~~~~~~
+
 In the partition the tree builder makes both trees with leaf clusters of at most
 eight sinks, the kit's fanout limit. The core tree's root stands at the centre of
 its sinks, far from the ``core_clk`` pin, so a ``sg13g2_buf_16`` beside the pin
@@ -676,12 +710,32 @@ the top sees only the buffer's input at the pin. The pixel stream runs from sout
 to north and the tree clocks the north band first, so stage 2's ``p_base[0]`` and
 ``p_reserve`` registers take their clock through two ``sg13g2_buf_2`` of their own
 and its ``out_value`` registers, which drive the pixel port, through one. That
-useful skew, about 0.3 ns, goes to the paths from stage 1. The SRAM clock pins are held off the tree
-while it is built and then driven from a buffer of the tree two levels above the
-leaves. At the top the trunk to the four partitions' ``core_clk`` pins is
-balanced to the latest pin with buffers ahead of the early ones, and the builder
-delays the top's own registers to the partitions' internal latency, which their
-timing views state. The flow's SDC is read again once the trees are built.
+useful skew, about 0.3 ns, goes to the paths from stage 1. The SRAM clock pins are
+held off the tree while it is built and then driven from a buffer of the tree two
+levels above the leaves. The partition's abstract writes the mean, earliest and
+latest flip-flop latency behind each clock pin at the slow corner, because the
+timing views carry only the two extremes.
+
+At the top the partitions' clock pins are held off the tree builder. The trunk to
+them is a binary tree of ``sg13g2_buf_8`` built by the flow in the north strip:
+one buffer at the centre of each pair of pins, and repeaters at most 500 um apart.
+The partitions stand at one pitch, so the four paths have the same shape and
+length. The tree builder then makes the tree of the top's registers alone, and a
+chain of ``sg13g2_buf_4`` ahead of its root sets their mean latency, on placement
+estimates, to the partitions' mean flip-flop latency: the pins' arrival plus the
+mean that the abstract wrote. The builder's own long-wire repair is left off at the
+top, because it buffered one branch and clocked six leaves 0.35 ns after the rest
+(run top-clean).
+
+Placement estimates of the top's long clock wires were up to 0.4 ns away from the
+extraction (run top-tree), so the ECO balances both trees again on the extraction
+of the routed design, without derates. Each partition pin that arrives early gets
+``sg13g2_buf_4`` cells beside it up to the latest pin, and the registers of each
+early leaf move behind a chain of the same buffers placed beside them until the
+leaf meets the partitions' mean flip-flop latency. A leaf later than the
+partitions' window takes buffers out of the chain ahead of the root. The routed
+trees above the new buffers stay as they are. The flow's SDC is read again once the trees
+are built.
 
 Timing budgets
 --------------

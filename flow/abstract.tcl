@@ -33,3 +33,26 @@ if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+
+# FLIP-FLOP LATENCY
+# The views give only the earliest and latest sink behind each clock pin. The top balances its own
+# registers to the mean, so the slow session writes it with the extremes, without derates.
+if { $corner == "slow" } {
+  unset_timing_derate
+  set latency [open $build/${design}_latency.tcl w]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if { ![llength $arrivals] } {
+      error "[get_name $clock] reaches no flip-flop"
+    }
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    puts $latency [format "set flop_latency(%s,%s) {%.4f %.4f %.4f}" $design [get_name $clock] $mean \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  close $latency
+}

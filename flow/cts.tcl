@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 set stage 7_cts.odb
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/legalize.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 load_stage 6_place.odb
 set_routing_layers -signal $signal_layers
@@ -23,12 +24,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PARTITION CLOCK PINS
+# Held off the tree builder, which balanced the top's registers to the latest flop that the views
+# give (run top-clean). The partitions take a trunk of their own, built below.
+set block_clock_pins {}
+if { [info exists block_clock] } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm $block_clock]
+    lappend block_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks.
+# At the top the builder's own long-wire repair put a buffer on one branch of the register tree,
+# and six leaves behind it clocked 0.35 ns after the rest (run top-clean), so the top goes without.
+set tree_options {}
+if { ![info exists repair_clock_nets] || $repair_clock_nets } {
+  lappend tree_options -repair_clock_nets
+}
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -apply_ndr none {*}$tree_options
 source $::env(FLOW_DIR)/rc.tcl
 
 # CLOCK PORT BUFFERS
@@ -200,9 +222,59 @@ if { [file exists $::env(FLOW_DIR)/$design/skew.tcl] } {
 }
 
 # PARTITION TRUNK
-# The tree builder leaves the partitions' clock pins up to 1 ns apart, the near ones early, and then
-# delays the top's registers to the latest. Buffers ahead of each early pin bring every partition to
-# the latest arrival at the slow corner, so the flops of all levels clock together.
+# A binary tree from the clock port over the partitions' clock pins in the north strip, with a
+# buffer at the centre of each pair and repeaters at most trunk_span apart. Four partitions of equal
+# pitch give four paths of one shape and length, so every partition pin sees the same arrival.
+proc trunk_buffer { name x y net } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::trunk_buffer] ${name}_buffer]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+proc trunk_edge { name from to y net } {
+  set span [expr {round($::trunk_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set repeaters [expr {int(ceil(abs($to - $from) / double($span))) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set x [expr {$from + ($to - $from) * $index / double($repeaters + 1)}]
+    set net [trunk_buffer ${name}_repeater_$index $x $y $net]
+  }
+  return $net
+}
+
+proc trunk_branch { name pins from y net } {
+  set xs [lmap pin $pins { expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2} }]
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set net [trunk_edge $name $from $centre $y $net]
+  set net [trunk_buffer $name $centre $y $net]
+  if { [llength $pins] == 1 } {
+    [lindex $pins 0] connect $net
+    return
+  }
+  set order [lsort -integer -indices $xs]
+  set half [expr {[llength $pins] / 2}]
+  trunk_branch ${name}_0 [lmap index [lrange $order 0 $half-1] { lindex $pins $index }] $centre $y $net
+  trunk_branch ${name}_1 [lmap index [lrange $order $half end] { lindex $pins $index }] $centre $y $net
+}
+
+if { [llength $block_clock_pins] } {
+  set pins [dict keys $block_clock_pins]
+  set port_net [lindex [dict values $block_clock_pins] 0]
+  set port [lindex [$port_net getBTerms] 0]
+  set y [expr {[[[lindex $pins 0] getBBox] yMax] + round($trunk_height * [$block getDbUnitsPerMicron])}]
+  set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
+  trunk_branch ${block_clock}_trunk $pins $port_x $y $port_net
+  puts "[llength $pins] partition clock pins on a trunk of [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] ${block_clock}_trunk*]] buffers"
+  detailed_placement -max_displacement {800 400}
+}
+
+# The trunk is built symmetric, and buffers ahead of any pin that still arrives early at the slow
+# corner bring it to the latest arrival.
 proc balance_blocks { clock step } {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -248,6 +320,75 @@ proc balance_blocks { clock step } {
 
 if { [llength $hard_blocks] } {
   balance_blocks core_clk $trunk_step
+  connect_supplies
+  detailed_placement -max_displacement {800 400}
+}
+
+# TOP REGISTERS
+# A chain of buffers ahead of the register tree's root sets the registers' mean latency to the
+# partitions' mean flip-flop latency, the pins' arrival plus the mean inside. The ECO balances the
+# leaves and the partition pins again on the extraction.
+proc delay_chain { count from to x y } {
+  set block [ord::get_db_block]
+  set master [[$block getDataBase] findMaster $::register_delay_buffer]
+  foreach inst [$block getInsts] {
+    if { [string match ${::block_clock}_register_delay_* [$inst getName]] } {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if { $output ne $to } {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  set net $from
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${::block_clock}_register_delay_${index}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if { $index == $count - 1 } {
+      set net $to
+    } else {
+      set net [odb::dbNet_create $block ${::block_clock}_register_delay_$index]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $net
+  }
+}
+
+if { [llength $block_clock_pins] } {
+  set_propagated_clock [all_clocks]
+  unset_timing_derate
+  top_clock_sinks
+
+  # The register tree's root moves onto a net of its own, which the chain drives.
+  set port_net [lindex [dict values $block_clock_pins] 0]
+  set register_net [odb::dbNet_create $block ${block_clock}_registers]
+  $register_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] && ![string match ${block_clock}_trunk* [[$iterm getInst] getName]] } {
+      set root [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$root findITerm $pin] connect $register_net
+    }
+  }
+  lassign [$root getLocation] root_x root_y
+  set count 1
+  delay_chain $count $port_net $register_net $root_x $root_y
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival $block_pins] + $inside}]
+    set mean [mean_arrival $registers]
+    set change [expr {int(round(($target - $mean) / $register_step))}]
+    puts [format "top registers: mean %.3f ns against %.3f ns behind %d delay buffers" $mean $target $count]
+    if { $change == 0 || $count + $change < 1 } {
+      break
+    }
+    incr count $change
+    delay_chain $count $port_net $register_net $root_x $root_y
+  }
+  unset_propagated_clock [all_clocks]
   connect_supplies
   detailed_placement -max_displacement {800 400}
 }

@@ -62,6 +62,70 @@ define_process_corner -ext_model_index 0 X
 extract_routed $build/10_eco.before_repair.spef {slow fast}
 report_timing_summary_routed 10_eco.before_repair
 
+# CLOCK BALANCE AT THE TOP
+# Placement estimates put the top's long clock wires up to 0.4 ns away from the extraction (run
+# top-tree), so the partition pins and the top's leaves are balanced here, on the extraction of the
+# routed trees, without derates. Each early sink group moves behind buffers placed beside it, so the
+# routed tree above it stays as it is. The partition pins are brought to the latest of them, and every
+# leaf of the register tree to the partitions' mean flip-flop latency. A leaf later than the
+# partitions' window takes buffers out of the chain ahead of the register tree's root.
+if { [info exists block_clock] && [llength $hard_blocks] } {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  unset_timing_derate
+  top_clock_sinks
+  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { get_property $pin arrival_max_rise }]]
+  set padded 0
+  foreach pin $block_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set count [expr {int(round(($latest - $arrival) / $register_step))}]
+    puts [format "%s at %.3f ns of %.3f, %d buffers" [get_full_name $pin] $arrival $latest $count]
+    if { $count > 0 } {
+      set iterm [sta::sta_to_db_pin $pin]
+      pad_sinks [$iterm getNet] [list $iterm] $count [[$iterm getInst] getName]_${block_clock}
+      incr padded $count
+    }
+  }
+  set target [expr {$latest + $inside}]
+
+  set leaves [dict create]
+  foreach pin $registers {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set means [dict map {net pins} $leaves { mean_arrival $pins }]
+  set last [tcl::mathfunc::max {*}[dict values $means]]
+  set window [expr {$latest + [lindex $flop_latency([lindex $hard_blocks 0],$block_clock) 2]}]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if { [string match ${block_clock}_register_delay_*_buffer [$inst getName]] } {
+      lappend chain [$inst getName]
+    }
+  }
+  set removed [expr {min([llength $chain] - 1, max(0, int(ceil(($last - $window) / $register_step))))}]
+  if { $removed > 0 } {
+    remove_buffers {*}[lrange $chain 0 $removed-1]
+  }
+  set shift [expr {$removed * $register_step}]
+  puts [format "top leaves: %d from %.3f to %.3f ns against %.3f ns, %d root buffers removed" \
+    [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $last $target $removed]
+  dict for {net mean} $means {
+    set count [expr {int(round(($target - $mean + $shift) / $register_step))}]
+    if { $count > 0 } {
+      set db_net [$block findNet $net]
+      set sinks {}
+      foreach iterm [$db_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend sinks $iterm
+        }
+      }
+      pad_sinks $db_net $sinks $count [$db_net getName]
+      incr padded $count
+    }
+  }
+  puts "$padded clock balance buffers"
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
 # REPAIR
 # Fill comes out, repair sizes and buffers on the extracted parasitics, and the design is routed again.
 remove_fillers

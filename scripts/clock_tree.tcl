@@ -33,6 +33,7 @@ foreach instance [get_cells -hierarchical *] {
 set rows {}
 set memory_rows {}
 set level_rows {}
+set share_rows {}
 set judged {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -103,6 +104,51 @@ foreach clock [all_clocks] {
     }
   }
 
+  # SHARES OF THE CORE SKEW
+  # The partition's own span, the trunk's spread over the partitions' clock pins, and how far the
+  # top's registers reach beyond the window that the partitions' flops span.
+  if { $name == $core_clock && [llength $partitions] } {
+    set spans {}
+    set entries {}
+    set window_low 1e9
+    set window_high -1e9
+    foreach instance $partitions {
+      set here [lsearch -all -inline -exact -index 2 $flops $instance]
+      if { ![llength $here] } {
+        problem "$name reaches no flip-flop of $instance"
+        continue
+      }
+      lappend spans [expr { [lindex $here end 0] - [lindex $here 0 0] }]
+      set window_low [expr { min($window_low, [lindex $here 0 0]) }]
+      set window_high [expr { max($window_high, [lindex $here end 0]) }]
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$partition_clock]] {
+        if { [get_property $pin direction] == "input" && ![get_property $pin is_hierarchical] } {
+          lappend loads [latency $pin]
+        }
+      }
+      if { ![llength $loads] } {
+        problem "no cell inside $instance reads $instance/$partition_clock"
+        continue
+      }
+      lappend entries [tcl::mathfunc::min {*}$loads]
+    }
+    set top_flops [lsearch -all -inline -exact -index 2 $flops $top]
+    if { [llength $spans] && [llength $entries] && [llength $top_flops] } {
+      set top_low [lindex $top_flops 0 0]
+      set top_high [lindex $top_flops end 0]
+      set beyond [expr { max(0.0, $top_high - $window_high) + max(0.0, $window_low - $top_low) }]
+      foreach {share figure detail} [list \
+          partition [tcl::mathfunc::max {*}$spans] "largest span of one partition's flops" \
+          trunk [expr { [tcl::mathfunc::max {*}$entries] - [tcl::mathfunc::min {*}$entries] }] "spread of the partitions' clock entries" \
+          registers $beyond [format "top registers %.3f to %.3f against the partitions' %.3f to %.3f" $top_low $top_high $window_low $window_high]] {
+        set budget [dict get $skew_shares $share]
+        lappend share_rows [format "%-10s %-6s %-10s %9.3f %9.3f  %-8s %s" $name $corner $share $figure $budget \
+          [expr { $figure <= $budget ? "within" : "over" }] $detail]
+      }
+    }
+  }
+
   # SRAMS
   # Tapped early on purpose, so they count towards insertion but not towards skew.
   if { [llength $memories] } {
@@ -131,6 +177,11 @@ puts $report ""
 puts $report [format "%-10s %-6s %-12s %7s %9s %9s" clock corner level flops earliest latest]
 puts $report [join $level_rows \n]
 puts $report ""
+if { [llength $share_rows] } {
+  puts $report [format "%-10s %-6s %-10s %9s %9s  %-8s %s" clock corner share figure budget result detail]
+  puts $report [join $share_rows \n]
+  puts $report ""
+}
 puts $report [format "%-10s %-6s %7s %9s %9s %12s  %s" clock corner srams earliest latest "from mean" "earliest SRAM pin"]
 puts $report [join $memory_rows \n]
 puts $report ""

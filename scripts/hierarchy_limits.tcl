@@ -5,12 +5,16 @@ set clock_limits {
   lane*_clk {4.6 0.5}
 }
 
+# Shares of the core clock's 0.8 ns of flip-flop skew, derived in the specification
+set core_clock core_clk
+set partition_clock core_clk
+set skew_shares {partition 0.55 trunk 0.10 registers 0.15}
+
 # GRAY POINTERS
 set gray_delay_limit 6.0
 set gray_spread_limit 1.0
 
 # PARTITION UTILIZATION
-# The specification gives 52% in partitions without a tolerance. We accept 2 points above,
-# where routing starts to suffer, and 5 below.
-set utilization_above 0.02
-set utilization_below 0.05
+# The specification gives 52% in partitions without a tolerance, so what rounds to 52% passes.
+set utilization_above 0.005
+set utilization_below 0.005

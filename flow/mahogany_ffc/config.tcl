@@ -55,3 +55,14 @@ set place_density 0.60
 set trunk_step 0.12
 set clock_port_buffers {}
 set trunk_sink_buffer sg13g2_buf_4
+
+# The partitions' clock pin, held off the tree builder and driven by a trunk of the flow's own
+set block_clock core_clk
+set repair_clock_nets 0
+set trunk_buffer sg13g2_buf_8
+set trunk_span 500.0                  ;# largest distance between trunk buffers, um
+set trunk_height 20.0                 ;# trunk above the partitions' north edge, um
+
+# Delay chains ahead of the register tree's root and beside early sinks
+set register_delay_buffer sg13g2_buf_4
+set register_step 0.12                ;# one sg13g2_buf_4 with a short net, slow corner

@@ -150,7 +150,8 @@ build/$(1)/9_route.odb: build/$(1)/9_route.stamp
 	  flow/route.tcl 2>&1 | tee build/$(1)/9_route.log
 
 # ECO ON THE ROUTED DATABASE
-build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl $$(STAGE_INPUTS_$(1)) FORCE
+build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl \
+    $$(wildcard flow/$(1)/skew.tcl) $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp

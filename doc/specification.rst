@@ -572,7 +572,13 @@ is fenced in the north band, which is made deeper than 150 um where its logic
 needs it. The column beside
 each SRAM lies outside every fence and holds only the clock tree, repair buffers
 and the nets between units, so no unit's own nets cross an SRAM row
-(``runs/bands.rst``). Signals use Metal1 to Metal5, our grid TopMetal1, and
+(``runs/bands.rst``). At the south end that column is the corner east of the
+detector's SRAM, about 300 x 220 um, and it holds no logic. It is left empty to
+keep the detector's fence one rectangle on its SRAM's pin side: cells placed in
+the corner would stand up to 220 um south of the band whose registers they feed,
+and only the scan and test nets from the south pins cross it. The partition meets
+its utilization without it, and the detector's band is the least dense of the
+three. Signals use Metal1 to Metal5, our grid TopMetal1, and
 TopMetal2 belongs to the chip.
 
 Outline

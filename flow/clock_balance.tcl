@@ -32,9 +32,12 @@ proc mean_arrival { pins } {
 }
 
 # The sinks of a net move behind a chain of buffers placed at their centre.
-proc pad_sinks { net sinks count name } {
+proc pad_sinks { net sinks count name { buffer_master "" } } {
   set block [ord::get_db_block]
-  set master [[$block getDataBase] findMaster $::register_delay_buffer]
+  if { $buffer_master == "" } {
+    set buffer_master $::register_delay_buffer
+  }
+  set master [[$block getDataBase] findMaster $buffer_master]
   set x 0
   set y 0
   foreach iterm $sinks {

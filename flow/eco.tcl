@@ -62,6 +62,33 @@ define_process_corner -ext_model_index 0 X
 extract_routed $build/10_eco.before_repair.spef {slow fast}
 report_timing_summary_routed 10_eco.before_repair
 
+# USEFUL SKEW AT THE ECO
+# Registers that the level's skew.tcl names in eco_useful_skew take this many more sg13g2_buf_2 on
+# their clock, on the routed tree. In run stripe-tieco stage 2's p_base[0] registers missed setup
+# by up to 0.11 ns from stage 1 while the paths that they launch had 0.27 ns, and they clocked
+# 0.1 ns before the partition's latest flip-flop.
+source $::env(FLOW_DIR)/clock_balance.tcl
+if { [file exists $::env(FLOW_DIR)/$design/skew.tcl] } {
+  source $::env(FLOW_DIR)/$design/skew.tcl
+}
+if { [info exists eco_useful_skew] } {
+  foreach {pattern count} $eco_useful_skew {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+        set clock [$inst findITerm CLK]
+        dict lappend leaves [[$clock getNet] getName] $clock
+      }
+    }
+    set moved 0
+    dict for {leaf pins} $leaves {
+      pad_sinks [$block findNet $leaf] $pins $count ${leaf}_skew sg13g2_buf_2
+      incr moved [llength $pins]
+    }
+    puts "$moved registers matching $pattern clocked through $count more buffers"
+  }
+}
+
 # CLOCK BALANCE AT THE TOP
 # Placement estimates put the top's long clock wires up to 0.4 ns away from the extraction (run
 # top-tree), so the partition pins and the top's leaves are balanced here, on the extraction of the
@@ -70,7 +97,6 @@ report_timing_summary_routed 10_eco.before_repair
 # leaf of the register tree to the partitions' mean flip-flop latency. A leaf later than the
 # partitions' window takes buffers out of the chain ahead of the register tree's root.
 if { [info exists block_clock] && [llength $hard_blocks] } {
-  source $::env(FLOW_DIR)/clock_balance.tcl
   unset_timing_derate
   top_clock_sinks
   set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { get_property $pin arrival_max_rise }]]
@@ -129,6 +155,52 @@ if { [info exists block_clock] && [llength $hard_blocks] } {
 # REPAIR
 # Fill comes out, repair sizes and buffers on the extracted parasitics, and the design is routed again.
 remove_fillers
+
+# SHARED TIE CELLS
+# repair_tie_fanout gives every tied pin a cell of its own. In run stripe-clean that was 3,968 tiehi
+# cells on the reset pins of flops without reset, 28,800 um2 or 4.2% of the partition's cells. The
+# ties of one kind in one 50 um square are merged here, at most 16 pins a cell. Merged before
+# placement (run stripe-ties), they changed the placement and its setup slack, so they go on the
+# routed database, whose nets are all routed again below.
+set tie_square [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+set tie_fanout 16
+foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set kept [dict create]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $master } {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        lappend loads $iterm
+      }
+    }
+    lassign [$inst getLocation] x y
+    set square [expr {$x / $tie_square}],[expr {$y / $tie_square}]
+    if { [dict exists $kept $square] } {
+      lassign [dict get $kept $square] target count
+      if { $count + [llength $loads] <= $tie_fanout } {
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $target
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict set kept $square [list $target [expr {$count + [llength $loads]}]]
+        incr removed
+        continue
+      }
+    }
+    dict set kept $square [list $net [llength $loads]]
+  }
+  puts "$master: $removed cells merged into [dict size $kept] squares"
+}
 
 # Repair estimates the nets that it changes from global routes, which a loaded database lacks, so
 # every net is routed globally once more before the incremental session.

@@ -38,51 +38,6 @@ if { [llength $hard_blocks] } {
 }
 source $::env(FLOW_DIR)/stitch.tcl
 
-# SHARED TIE CELLS
-# repair_tie_fanout gives every tied pin a cell of its own. In run stripe-clean that was 3,968 tiehi
-# cells on the reset pins of flops without reset, 28,800 um2 or 4.2% of the partition's cells. The
-# ties of one kind that global placement left in one 50 um square are merged, at most 16 pins a cell.
-set block [ord::get_db_block]
-set tie_square [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
-set tie_fanout 16
-foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
-  set kept [dict create]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne $master } {
-      continue
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if { $net == "NULL" || [llength [$net getBTerms]] } {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm getInst] ne $inst } {
-        lappend loads $iterm
-      }
-    }
-    lassign [$inst getLocation] x y
-    set square [expr {$x / $tie_square}],[expr {$y / $tie_square}]
-    if { [dict exists $kept $square] } {
-      lassign [dict get $kept $square] target count
-      if { $count + [llength $loads] <= $tie_fanout } {
-        foreach iterm $loads {
-          $iterm disconnect
-          $iterm connect $target
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        dict set kept $square [list $target [expr {$count + [llength $loads]}]]
-        incr removed
-        continue
-      }
-    }
-    dict set kept $square [list $net [llength $loads]]
-  }
-  puts "$master: $removed cells merged into [dict size $kept] squares"
-}
-
 # ELECTRICAL AND SETUP REPAIR
 estimate_parasitics -placement
 repair_design

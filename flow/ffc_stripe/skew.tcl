@@ -7,3 +7,8 @@ set useful_skew {
   g_stage?2?.u_stage.p_reserve*_reg 2
   g_stage?2?.u_stage.out_value*_reg 1
 }
+
+# Added on the routed tree by the ECO, within the span of the partition's latest flip-flops
+set eco_useful_skew {
+  g_stage?2?.u_stage.p_base?0?*_reg 1
+}

@@ -11,4 +11,5 @@ set useful_skew {
 # Added on the routed tree by the ECO, within the span of the partition's latest flip-flops
 set eco_useful_skew {
   g_stage?2?.u_stage.p_base?0?*_reg 1
+  g_stage?2?.u_stage.loop_move*_reg 1
 }

@@ -58,6 +58,7 @@
   "plusargs": [
    "+test=workload",
    "+test=skew",
+   "+test=skew_mirrored",
    "+test=latency",
    "+test=boundary",
    "+test=ahb",

@@ -90,6 +90,9 @@ module ffc_tb;
   real lane_phase [STRIPES];
   real lane_delay [STRIPES];
   real lane_skew [STRIPES];         // line start offset in nominal words
+  int lead_lane;                    // lane whose line starts set the others', or -1
+  real lane_first_rise [STRIPES];
+  real lead_capture [2][MAX_LINES]; // capture edge of the lead lane's word 0
   real line_period;
   real schedule_time;               // next free line slot of the source
   int sent_lines;                   // lines sent of the next field, 0 for all
@@ -142,6 +145,8 @@ module ffc_tb;
   int stale_lines;
   logic [9:0] edge_seen [2 * STRIPES];
   real worst_latency_ns;
+  real widest_skew;                 // line start spread of the compared lines, nominal words
+  real narrowest_skew;
   real latency_limit_ns;
   real lowest_rate;
 
@@ -196,12 +201,27 @@ module ffc_tb;
     end
   end
 
+  // With a lead lane, each other lane captures word 0 on its own edge nearest to its offset from
+  // the lead lane's capture, on the side away from the lead, so no line has less skew than asked.
+  function automatic bit lead_passed(input int k, input line_job_t job);
+    real target;
+    if (lead_lane < 0 || k == lead_lane) return 1'b1;
+    target = lead_capture[job.slot][job.line] + (lane_skew[k] - lane_skew[lead_lane]) * NOMINAL_LANE_NS;
+    if (lane_skew[k] < lane_skew[lead_lane]) return $realtime + 2.0 * lane_period[k] > target + 0.001;
+    return $realtime + lane_period[k] >= target - 0.001;
+  endfunction
+
+  function automatic real next_rise(input int k, input real moment);
+    return lane_first_rise[k] + $ceil((moment - lane_first_rise[k] - 0.001) / lane_period[k]) * lane_period[k];
+  endfunction
+
   for (genvar k = 0; k < STRIPES; k++) begin : lane_unit
     initial begin : clock
       real edge_time;
       lane_clk[k] = 1'b0;
       wait (clocks_on);
       edge_time = $realtime + lane_phase[k];
+      lane_first_rise[k] = edge_time + lane_period[k] / 2.0;
       forever begin
         edge_time += lane_period[k] / 2.0;
         #(edge_time - $realtime);
@@ -216,7 +236,7 @@ module ffc_tb;
       wait (clocks_on);
       forever begin
         @(posedge lane_clk[k]);
-        if (lane_jobs[k].size() != 0 && lane_jobs[k][0].start <= $realtime) begin
+        if (lane_jobs[k].size() != 0 && lane_jobs[k][0].start <= $realtime && lead_passed(k, lane_jobs[k][0])) begin
           job = lane_jobs[k].pop_front();
           if (job.skip) begin
             #(lane_delay[k]);
@@ -287,6 +307,7 @@ module ffc_tb;
   task automatic set_lanes(input real ppm [STRIPES], input real skew [STRIPES]);
     real slowest;
     slowest = 0.0;
+    lead_lane = -1;
     for (int k = 0; k < STRIPES; k++) begin
       lane_period[k] = NOMINAL_LANE_NS / (1.0 + ppm[k] * 1.0e-6);
       lane_skew[k] = skew[k];
@@ -304,15 +325,24 @@ module ffc_tb;
                             input int fault_line, output real start);
     line_job_t job;
     int count;
+    real lead_edge;
     count = sent_lines > 0 ? sent_lines : slot_lines[slot];
     if (schedule_time == 0.0) start = $realtime + 500.0;
     else start = schedule_time + blank_lines * line_period + 2.0 * NOMINAL_LANE_NS;
     if (start < $realtime + 500.0) start = $realtime + 500.0;
     for (int line = 0; line < count; line++) begin
+      // The lead lane is the slowest and sends back to back, so its line starts are known ahead.
+      if (lead_lane >= 0) begin
+        lead_edge = next_rise(lead_lane, start + line * line_period + (lane_skew[lead_lane] + 4.0) * NOMINAL_LANE_NS);
+        if (line > 0 && lead_edge < lead_capture[slot][line - 1] + (WORDS - 1) * lane_period[lead_lane])
+          lead_edge = lead_capture[slot][line - 1] + (WORDS - 1) * lane_period[lead_lane];
+        lead_capture[slot][line] = lead_edge + lane_period[lead_lane];
+      end
       for (int k = 0; k < STRIPES; k++) begin
         job.slot = slot;
         job.line = line;
         job.start = start + line * line_period + (lane_skew[k] + 4.0) * NOMINAL_LANE_NS;
+        if (lead_lane >= 0 && k != lead_lane) job.start = 0.0;
         if (fault == FAULT_LATE && k == fault_lane) job.start += LATE_WORDS * NOMINAL_LANE_NS;
         job.skip = fault == FAULT_STOP && k == fault_lane && line >= fault_line && line < fault_line + 3;
         job.no_line_marker = fault == FAULT_NO_LINE_MARKER && k == fault_lane && line == fault_line;
@@ -400,11 +430,21 @@ module ffc_tb;
   endtask
 
   task automatic check_latency();
+    real first_word;
     real last_word;
     real latency;
+    real skew;
+    first_word = 1.0e12;
     last_word = 0.0;
-    for (int k = 0; k < STRIPES; k++)
+    for (int k = 0; k < STRIPES; k++) begin
       if (capture_time[active_slot][k][line_index] > last_word) last_word = capture_time[active_slot][k][line_index];
+      if (capture_time[active_slot][k][line_index] < first_word) first_word = capture_time[active_slot][k][line_index];
+    end
+    if (first_word > 0.0) begin
+      skew = (last_word - first_word) / NOMINAL_LANE_NS;
+      if (skew > widest_skew) widest_skew = skew;
+      if (skew < narrowest_skew) narrowest_skew = skew;
+    end
     latency = line_first_time - core_period / 2.0 - last_word;
     if (last_word == 0.0) begin
       fail($sformatf("field %s line %0d leaves before all lanes sent it", slot_name[active_slot], line_index));
@@ -631,6 +671,8 @@ module ffc_tb;
     last_output_time = 0.0;
     stale_lines = 0;
     worst_latency_ns = 0.0;
+    widest_skew = 0.0;
+    narrowest_skew = 1.0e9;
     lowest_rate = 1.0e9;
     schedule_time = 0.0;
     sent_lines = 0;
@@ -725,16 +767,35 @@ module ffc_tb;
   endtask
 
   // LANE OFFSETS AND SKEW
-
-  task automatic test_skew();
+  // Lanes 0 and 1 run at the two ends of the lane tolerance, 8 words apart, with the slow lane
+  // last or, mirrored, first. Lane 0 leads the others' line starts. +skew=N sets another spread.
+  task automatic test_skew(input bit mirrored);
     real ppm [STRIPES] = '{-300.0, 300.0, -150.0, 110.0};
-    real skew [STRIPES] = '{3.5, -3.5, 0.0, 1.5};
+    real skew [STRIPES] = '{4.0, -4.0, 0.0, 1.5};
+    real spread;
     string names [$] = '{"skew64"};
+    spread = 8.0;
+    if ($value$plusargs("skew=%f", spread)) begin
+      skew[0] = spread / 2.0;
+      skew[1] = -spread / 2.0;
+    end
+    if (mirrored) begin
+      skew[0] = -skew[0];
+      skew[1] = -skew[1];
+      names = '{"skew64_mirrored"};
+    end
     set_lanes(ppm, skew);
+    lead_lane = 0;
     start_up();
     run_fields(names);
     clear_error(32'h0, "ERROR after the 64-line field");
     ahb_check(FIELD_COUNT, 32'd1, "FIELD_COUNT after the 64-line field");
+
+    if (narrowest_skew > widest_skew) fail("no line measured for the skew");
+    else if (narrowest_skew < spread - 0.005)
+      fail($sformatf("a line started with %0.2f words of skew, %0.1f wanted", narrowest_skew, spread));
+    $display("FIGURE skew_words %0.2f", narrowest_skew);
+    $display("FIGURE widest_skew_words %0.2f", widest_skew);
   endtask
 
   // LATENCY
@@ -1261,7 +1322,8 @@ module ffc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "skew": test_skew();
+      "skew": test_skew(1'b0);
+      "skew_mirrored": test_skew(1'b1);
       "latency": test_latency();
       "boundary": test_boundary();
       "ahb": test_ahb();

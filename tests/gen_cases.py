@@ -223,6 +223,7 @@ def cases():
     table = {}
     table["workload"] = (mixed_field(11, 24, 100), 0x190, 0x190)
     table["skew64"] = (mixed_field(12, 64, 100), 0x190, 0x140)
+    table["skew64_mirrored"] = (mixed_field(25, 64, 100), 0x140, 0x190)
     table["latency"] = (mixed_field(13, 8, 60), 0x0F0, 0x0F0)
     table["latency_short"] = (mixed_field(14, 2, 100), 0x190, 0x190)
     table["rows_alike"] = (rows_alike(), 0x190, 0x190)

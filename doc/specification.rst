@@ -448,7 +448,7 @@ The parts below are planned where the RTL does not fix them.
    * - total
      - 47
      - planned
-   * - measured, worst line of each of the ten testbench runs
+   * - measured, worst line of each of the eleven testbench runs
      - 42.4 to 44.8
      - testbench
 
@@ -491,6 +491,41 @@ words ahead then holds 25 to 26 words. The writer sees the first read through it
 peaks at about 28 to 29 words. After that the core reads faster than the lane
 writes, so occupancy falls for the rest of the line. With eight words of skew, 32
 entries leave 3 to 4 words of margin (55 to 75 ns).
+
+The testbench runs a 64-line field with lane 0 at -300 ppm and lane 1 at +300 ppm,
+once with the slow lane last (``test=skew``) and once with it first
+(``test=skew_mirrored``). Each line starts on the lane edge at or beyond eight
+nominal words from the other lane's, so every line carries at least eight words of
+skew and at most nine. The bench prints the narrowest and widest skew as ``FIGURE
+skew_words`` and ``FIGURE widest_skew_words``. It may not reach inside the design,
+so ``make buffer-occupancy`` runs the same two tests in a wrapper that reads each
+partition's buffer pointers, and fails when a writer's view exceeds 29 words.
+
+.. list-table:: Peak buffer occupancy of the early lane, in words of 32
+   :header-rows: 1
+
+   * - run
+     - skew (words)
+     - writer's view
+     - unread
+     - core's view
+     - margin
+   * - skew
+     - 8.00 to 8.93
+     - 28
+     - 27
+     - 25
+     - 4
+   * - skew_mirrored
+     - 8.07 to 9.00
+     - 28
+     - 27
+     - 25
+     - 4
+
+Every run matches the model with ``ERROR`` clear. With eleven words of skew both
+runs still match, but the writer's view reaches 31 words, which the occupancy check
+rejects. From twelve words the early lane overflows.
 
 Throughput
 ----------

@@ -2,7 +2,7 @@ comma := ,
 CI_DIR := build/ci
 CI_STEPS := bench-ffc_stripe bench-mahogany_ffc gpl-ffc_stripe place-ffc_stripe flow-faults early-ffc_stripe \
   abstract-ffc_stripe early-mahogany_ffc floorplan-ffc_stripe floorplan-fault model-properties model-fault \
-  fourstate fourstate-fault scan-shift scan-shift-fault report-faults
+  fourstate fourstate-fault scan-shift scan-shift-fault buffer-occupancy-fault report-faults
 FLOORPLAN_CHECK = DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -python -exit -no_splash -threads $(THREADS) \
   scripts/check_floorplan.py $(2)
 
@@ -110,3 +110,6 @@ ci-scan-shift-fault: $(CI_SCAN_NETLIST)
 	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(CI_SCAN_NETLIST)
 
 ci-report-faults: report-faults
+
+# The fault step runs the occupancy check itself first.
+ci-buffer-occupancy-fault: buffer-occupancy-fault

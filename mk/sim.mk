@@ -4,7 +4,8 @@ SCAN_FAULT := $(SIM_DIR)/scan-shift-fault
 SCAN_NETLIST_ffc_stripe := build/ffc_stripe/final.v
 SCAN_NETLIST_mahogany_ffc := build/mahogany_ffc/final.v build/ffc_stripe/final.v
 
-.PHONY: fourstate fourstate-fault scan-shift-fault $(addprefix scan-shift-,$(LEVELS))
+.PHONY: fourstate fourstate-fault scan-shift-fault $(addprefix scan-shift-,$(LEVELS)) buffer-occupancy \
+  buffer-occupancy-fault
 
 # FOUR-STATE RESET CHECK
 fourstate:
@@ -63,3 +64,24 @@ scan-shift-fault: $(or $(NETLIST),$(SCAN_NETLIST_ffc_stripe))
 	$(call scan_fault,enable,^chain 0 .* FAIL)
 	$(call scan_fault,data,^FAIL chain 0 stops)
 	$(call scan_fault,input,^chain 0 .* FAIL)
+
+# BUFFER OCCUPANCY
+# The sign-off bench may not reach inside the design, so a wrapper of it reads every partition's
+# buffer pointers in the two skew runs and holds the writer's view to the specification's 29 words.
+OCCUPANCY_DIR := $(SIM_DIR)/buffer-occupancy
+OCCUPANCY_FAULT := $(SIM_DIR)/buffer-occupancy-fault
+
+buffer-occupancy:
+	$(PYTHON) -B scripts/buffer_occupancy.py --design designs/mahogany_ffc.json --out $(OCCUPANCY_DIR) --threads $(THREADS)
+
+# Eleven words of skew still pass the bench but leave the writer one word of margin, which the
+# check must reject. It reuses the bench that buffer-occupancy built.
+buffer-occupancy-fault: buffer-occupancy
+	@mkdir -p $(OCCUPANCY_FAULT)
+	@if $(PYTHON) -B scripts/buffer_occupancy.py --design designs/mahogany_ffc.json --out $(OCCUPANCY_FAULT) \
+	    --bench $(OCCUPANCY_DIR)/obj/buffer_occupancy --skew 11 > $(OCCUPANCY_FAULT)/check.log 2>&1; then \
+	  cat $(OCCUPANCY_FAULT)/check.log; echo "the occupancy check passed eleven words of skew"; exit 1; \
+	fi
+	@grep -m1 'OCCUPANCY FAIL: 3[0-2] words' $(OCCUPANCY_FAULT)/check.log \
+	  || { cat $(OCCUPANCY_FAULT)/check.log; echo "the occupancy check failed without a peak over its limit"; exit 1; }
+	@echo "the occupancy check rejected eleven words of skew, as it must"

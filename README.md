@@ -37,7 +37,7 @@ a reason from a report, a review or a failing test.
 | hold | checked at fast | met in the partition (+0.049 ns) and at the top (+0.104 ns) in both modes; +0.101 ns slow and +0.033 ns fast flat | stripe-clean, top-clean sign-off; `make flat-timing` |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
-| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
+| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0, with lanes at -300 and +300 ppm 8.00 to 9.00 words apart, slow lane last and first; the early lane's buffer peaks at 28 of 32 words in its writer's view (limit 29) | testbench `test=skew`, `test=skew_mirrored`; `make buffer-occupancy` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
 | cells | about 78,000 | about 142,500 at synthesis (partition 35,065, top 2,289) | stripe-clean, top-clean |
 | partition ceiling | 34,000 cells | 35,065 at synthesis | stripe-clean |
@@ -85,7 +85,7 @@ a reason from a report, a review or a failing test.
 - `tb/`, `tests/`: the self-checking top-level testbench, the partition's own bench
   (`tb/ffc_stripe_tb.sv`, row numbers and markers at the partition's ports), the case
   generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`), and the
-  benches of our own four-state and scan shift simulations.
+  benches of our own four-state, scan shift and buffer occupancy simulations.
 - `constraints/`: SDC by level and mode (`func`, `shift`).
 - `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
 - `scripts/`: our own checks and reports (floorplan, flat timing, clock trees, Gray
@@ -111,7 +111,8 @@ fault checks at the top, the flow of the partition through global and detailed
 placement with its stage checks and their fault tests, the partition's abstract views,
 `signoff run --early` at both levels, the floorplan check with its rejection of bad
 inputs, the model's property check with its fault, the four-state and scan shift
-simulations, and the bad inputs of the hierarchy reports. Known misses are listed in
+simulations, the buffer occupancy check with its fault, and the bad inputs of the
+hierarchy reports. Known misses are listed in
 `signoff/pending` and, for the floorplan check, `scripts/floorplan_misses.txt`.
 `.ci/run` installs what CI needs and calls it.
 

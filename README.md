@@ -49,7 +49,7 @@ a reason from a report, a review or a failing test.
 | global-route overflow | none before detailed routing | 0 at both levels | stripe-clean, top-clean |
 | scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,163 flops; top 14 chains, 17,176 flops, with every functional input toggling at random | stripe-clean and top-clean netlists (`scripts/scan_shift.py`) |
 | coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.4% of lines, 98.5% of branches | stripe-clean, top-clean sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 of 30 and 18 of 20 with its own bench (25 of 30 with the top's bench alone, which is what binds at a release); top 26 of 30 and 18 of 20 | stripe-clean, top-clean sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 of 30 and 18 of 20 with its own bench (**25 of 30** and 18 of 20 with the top's bench alone, which is what binds at a release); top 26 of 30 and 18 of 20 | stripe-clean, top-clean sign-off; `runs/mutants.rst` |
 | static IR drop, DRC, LVS, antennas | 1.5% a level, clean | partition: drop 0.09%, DRC, LVS, antennas pass; top: drop 0.16%, DRC, LVS, antennas pass | stripe-clean, top-clean sign-off |
 
 ## Open items
@@ -72,8 +72,9 @@ a reason from a report, a review or a failing test.
   margin of 0.25 ns.
 - The partition's mutant check passes with its own bench (`tb/ffc_stripe_tb.sv`),
   which checks row numbers at the partition's ports. The top's bench alone reaches
-  25 of 30, because it sees only the top's ports and all four partitions carry the
-  same mutant, and a release counts only that bench.
+  25 of 30, and a release counts only that bench. Sign-off rejects a bench that
+  reaches inside the design, and none of the five survivors, nor the top's four,
+  changes the top's ports in a run without an overflow (`runs/mutants.rst`).
 - Runs stripe-margin and top-margin came from a synthesis whose net numbering varied
   from run to run, so `make` does not rebuild those two layouts
   (`runs/reproducibility.rst`). stripe-clean and top-clean are what `make` builds now.

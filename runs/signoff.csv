@@ -1,6 +1,8 @@
 name,figure,value
 ffc_stripe,bench_latency_cycles,1575.6
 ffc_stripe,bench_mpixel_per_s,460
+ffc_stripe,bench_skew_words,8
+ffc_stripe,bench_widest_skew_words,8.93
 ffc_stripe,cell_area_um2,686776
 ffc_stripe,core_area_um2,1.71933e+06
 ffc_stripe,die_area_um2,1.76788e+06
@@ -16,6 +18,8 @@ ffc_stripe,timed_endpoints,17745
 ffc_stripe,wire_length_um,2.42134e+06
 mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
+mahogany_ffc,bench_skew_words,8
+mahogany_ffc,bench_widest_skew_words,8.93
 mahogany_ffc,cell_area_um2,76769.1
 mahogany_ffc,core_area_um2,7.7539e+06
 mahogany_ffc,die_area_um2,7.85272e+06

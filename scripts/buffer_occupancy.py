@@ -53,10 +53,12 @@ def build(design, out, kit, sources, arguments):
         return None
 
     # BUILD
+    # The runs take seconds, so the C++ is compiled at -O1 to shorten the build (2.6 to 1.9 minutes).
     started = time.monotonic()
     objects = out / "obj"
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "buffer_occupancy_tb",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+               "--top-module", "buffer_occupancy_tb",
                "--Mdir", str(objects), "-o", "buffer_occupancy", str(out / "cells.v"), *map(str, memories),
                *map(str, CELL_MODELS), *map(str, sources), str(BENCH)]
     error = run(command, out / "build.log", arguments.timeout)

@@ -284,6 +284,11 @@ Resets
        at the next field start. Because ``CONTROL.ENABLE`` resets to 0, the core then takes no
        further field until software sets it again
 
+The fabric sees a release of ``core_rst_n`` through a two-flop synchronizer.
+``ERROR.CORE_RESET`` is set on every rising edge of ``ahb_hclk`` up to and including
+the second edge after ``core_rst_n`` rises, so a clear that lands on that edge leaves
+the bit set, and a clear on the third edge removes it.
+
 No lane word is written into a buffer while either side of that buffer is in reset.
 An AHB-Lite transfer presented in the first cycle after ``ahb_hresetn`` rises is
 accepted.

@@ -985,6 +985,8 @@ module ffc_tb;
     ahb_write_byte(ERROR + 12'd2, 8'h04);
     ahb_check(ERROR, 32'h0, "ERROR after a byte write to clear CORE_RESET");
     check_irq(1'b0, "ahb_irq after clearing CORE_RESET");
+    clear_core_reset_at(2, CORE_RESET_BIT);
+    clear_core_reset_at(3, 32'h0);
     ahb_write(IRQ_ENABLE, 32'h0007_FFFF);
 
     // thresholds written in the middle of a field
@@ -1073,6 +1075,31 @@ module ffc_tb;
     ahb_write(FIELD_LINES, slot_lines[slot]);
     ahb_write(THRESHOLD, slot_threshold[slot]);
     ahb_write(IRQ_ENABLE, 32'h0007_FFFF);
+  endtask
+
+  // The core reset is released just after a rising edge of ahb_hclk, and a write clears
+  // CORE_RESET on the given edge after it. The fabric still sees the core in reset on the
+  // second edge, whose event wins over the clear, and no longer on the third.
+  task automatic clear_core_reset_at(input int clear_edge, input logic [31:0] wanted);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    core_rst_n = 1'b1;
+    repeat (clear_edge - 2) begin
+      @(posedge ahb_hclk);
+      #(AHB_DELAY_NS);
+    end
+    ahb_address(ERROR, 1'b1, 3'd2);
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_idle();
+    ahb_hwdata = CORE_RESET_BIT;
+    @(posedge ahb_hclk);
+    #(AHB_DELAY_NS);
+    ahb_check(ERROR, wanted, $sformatf("ERROR after a clear on fabric edge %0d after the core reset", clear_edge));
+    ahb_write(ERROR, CORE_RESET_BIT);
+    ahb_check(ERROR, 32'h0, "ERROR after clearing CORE_RESET again");
   endtask
 
   // Assert the fabric reset right after a rising edge and release it on the third edge after.

@@ -21,7 +21,7 @@ of ``signoff/ffc_stripe.toml`` without its ``[[extra_bench]]``::
      - 10
      - 25 of 30
      - 18 of 20
-   * - partition, with ``test=skew_mirrored``
+   * - partition, with ``test=skew_mirrored`` and the reset edge in ``test=ahb``
      - 11
      - 25 of 30
      - 18 of 20
@@ -29,7 +29,7 @@ of ``signoff/ffc_stripe.toml`` without its ``[[extra_bench]]``::
      - 10
      - 26 of 30
      - 18 of 20
-   * - top, with ``test=skew_mirrored``
+   * - top, with ``test=skew_mirrored`` and the reset edge in ``test=ahb``
      - 11
      - 26 of 30
      - 18 of 20
@@ -97,6 +97,15 @@ lane overflow.
      - ``u_stripe3.row_count`` not reset
      - After a core reset the lanes discard words until a field start, and a
        field start loads ``row_count`` with 0.
+
+``test=ahb`` now also pins the edge on which the fabric sees the core leave reset
+(``interface.rst``, Resets). A copy of the RTL with the first flop of every reset
+synchronizer on the falling edge fails it::
+
+   ERROR 16223.300 ns ERROR after a clear on fabric edge 2 after the core reset: read 0x00000000 from 0x010, expected 0x00040000
+
+Mutant 13 sits only in the synchronizer of lane 3's reset into buffer 3's core
+side, which that test does not reach.
 
 A test for any of these would have to read partition ports or internal registers,
 which only a bench outside sign-off may do. The partition meets its bars with its

@@ -37,7 +37,7 @@ a reason from a report, a review or a failing test.
 | hold | checked at fast | met in the partition (+0.049 ns) and at the top (+0.104 ns) in both modes; +0.101 ns slow and +0.033 ns fast flat | stripe-clean, top-clean sign-off; `make flat-timing` |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
-| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0 | testbench `test=skew` |
+| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0, with lanes at -300 and +300 ppm 8.00 to 9.00 words apart, slow lane last and first; the early lane's buffer peaks at 28 of 32 words in its writer's view (limit 29) | testbench `test=skew`, `test=skew_mirrored`; `make buffer-occupancy` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
 | cells | about 78,000 | about 142,500 at synthesis (partition 35,065, top 2,289) | stripe-clean, top-clean |
 | partition ceiling | 34,000 cells | 35,065 at synthesis | stripe-clean |
@@ -49,7 +49,7 @@ a reason from a report, a review or a failing test.
 | global-route overflow | none before detailed routing | 0 at both levels | stripe-clean, top-clean |
 | scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,163 flops; top 14 chains, 17,176 flops, with every functional input toggling at random | stripe-clean and top-clean netlists (`scripts/scan_shift.py`) |
 | coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.4% of lines, 98.5% of branches | stripe-clean, top-clean sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 of 30 and 18 of 20 with its own bench (25 of 30 with the top's bench alone, which is what binds at a release); top 26 of 30 and 18 of 20 | stripe-clean, top-clean sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 26 of 30 and 18 of 20 with its own bench (**25 of 30** and 18 of 20 with the top's bench alone, which is what binds at a release); top 26 of 30 and 18 of 20 | stripe-clean, top-clean sign-off; `runs/mutants.rst` |
 | static IR drop, DRC, LVS, antennas | 1.5% a level, clean | partition: drop 0.09%, DRC, LVS, antennas pass; top: drop 0.16%, DRC, LVS, antennas pass | stripe-clean, top-clean sign-off |
 
 ## Open items
@@ -72,8 +72,9 @@ a reason from a report, a review or a failing test.
   margin of 0.25 ns.
 - The partition's mutant check passes with its own bench (`tb/ffc_stripe_tb.sv`),
   which checks row numbers at the partition's ports. The top's bench alone reaches
-  25 of 30, because it sees only the top's ports and all four partitions carry the
-  same mutant, and a release counts only that bench.
+  25 of 30, and a release counts only that bench. Sign-off rejects a bench that
+  reaches inside the design, and none of the five survivors, nor the top's four,
+  changes the top's ports in a run without an overflow (`runs/mutants.rst`).
 - Runs stripe-margin and top-margin came from a synthesis whose net numbering varied
   from run to run, so `make` does not rebuild those two layouts
   (`runs/reproducibility.rst`). stripe-clean and top-clean are what `make` builds now.
@@ -85,7 +86,7 @@ a reason from a report, a review or a failing test.
 - `tb/`, `tests/`: the self-checking top-level testbench, the partition's own bench
   (`tb/ffc_stripe_tb.sv`, row numbers and markers at the partition's ports), the case
   generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`), and the
-  benches of our own four-state and scan shift simulations.
+  benches of our own four-state, scan shift and buffer occupancy simulations.
 - `constraints/`: SDC by level and mode (`func`, `shift`).
 - `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
 - `scripts/`: our own checks and reports (floorplan, flat timing, clock trees, Gray
@@ -111,7 +112,8 @@ fault checks at the top, the flow of the partition through global and detailed
 placement with its stage checks and their fault tests, the partition's abstract views,
 `signoff run --early` at both levels, the floorplan check with its rejection of bad
 inputs, the model's property check with its fault, the four-state and scan shift
-simulations, and the bad inputs of the hierarchy reports. Known misses are listed in
+simulations, the buffer occupancy check with its fault, and the bad inputs of the
+hierarchy reports. Known misses are listed in
 `signoff/pending` and, for the floorplan check, `scripts/floorplan_misses.txt`.
 `.ci/run` installs what CI needs and calls it.
 

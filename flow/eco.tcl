@@ -113,9 +113,10 @@ if { [info exists block_clock] && [llength $hard_blocks] } {
   }
   set target [expr {$latest + $inside}]
 
+  # Leaves are keyed by the database net, since an STA name may not match the database's escaping.
   set leaves [dict create]
   foreach pin $registers {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
   }
   set means [dict map {net pins} $leaves { mean_arrival $pins }]
   set last [tcl::mathfunc::max {*}[dict values $means]]
@@ -136,7 +137,7 @@ if { [info exists block_clock] && [llength $hard_blocks] } {
   dict for {net mean} $means {
     set count [expr {int(round(($target - $mean + $shift) / $register_step))}]
     if { $count > 0 } {
-      set db_net [$block findNet $net]
+      set db_net $net
       set sinks {}
       foreach iterm [$db_net getITerms] {
         if { [$iterm isInputSignal] } {

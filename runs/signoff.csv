@@ -3,19 +3,19 @@ ffc_stripe,bench_latency_cycles,1575.6
 ffc_stripe,bench_mpixel_per_s,460
 ffc_stripe,bench_skew_words,8
 ffc_stripe,bench_widest_skew_words,8.93
-ffc_stripe,cell_area_um2,686776
+ffc_stripe,cell_area_um2,657156
 ffc_stripe,core_area_um2,1.71933e+06
 ffc_stripe,die_area_um2,1.76788e+06
 ffc_stripe,excepted_endpoints,1090
 ffc_stripe,exceptions,25
-ffc_stripe,hold_slack_ns,0.04865
+ffc_stripe,hold_slack_ns,0.03487
 ffc_stripe,max_delays_ns,109.721
 ffc_stripe,period_ns,8.695
-ffc_stripe,power_mw,71.0145
-ffc_stripe,setup_slack_ns,0.198421
-ffc_stripe,synth_cells,34894
+ffc_stripe,power_mw,71.7003
+ffc_stripe,setup_slack_ns,0.197608
+ffc_stripe,synth_cells,35065
 ffc_stripe,timed_endpoints,17745
-ffc_stripe,wire_length_um,2.42134e+06
+ffc_stripe,wire_length_um,2.43558e+06
 mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
 mahogany_ffc,bench_skew_words,8

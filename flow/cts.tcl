@@ -445,7 +445,12 @@ read_constraints
 estimate_parasitics -placement
 report_clock_latency_summary 7_cts.before_repair
 repair_setup 0.05
-repair_timing -hold -hold_margin 0.08
+# At the top the register tree is balanced only at the ECO, on the extraction, so hold is repaired
+# there. Hold buffers placed here answered a skew that the ECO then removed, and one put 0.68 ns on
+# an 8.1 ns path from the deskew into field timing (run top-close-a).
+if { ![info exists block_clock] } {
+  repair_timing -hold -hold_margin 0.08
+}
 join_groups 1
 join_over_macros
 

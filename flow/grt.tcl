@@ -79,7 +79,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # The rebuffer chains are left in place here: remove_buffers inside the incremental session crashes
 # the router (signal 11 in GlobalRouter::removeNet).
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+if { ![info exists block_clock] } {
+  repair_timing -hold -hold_margin 0.05
+}
 join_groups 1
 join_over_macros
 detailed_placement -max_displacement {800 400}

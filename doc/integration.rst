@@ -10,7 +10,8 @@ frozen with the RTL. The ports, registers and protocols are in ``interface.rst``
 and the design is in ``specification.rst``.
 
 These notes give what the chip top must provide and what it may assume. Figures
-from layout are from runs stripe-clean and top-clean, the runs that passed sign-off.
+from layout are from runs stripe-clean and top-clean, the runs that passed sign-off,
+except where a table names the later runs stripe-ecoskew2 and top-close.
 
 Picture timing
 --------------
@@ -150,14 +151,13 @@ arrival. The block was timed with every input, the clock pins included, driven b
 a ``sg13g2_buf_4``, so the chip must drive each pin at least as strongly. In scan
 shift every clock pin is driven at 25 MHz.
 
-The clock tree is being reworked, because the core clock's skew across the
-hierarchy misses its 0.8 ns budget. The figures below are from runs stripe-clean
-and top-clean and will be replaced by those of the final run, from the same report
-(``build/reports/clock_tree.rpt``, written by ``make clock-tree-report``). They
-are the nominal latency of the rising edge, timed flat across both levels with
-sign-off's netlists and extraction.
+The figures below are from runs stripe-ecoskew2 and top-close
+(``build/reports/clock_tree.rpt``, written by ``make clock-tree-report``). They are
+the nominal latency of the rising edge, timed flat across both levels with the
+flow's netlists and extraction, scaled as sign-off scales it. The top's own timing
+is not closed on this build, so they will be measured again on the signed-off one.
 
-.. list-table:: Measured insertion delay, runs stripe-clean and top-clean, to be updated by the final run
+.. list-table:: Measured insertion delay, runs stripe-ecoskew2 and top-close
    :header-rows: 1
 
    * - clock
@@ -167,34 +167,34 @@ sign-off's netlists and extraction.
      - skew (ns)
    * - ``core_clk``
      - slow
-     - 2.745
-     - 3.803
-     - 1.058, over the 0.8 ns budget
+     - 2.970
+     - 3.577
+     - 0.607
    * - ``core_clk``
      - fast
-     - 1.263
-     - 1.829
-     - 0.566
+     - 1.287
+     - 1.581
+     - 0.295
    * - ``lane0_clk`` .. ``lane3_clk``
      - slow
-     - 1.514 to 1.803
-     - 1.628 to 1.918
-     - 0.114 to 0.117
+     - 1.516 to 1.930
+     - 1.624 to 2.039
+     - 0.108 to 0.109
    * - ``lane0_clk`` .. ``lane3_clk``
      - fast
-     - 0.619 to 0.776
-     - 0.665 to 0.823
-     - 0.046 to 0.047
+     - 0.621 to 0.868
+     - 0.666 to 0.912
+     - 0.045
    * - ``ahb_hclk``
      - slow
-     - 0.698
-     - 0.784
-     - 0.086
+     - 0.711
+     - 0.777
+     - 0.066
    * - ``ahb_hclk``
      - fast
-     - 0.299
-     - 0.350
-     - 0.052
+     - 0.303
+     - 0.344
+     - 0.041
 
 Port budgets
 ------------

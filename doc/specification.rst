@@ -775,7 +775,9 @@ of the routed design, without derates. Each partition pin that arrives early get
 early leaf move behind a chain of the same buffers placed beside them until the
 leaf meets the partitions' mean flip-flop latency. A leaf later than the
 partitions' window takes buffers out of the chain ahead of the root. The routed
-trees above the new buffers stay as they are. The flow's SDC is read again once the trees
+trees above the new buffers stay as they are. At the top, hold is repaired only at
+the ECO, after this balance, because hold buffers placed earlier answer a skew that
+the balance removes. The flow's SDC is read again once the trees
 are built.
 
 Timing budgets

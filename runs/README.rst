@@ -9,7 +9,8 @@ on placement parasitics and ideal clocks. Hold is at the fast corner and is not
 repaired before the clock tree. Overflow is the total of a global route with
 the flow's layer adjustments. Sign-off figures are on extracted parasitics at
 the slow corner with its maximum RC. DRC is the router's own count after
-detailed routing.
+detailed routing. Figures marked kit are the flow's own after the ECO, with the
+kit's cell Liberty (revision 0.1.4) on our extraction scaled as sign-off scales it.
 
 The stand-in runs used the real elastic buffer and lane capture with
 simplified units, before the pixel path RTL existed, and the committed SDC with
@@ -339,10 +340,110 @@ are after synthesis, and area is the placed standard-cell area.
      - 76,769
      - 2,289 at synthesis
      - ``clean.rst``
+   * - stripe-ties
+     - partition, ties merged after global placement
+     - routed, ECO, partial sign-off
+     - -0.333 (kit), -0.089 (sign-off)
+     - -3.17 (kit)
+     - +0.037 (kit)
+     - not recorded
+     - not recorded
+     - 657,493
+     - 35,065
+     - ``skew_area.rst``
+   * - stripe-tieco
+     - partition, stripe-clean's route, ties merged at the ECO
+     - routed, ECO
+     - -0.107 (kit)
+     - -0.55 (kit)
+     - +0.022 (kit)
+     - 0
+     - not recorded
+     - 657,161
+     - 35,065
+     - ``skew_area.rst``
+   * - stripe-ecoskew
+     - partition, as stripe-tieco with p_base[0] one buffer later at the ECO
+     - routed, ECO, GDS
+     - -0.032 (kit)
+     - -0.04 (kit)
+     - +0.031 (kit)
+     - 0
+     - 0 router violations
+     - not recorded
+     - 35,065
+     - ``skew_area.rst``
+   * - stripe-ecoskew2
+     - partition, as stripe-ecoskew with stage 2's loop_move one buffer later
+     - routed, ECO, GDS, full sign-off
+     - +0.198 (sign-off), +0.056 (kit)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 657,156
+     - 35,065
+     - ``skew_area.rst``
+   * - top-tree-a
+     - top, on stripe-clean's views, leaves balanced at the clock tree stage
+     - routed, ECO, GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,289 at synthesis
+     - ``skew_area.rst``
+   * - top-tree
+     - top, on stripe-clean's views, leaves and pins balanced at the ECO
+     - routed, ECO, GDS
+     - -0.008 (flat, kit)
+     - not recorded
+     - +0.016 (flat, kit, fast)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,289 at synthesis
+     - ``skew_area.rst``
+   * - top-ecoskew
+     - top, on stripe-ecoskew's views
+     - routed, ECO, GDS
+     - +0.029 (kit)
+     - 0
+     - +0.012 (kit)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,289 at synthesis
+     - ``skew_area.rst``
+   * - top-close-a
+     - top, on stripe-ecoskew2's views
+     - routed, ECO, GDS
+     - -0.698 (kit)
+     - not recorded
+     - +0.035 (kit)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,289 at synthesis
+     - ``skew_area.rst``
+   * - top-close
+     - top, on stripe-ecoskew2's views, hold repaired only at the ECO
+     - routed, ECO, GDS
+     - -0.118 (kit)
+     - -0.23 (kit)
+     - -0.080 (kit)
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - 2,289 at synthesis
+     - ``skew_area.rst``
 
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
 are shown failing on bad inputs in ``checks.rst``. The placed partition is
 pictured in ``stripe_s2.png`` and the top in ``top.png``, and the routed levels of
 stripe-margin and top-margin in ``stripe_margin.png`` and ``top_margin.png``, and of
-stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``.
+stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``, and of
+stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``.

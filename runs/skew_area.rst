@@ -189,3 +189,74 @@ extraction)::
      - 0.209 ns
      - 0.157 ns
      - 0.042 ns
+
+Runs top-ecoskew, top-close-a and top-close: the top on the new partition
+-------------------------------------------------------------------------
+
+The top was built three times on the partition's new views. The clock balance
+held each time, but the top's own setup and hold did not close:
+
+.. list-table:: The top after the ECO (kit Liberty, flow extraction)
+   :header-rows: 1
+
+   * - run
+     - partition views
+     - core skew, slow and fast
+     - top setup
+     - top hold
+     - flat setup and hold
+   * - top-ecoskew
+     - stripe-ecoskew
+     - 0.598 and 0.299 ns
+     - +0.029 ns
+     - +0.012 ns
+     - -0.032 ns (inside the partition) and +0.024 ns
+   * - top-close-a
+     - stripe-ecoskew2
+     - not measured
+     - -0.698 ns
+     - +0.035 ns
+     - not run
+   * - top-close
+     - stripe-ecoskew2
+     - 0.607 and 0.295 ns
+     - -0.118 ns
+     - -0.080 ns
+     - -0.118 ns and -0.101 ns
+
+In top-close-a the worst path ran from ``u_deskew.settle_count[3]_reg`` into
+``u_field_timing.field_count[3]_reg`` through 8.1 ns of logic and a
+``sg13g2_dlygate4sd3_1`` hold buffer of 0.68 ns, which the clock tree stage had put
+on the register's output against the skew of the unbalanced tree::
+
+   0.684    4.469 v hold3289/X (sg13g2_dlygate4sd3_1)
+   ...
+   -0.698   slack (VIOLATED)
+
+Taking the earlier hold buffers out at the ECO (507 of them, 265 put back) left
+the ECO's detailed route at 37 to 110 violations after 34 iterations, of over 7
+minutes each, and that run was stopped. In top-close hold is repaired only at the
+ECO, after the balance, and the route closed with no violation. The same path is
+then the worst for setup (-0.118 ns, with no hold buffer on it), and hold misses
+by 0.08 to 0.10 ns on ``u_exchange2.eastward_data_out`` at fast after the ECO's
+full reroute, which its 0.03 ns hold margin does not cover.
+
+The clock-tree report on top-close (flow extraction)::
+
+   core_clk   slow   partition      0.523     0.550  within
+   core_clk   slow   trunk          0.084     0.100  within
+   core_clk   slow   registers      0.000     0.150  within   top registers 3.153 to 3.364
+   core_clk   slow     14017     2.970     3.577     0.607   5.1 / 0.8  pass
+   core_clk   fast     14017     1.287     1.581     0.295   5.1 / 0.8  pass
+
+The partition of stripe-ecoskew2 passed a full sign-off run on its own::
+
+   SIGNOFF PASS ffc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... cell_area_um2=6.5716e+05 ... setup_slack_ns=0.19761 hold_slack_ns=0.03487
+
+Not done: the top's setup on the deskew into field timing path, whose launch and
+capture leaves are padded by different amounts, and its hold after the reroute.
+Both are for the top's ECO: balancing the leaves at global route, where the
+estimates are nearer the extraction, would leave the ECO a small correction, and
+a larger hold margin at the top's ECO would cover the reroute. No ``make signoff``
+from a clean checkout was run on these changes.

@@ -254,6 +254,22 @@ The partition of stripe-ecoskew2 passed a full sign-off run on its own::
    SIGNOFF PASS ffc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
    figures: ... cell_area_um2=6.5716e+05 ... setup_slack_ns=0.19761 hold_slack_ns=0.03487
 
+A full sign-off run of the top on these two levels, with the partition's passing
+report beside it, said::
+
+   FAIL  slack        40 of 42 items passed
+     fail hold/func/fast_1p32V_m40C: -0.055744 ns (at least 0), u_stripe2/xchg_east_out[11] to
+       u_exchange2.eastward_data_out[11]_reg/D; 19 of 1330 endpoints miss
+   FAIL  electrical   13 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 41 pins over; worst u_report_handshake._402_/C 2.637 ns (at most 2.507)
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_exchange0.eastward_data_out[2]_reg/Q 364.1 fF (at most 300)
+   SIGNOFF FAIL mahogany_ffc (not signed off): 29 passed; failed: slack, electrical, record
+
+Setup at sign-off is +0.104 ns with its Liberty. DRC, LVS, antennas, IR drop and
+the other checks pass. ``record`` failed on the figures of top-clean, which were
+then renewed from this build. The hold and electrical misses are in
+``signoff/pending``.
+
 Not done: the top's setup on the deskew into field timing path, whose launch and
 capture leaves are padded by different amounts, and its hold after the reroute.
 Both are for the top's ECO: balancing the leaves at global route, where the

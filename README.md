@@ -29,7 +29,9 @@ not (`runs/skew_area.rst`):
   extraction at the ECO. The core skew is 0.607 ns at slow and 0.295 ns at fast.
   The top's own setup misses by 0.118 ns on the path from the deskew into field
   timing, and hold by up to 0.101 ns at fast on the eastward exchange, with the
-  kit's Liberty. Flat timing fails on those two paths only.
+  kit's Liberty. Flat timing fails on those two paths only. A full sign-off run
+  of the top on these levels fails hold at fast (-0.056 ns, 19 endpoints) and
+  slew and capacitance on 42 pins, and passes the other 29 checks (setup +0.104 ns).
 
 No `make signoff` from a clean checkout has been run on these changes. The
 figures below name the run that made them.

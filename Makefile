@@ -30,6 +30,10 @@ ABSTRACT := build/ffc_stripe/ffc_stripe.lef $(foreach corner,slow fast typ,build
 BLOCK_VIEWS_ffc_stripe :=
 BLOCK_VIEWS_mahogany_ffc := $(ABSTRACT)
 
+# The last routed database of each level. The top takes a second ECO round on its extraction.
+ROUTED_ffc_stripe := 10_eco
+ROUTED_mahogany_ffc := 11_round
+
 COMMON := flow/common.tcl flow/rc.tcl
 # Every stage sources the level's settings and reads its SDC, so both are inputs of every stage.
 STAGE_INPUTS_ffc_stripe := build/ffc_stripe/func.sdc flow/ffc_stripe/config.tcl $(COMMON)
@@ -158,12 +162,21 @@ build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
 	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
 	  flow/eco.tcl 2>&1 | tee build/$(1)/10_eco.log
 
+# ECO ROUND ON THE EXTRACTED ECO
+build/$(1)/11_round.stamp: build/$(1)/10_eco.odb $$(BLOCK_VIEWS_$(1)) flow/round.tcl flow/routed.tcl flow/extract.tcl \
+    $$(STAGE_INPUTS_$(1)) FORCE
+	$$(stamp)
+
+build/$(1)/11_round.odb: build/$(1)/11_round.stamp
+	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	  flow/round.tcl 2>&1 | tee build/$(1)/11_round.log
+
 # HAND-OFF VIEWS
-build/$(1)/final.stamp: build/$(1)/10_eco.odb flow/final.tcl $$(STAGE_INPUTS_$(1)) FORCE
+build/$(1)/final.stamp: build/$(1)/$$(ROUTED_$(1)).odb flow/final.tcl $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
-	DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
+	ROUTED=$$(ROUTED_$(1)) DESIGN=$(1) BUILD_DIR=build/$(1) $$(OPENROAD) -exit -no_init -threads $$(THREADS) \
 	  flow/final.tcl 2>&1 | tee build/$(1)/final.log
 
 build/$(1)/final.v build/$(1)/final.def: build/$(1)/final.odb

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 set stage final.odb
 
 read_physical
-read_db $build/10_eco.odb
+read_db $build/$::env(ROUTED).odb
 
 # HAND-OFF VIEWS
 write_db $build/final.odb

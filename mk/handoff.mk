@@ -25,10 +25,10 @@ PARTITION_DIR := $(SIGNED_OFF)/ffc_stripe
 PARTITION_GDS := $(PARTITION_DIR)/final.gds
 PARTITION_NETLIST := $(PARTITION_DIR)/final.v
 PARTITION_LIB = $(PARTITION_DIR)/ffc_stripe_$(1).lib
-# The ECO's last extraction is of the database that final.odb copies, scaled by corner as sign-off scales it.
-LEVEL_SPEF_slow = $(SIGNED_OFF)/$(1)/10_eco_slow.spef
-LEVEL_SPEF_fast = $(SIGNED_OFF)/$(1)/10_eco_fast.spef
-LEVEL_SPEF_typ = $(SIGNED_OFF)/$(1)/10_eco.spef
+# The last extraction is of the database that final.odb copies, scaled by corner as sign-off scales it.
+LEVEL_SPEF_slow = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1))_slow.spef
+LEVEL_SPEF_fast = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1))_fast.spef
+LEVEL_SPEF_typ = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1)).spef
 
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mahogany_ffc.$(mode).$(corner).sdc))
 HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mahogany_ffc_$(corner).lib)

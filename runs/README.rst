@@ -439,6 +439,17 @@ are after synthesis, and area is the placed standard-cell area.
      - not recorded
      - 2,289 at synthesis
      - ``skew_area.rst``
+   * - top-round
+     - top, on stripe-ecoskew2's views, with the ECO round
+     - routed, ECO, ECO round, GDS
+     - +0.208 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - not recorded
+     - 0 router violations
+     - 73,721 (sign-off)
+     - 2,289 at synthesis
+     - ``top_round.rst``
 
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
@@ -446,4 +457,5 @@ are shown failing on bad inputs in ``checks.rst``. The placed partition is
 pictured in ``stripe_s2.png`` and the top in ``top.png``, and the routed levels of
 stripe-margin and top-margin in ``stripe_margin.png`` and ``top_margin.png``, and of
 stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``, and of
-stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``.
+stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``, and
+of top-round in ``top_round.png``.

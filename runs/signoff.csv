@@ -20,16 +20,16 @@ mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
 mahogany_ffc,bench_skew_words,8
 mahogany_ffc,bench_widest_skew_words,8.93
-mahogany_ffc,cell_area_um2,72026.2
+mahogany_ffc,cell_area_um2,73720.9
 mahogany_ffc,core_area_um2,7.7539e+06
 mahogany_ffc,die_area_um2,7.85272e+06
 mahogany_ffc,excepted_endpoints,1104
 mahogany_ffc,exceptions,39
-mahogany_ffc,hold_slack_ns,-0.055744
+mahogany_ffc,hold_slack_ns,0.055133
 mahogany_ffc,max_delays_ns,146.39
 mahogany_ffc,period_ns,8.695
-mahogany_ffc,power_mw,293.538
-mahogany_ffc,setup_slack_ns,0.10411
+mahogany_ffc,power_mw,293.549
+mahogany_ffc,setup_slack_ns,0.207737
 mahogany_ffc,synth_cells,2289
 mahogany_ffc,timed_endpoints,3754
-mahogany_ffc,wire_length_um,561188
+mahogany_ffc,wire_length_um,561378

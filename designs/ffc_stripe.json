@@ -39,34 +39,23 @@
   }
  ],
  "bench": {
-  "top": "ffc_tb",
+  "top": "ffc_stripe_tb",
   "files": [
-   "rtl/ffc_handshake.sv",
-   "rtl/ffc_deskew.sv",
-   "rtl/ffc_boundary_exchange.sv",
-   "rtl/ffc_formatter.sv",
-   "rtl/ffc_field_timing.sv",
-   "rtl/ffc_ahb_regs.sv",
-   "rtl/mahogany_ffc.sv",
-   "tb/ffc_tb.sv"
+   "tb/ffc_stripe_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
-  "instance": "dut.u_stripe0",
   "plusargs": [
    "+test=workload",
-   "+test=skew",
-   "+test=skew_mirrored",
-   "+test=latency",
-   "+test=boundary",
-   "+test=ahb",
+   "+test=rows",
+   "+test=edge_east",
+   "+test=edge_west",
+   "+test=inner",
    "+test=lane_errors",
    "+test=reset_lane",
-   "+test=reset_core",
-   "+test=reset_fabric",
-   "+test=reset_all"
+   "+test=reset_core"
   ],
   "timescale": "1ns/1ps"
  },

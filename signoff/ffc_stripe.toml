@@ -6,13 +6,16 @@ synth = "build/ffc_stripe/1_synth.v"
 odb = "build/ffc_stripe/final.odb"
 gds = "build/ffc_stripe/final.gds"
 
-# PARTITION BENCH
-# The top's formatter only compares the four stripes' row numbers with each other, and the
-# top's bench sees none of them, so this bench checks them at the partition's own ports.
+# TOP'S BENCH
+# The partition's own bench in designs/ffc_stripe.json is the one a release counts. The top's
+# bench still runs every copy of the partition with the deskew, the formatter and the other
+# three partitions around it.
 [[extra_bench]]
-top = "ffc_stripe_tb"
-files = ["tb/ffc_stripe_tb.sv"]
-plusargs = ["+test=rows"]
+top = "ffc_tb"
+files = ["rtl/ffc_handshake.sv", "rtl/ffc_deskew.sv", "rtl/ffc_boundary_exchange.sv", "rtl/ffc_formatter.sv",
+         "rtl/ffc_field_timing.sv", "rtl/ffc_ahb_regs.sv", "rtl/mahogany_ffc.sv", "tb/ffc_tb.sv"]
+plusargs = ["+test=workload", "+test=skew", "+test=skew_mirrored", "+test=latency", "+test=boundary", "+test=ahb",
+            "+test=lane_errors", "+test=reset_lane", "+test=reset_core", "+test=reset_fabric", "+test=reset_all"]
 timescale = "1ns/1ps"
 
 # MODES

@@ -164,6 +164,17 @@ def near_threshold_field(seed, height, threshold):
     return rows
 
 
+def checker_starts(seed, height, threshold):
+    """A full-range checkerboard over the first columns of every stripe, so the pairs that a
+    stripe's first words form are flagged whichever of the two pixels is lower."""
+    rows = mixed_field(seed, height, threshold)
+    for number, row in enumerate(rows):
+        for stripe in range(model.STRIPES):
+            for column in range(stripe * model.COLUMNS, stripe * model.COLUMNS + 24):
+                row[column] = LEVEL_MAX if (column + number) & 1 else 0
+    return rows
+
+
 def ramp_field(height):
     return [[clamp((column * 5 + row * 97) % 1024) for column in range(model.WIDTH)] for row in range(height)]
 
@@ -245,7 +256,97 @@ def cases():
     table["clean_steps"] = (step_field(3), 0x004, 0x008)
     table["clean_fine"] = (mixed_field(21, 3, 2), 0x008, 0x004)
     table["errors_first"] = (mixed_field(19, 4, 100), 0x190, 0x190)
+    table["checker_starts"] = (checker_starts(26, 4, 100), 0x190, 0x140)
     return table
+
+
+# PARTITION FILES
+# The partition's bench stands in for the top and the other three partitions, so it needs
+# each line's exchange words besides the pixels. A word that no unit may use is written as
+# 0000 and the bench drives noise in its place; a used word carries bit 12.
+
+STRIPE_CASES = {
+    "workload": [1],
+    "latency": [0, 2, 3],
+    "boundary_pairs": [0],
+    "checker_starts": [0, 2],
+    "far_large": [0],
+    "near_threshold": [0],
+    "held_boundary": [0],
+    "every_boundary": [3],
+    "held_all_boundaries": [3],
+    "far_small": [3],
+    "steps_beside_boundary": [2],
+    "far_fine": [2],
+    "rows_alike": [2],
+    "clean_ramp": [1, 2],
+    "clean_edges": [1, 2],
+    "clean_mixed": [1, 2],
+    "clean_steps": [1, 2],
+    "clean_fine": [1, 2],
+}
+XCHG_WORDS = 7
+USED = 0x1000
+
+
+def edge_words(detector, chain, column, inner):
+    """Words a stripe sends from its edge pixel column after a line, None where unused."""
+    words = [detector.held[column] if detector.held is not None else None]
+    for stage in chain:
+        if stage.held is None:
+            words += [None] * 3
+            continue
+        words += [stage.held.values[column], stage._edge_room(column, inner, True), stage._edge_room(column, inner, False)]
+    return words
+
+
+def flagged(detector, chain, left):
+    """Whether each unit's row, held at the next line, flags the boundary pair (left, left + 1)."""
+    flags = [detector.held is not None and abs(detector.held[left] - detector.held[left + 1]) > detector.threshold_h]
+    flags += [stage.held is not None and stage.held.right[left] for stage in chain]
+    return flags
+
+
+def write_stripes(name, rows, threshold_h, threshold_v, count, stripes):
+    detector = model.Detector(threshold_h, threshold_v)
+    chain = [model.Stage(threshold_h, threshold_v) for _ in range(count)]
+    lines = []
+    output = []
+    for line in range(len(rows) + count + 1):
+        arriving = model.widen(rows[line]) if line < len(rows) else None
+        row = detector.line(arriving, number=line if arriving is not None else None, first=(line == 0))
+        for stage in chain:
+            row = stage.line(row)
+        if row is not None:
+            output.append(row.values)
+        west = [edge_words(detector, chain, stripe * model.COLUMNS, stripe * model.COLUMNS + 1)
+                for stripe in range(model.STRIPES)]
+        east = [edge_words(detector, chain, stripe * model.COLUMNS + model.COLUMNS - 1,
+                           stripe * model.COLUMNS + model.COLUMNS - 2) for stripe in range(model.STRIPES)]
+        boundary = [flagged(detector, chain, stripe * model.COLUMNS + model.COLUMNS - 1)
+                    for stripe in range(model.STRIPES - 1)]
+        lines.append((west, east, boundary))
+
+    def used(word, flag=True):
+        return USED | word if word is not None and flag else 0
+
+    for stripe in stripes:
+        text = [HEADER]
+        for west, east, boundary in lines:
+            entries = []
+            # words from the neighbours: the detector's always, a stage's only on a flagged pair
+            for neighbour, words, flags in ((stripe - 1, east, boundary[stripe - 1] if stripe > 0 else None),
+                                           (stripe + 1, west, boundary[stripe] if stripe < model.STRIPES - 1 else None)):
+                for index in range(XCHG_WORDS):
+                    inside = 0 <= neighbour < model.STRIPES
+                    unit = (index + 2) // 3
+                    entries.append(used(words[neighbour][index], index == 0 or flags[unit]) if inside else 0)
+            entries += [used(word) for word in west[stripe]] + [used(word) for word in east[stripe]]
+            text += [f"{entry:04x}\n" for entry in entries]
+        base = stripe * model.COLUMNS
+        for values in output:
+            text += [f"{value:04x}\n" for value in values[base:base + model.COLUMNS]]
+        (OUTPUT / f"{name}.stripe{stripe}.hex").write_text("".join(text))
 
 
 # FILES
@@ -306,6 +407,8 @@ def main():
         stale.unlink()
     for name, (rows, threshold_h, threshold_v) in cases().items():
         write_case(name, rows, threshold_h, threshold_v, count)
+        if name in STRIPE_CASES:
+            write_stripes(name, rows, threshold_h, threshold_v, count, STRIPE_CASES[name])
     return 0
 
 

@@ -1,52 +1,127 @@
-Mutants with the top's bench alone
-==================================
+Mutants at the partition with its own bench
+===========================================
 
-A release counts only the bench in ``designs/NAME.json``. For the partition that
-is the top's bench (``tb/ffc_tb.sv``), where the partition stands as
-``dut.u_stripe0`` to ``dut.u_stripe3``, so ``tb/ffc_stripe_tb.sv`` does not count
-there. We measured both levels with that bench alone, the partition through a copy
-of ``signoff/ffc_stripe.toml`` without its ``[[extra_bench]]``::
+A release counts only the bench named in ``designs/NAME.json``. For the partition
+that was the top's bench (``tb/ffc_tb.sv``), which sees the partition only through
+``col_*``, the AHB-Lite port and the interrupt, and it caught 25 of 30 mutants
+against a bar of 26. Sign-off rejects a bench that reaches inside the design, so
+the partition's own bench (``tb/ffc_stripe_tb.sv``) is now the main bench of
+``ffc_stripe``. It drives and reads only the partition's ports. The top's bench
+stays in ``signoff/ffc_stripe.toml`` as an ``[[extra_bench]]`` with all eleven of
+its runs.
 
-   signoff run ffc_stripe.toml --only design,bench,mutants -j 3
-   signoff run signoff/mahogany_ffc.toml --only design,bench,mutants -j 3
+The bench
+---------
+
+The bench stands in for the top and for the three other partitions. Its line
+control releases a line once ``line_ready`` has been high for the prefill and the
+504-cycle spacing has passed, closes each field with S+1 flush lines, and answers
+an error flag with one cycle of ``buffer_flush`` and the flush lines, as the top
+does. The neighbours' exchange words come from the model. ``tests/gen_cases.py``
+runs the model line by line and writes, for each case and stripe that the bench
+uses, ``tests/cases/NAME.stripeK.hex``: every line's words from both neighbours,
+the partition's own words toward both, and the 12-bit pixels of the last stage.
+A neighbour's word that no unit may use (a stage's words for a boundary pair that
+the detector did not flag, or any word of a unit that holds no row) is replaced by
+noise, so the partition must ignore it.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - bench runs
+   * - run
+     - stripe, lane
+     - what it checks
+   * - ``test=workload``
+     - 1, -120 ppm
+     - 24-line field against the model, back to back, for power
+   * - ``test=rows``
+     - 0, nominal
+     - row numbers and markers (the bench that was an extra bench)
+   * - ``test=edge_east``
+     - 0, -300 ppm
+     - six cases against the model, east exchange only, prefill at its minimum
+   * - ``test=edge_west``
+     - 3, +300 ppm
+     - four cases, west exchange only
+   * - ``test=inner``
+     - 2, +250 ppm
+     - five cases, both exchanges
+   * - ``test=lane_errors``
+     - 2, -300 ppm
+     - five marker faults, an underflow with no prefill and an overflow behind a
+       held field start, each followed by a field against the model, then eight
+       fills of 31 to 33 words with no release
+   * - ``test=reset_lane``
+     - 1, +120 ppm
+     - four lane resets inside line 1, ``err_lane_reset`` and the dropped field
+   * - ``test=reset_core``
+     - 1, +120 ppm
+     - four core resets inside line 1 and a lane reset inside a core reset, with no
+       flag
+
+In every compared field the bench checks each pixel, ``out_row``, ``out_line``
+and ``out_field``, the first pixel in line cycle 6 after the release, the
+exchange bursts in line cycles 492 to 498 with the model's words, zero toward an
+outer edge, and ``line_ready`` within four core cycles of the capture of a word 0.
+The four error flags must stay low outside the episodes that provoke them, and
+no line may be ready between a dropped field and the next field start. The
+control outputs must rest while a reset is low and in the first cycle after it.
+The eight runs take 1.7 s of processor time together.
+
+Each check was seen to fail once on a copy with a wrong expected value (a pixel
+and an exchange word in ``workload.stripe1.hex``, the marker flag expected as an
+underflow, a 32-word fill expected to overflow, the first pixel in cycle 7, the
+burst in cycle 493, ``line_first`` expected during a reset, ``line_ready``
+expected while the lanes are dropped, and ``line_ready`` within one and two
+cycles). None of these was committed.
+
+Results
+-------
+
+The measurements ran with::
+
+   signoff run signoff/ffc_stripe.toml --only lock,design,bench,mutants -j 4
+
+and once more with a copy of the configuration without the ``[[extra_bench]]``,
+which is what a release counts. The tool's lines for the partition's bench alone::
+
+   PASS  mutants      2 of 2 items passed, 139 s
+   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control pass 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - main bench
+     - runs counted at a release
      - all (bar 26 of 30)
      - control (bar 14 of 20)
-   * - partition, before the skew runs changed
-     - 10
-     - 25 of 30
-     - 18 of 20
-   * - partition, with ``test=skew_mirrored`` and the reset edge in ``test=ahb``
+   * - top's bench, before
      - 11
      - 25 of 30
      - 18 of 20
-   * - top, before the skew runs changed
-     - 10
-     - 26 of 30
-     - 18 of 20
-   * - top, with ``test=skew_mirrored`` and the reset edge in ``test=ahb``
-     - 11
-     - 26 of 30
+   * - partition's bench
+     - 8
+     - 27 of 30
      - 18 of 20
 
-Why the survivors stay
-----------------------
+With the top's bench added as an extra bench the counts stay at 27 of 30 and 18
+of 20, so the top's bench catches nothing that the partition's bench misses.
+Three mutants were caught only after tests aimed at them: 0 (the detector's
+distance in the flags of columns 0 and 1) needed the new case ``checker_starts``,
+a full-range checkerboard over the first columns of every stripe; 22 (the open
+line's count cleared in ``READING``) raises ``line_ready`` a few cycles late and
+is caught by the four-cycle check; 15 (stage 2's stored ``left`` flag stuck at
+1) is caught by the noise on the neighbours' unused words.
 
-Sign-off's design check rejects a bench that reaches inside the design. A bench
-with one reference to ``dut.u_stripe0.out_row`` failed it::
+Coverage with the new main bench (``--only design,bench,coverage``) passes at
+98.98% of lines and 98.01% of branches, and the partition's bench alone reaches
+the same.
 
-   fail bench/inside: 1 places where the bench reaches inside the design: tb/ffc_tb.sv:80 dut.u_stripe0
+Survivors
+---------
 
-The top's bench therefore sees only ``col_*``, the AHB-Lite port and the
-interrupt, and every survivor below changes nothing there in a run without a
-lane overflow.
-
-.. list-table:: Partition survivors (the mutant sits in all four partitions)
+.. list-table::
    :header-rows: 1
 
    * - mutant
@@ -54,59 +129,45 @@ lane overflow.
      - why no port shows it
    * - 4
      - ``write_pointer[1]`` stuck at 1 in one entry's write enable
-     - The entry is also written two words early, which harms only a word
-       still unread 30 words back. A write with 30 unread words occurred only in
-       runs that overflowed (skew of 11.7 words and more); at 11.5 words the most
-       was 29.
+     - The entry is also written two words early, which harms only a word still
+       unread 30 words back. The writer sees reads through a two-flop synchronizer,
+       so it counts at least two words more than are unread once reads run, and
+       before reads start the write after 31 words overflows. A write with 30
+       unread words therefore comes only with an overflow, and the buffer is then
+       drained.
    * - 8
      - lane reset synchronizer into the core side bypassed
-     - The core side leaves reset two cycles early but waits in ``DRAINING`` for
-       the lane side's acknowledge, which is unchanged.
-   * - 11
-     - detector's ``held_number[8]`` stuck at 1
-     - Row numbers leave only on ``out_row``. The formatter compares the four
-       stripes with each other, and all four carry the mutant.
-   * - 15
-     - stage 2's stored ``left`` flag stuck at 1
-     - The flag is read only by the boundary correction, which moves nothing on
-       a pair that the detector found within the threshold.
+     - The core side leaves a lane reset two cycles early but waits in
+       ``DRAINING`` for the lane side's acknowledge, which is unchanged.
    * - 21
      - ``step_word`` reads the head entry at even pointers
-     - It matters only when a word that is not a line start is popped with no
-       line open, and the buffer never holds such a word.
+     - It matters only when a word that is not a line start is popped with no line
+       open. The lane side writes whole lines only, and a release pops exactly 240
+       words, so the buffer never holds such a word.
+   * - 98 (control)
+     - stage 2's ``read_enable`` not reset
+     - One read of address 0 after reset, which no row uses, because the first
+       line of a field uses no memory contents.
+   * - 105 (control)
+     - ``!head_line`` stuck at 1 in ``line_ready_next``
+     - It matters only when the word after a popped line start is itself a line
+       start, which the lane side never writes.
 
-.. list-table:: Top survivors
-   :header-rows: 1
+What failed or was not checked
+------------------------------
 
-   * - mutant
-     - change
-     - why no port shows it
-   * - 0
-     - deskew's ``|lanes_ready`` stuck at 1 in ``discard``
-     - One more ``buffer_flush`` cycle after the skew window expires. The
-       buffers are already in ``DRAINING``, and the next line start is lines away.
-   * - 10
-     - ``u_exchange2.eastward_data_out`` not reset
-     - It follows the reset partition's 0 on the first edge, and the receiver
-       stores nothing without ``eastward_valid_out``, which is reset.
-   * - 13
-     - ``u_stripe3.u_buffer.u_lane_reset_core.u_first`` on the falling edge
-     - The core side of buffer 3 leaves a lane reset up to one cycle early, with
-       the same effect as mutant 8 of the partition.
-   * - 32
-     - ``u_stripe3.row_count`` not reset
-     - After a core reset the lanes discard words until a field start, and a
-       field start loads ``row_count`` with 0.
-
-``test=ahb`` now also pins the edge on which the fabric sees the core leave reset
-(``interface.rst``, Resets). A copy of the RTL with the first flop of every reset
-synchronizer on the falling edge fails it::
-
-   ERROR 16223.300 ns ERROR after a clear on fabric edge 2 after the core reset: read 0x00000000 from 0x010, expected 0x00040000
-
-Mutant 13 sits only in the synchronizer of lane 3's reset into buffer 3's core
-side, which that test does not reach.
-
-A test for any of these would have to read partition ports or internal registers,
-which only a bench outside sign-off may do. The partition meets its bars with its
-own bench added (26 of 30 and 18 of 20), which a release does not count.
+- Nothing failed. The eight runs pass on the RTL and on the copy of the RTL that
+  the mutant check builds.
+- Power and gatesim need the routed partition and its netlists, which this
+  worktree does not hold, so neither ran with the new bench. The workload is now
+  ``test=workload`` of the partition's bench (stripe 1, lanes at -120 ppm, within
+  1% of the signed-off lane period) in place of the top's workload at
+  ``dut.u_stripe0``. ``power_mw`` in ``runs/signoff.csv`` still holds the old
+  workload's 71.7 mW and must be measured and recorded again.
+- The partition's bench prints no ``FIGURE`` lines, so the four ``bench_*`` rows
+  of ``ffc_stripe`` were taken out of ``runs/signoff.csv``. The top still records
+  them.
+- The specification's latency table gives 8 cycles from ``line_release`` to
+  ``out_pixel``, while its own basis (1 for the buffer read, 1 for the detector and
+  2 for each stage) comes to 6, which is what the partition shows. The bench
+  checks 6.

@@ -1,8 +1,4 @@
 name,figure,value
-ffc_stripe,bench_latency_cycles,1575.6
-ffc_stripe,bench_mpixel_per_s,460
-ffc_stripe,bench_skew_words,8
-ffc_stripe,bench_widest_skew_words,8.93
 ffc_stripe,cell_area_um2,657156
 ffc_stripe,core_area_um2,1.71933e+06
 ffc_stripe,die_area_um2,1.76788e+06

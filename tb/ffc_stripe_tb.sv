@@ -15,7 +15,7 @@ module ffc_stripe_tb;
   localparam int BURST_CYCLE = 492;          // line cycle of the first exchange word out
   localparam int READY_CYCLES = 4;           // core cycles from the capture of word 0 to line_ready
 
-  localparam int MAX_LINES = 64;
+  localparam int MAX_LINES = 24;
   localparam int LANE_ENTRIES = MAX_LINES * STRIPES * WORDS;
   localparam int LINE_WORDS = 4 * XCHG_WORDS;  // west in, east in, west out, east out
   localparam int XCHG_ENTRIES = (MAX_LINES + STAGES + 1) * LINE_WORDS;
@@ -820,6 +820,7 @@ module ffc_stripe_tb;
                 FAULT_OVERFLOW, FAULT_UNDERFLOW} fault_t;
 
   task automatic expect_flags(input logic [3:0] wanted, input string what);
+    note($sformatf("%s: error flags %b", what, flags_seen));
     if (flags_seen != wanted)
       fail($sformatf("%s: error flags %b (lane_reset, marker, underflow, overflow), expected %b", what, flags_seen,
                      wanted));
@@ -896,7 +897,7 @@ module ffc_stripe_tb;
     clean_field(1, 0);
     error_episode(FAULT_NO_LINE_MARKER, 4'b0100, "line 1 without its line marker", "clean_edges");
     error_episode(FAULT_VALID_GAP, 4'b0100, "valid low inside line 1", "clean_mixed");
-    error_episode(FAULT_LONG_LINE, 4'b0100, "line 1 one word long", "clean_steps");
+    error_episode(FAULT_LONG_LINE, 4'b0100, "line 1 one word too long", "clean_steps");
     error_episode(FAULT_SHORT_LINE, 4'b0100, "line 1 cut at 200 words", "clean_fine");
     error_episode(FAULT_FIELD_MARKER, 4'b0100, "lane_field without lane_line", "clean_ramp");
     error_episode(FAULT_UNDERFLOW, 4'b0010, "release with no prefill on a -300 ppm lane", "clean_edges");

@@ -60,7 +60,7 @@ a reason from a report, a review or a failing test.
 | global-route overflow | none before detailed routing | 0 at both levels | stripe-clean, top-clean |
 | scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,163 flops; top 14 chains, 17,176 flops, with every functional input toggling at random | stripe-clean and top-clean netlists (`scripts/scan_shift.py`) |
 | coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.4% of lines, 98.5% of branches | stripe-clean, top-clean sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 26 of 30 and 18 of 20 with its own bench (**25 of 30** and 18 of 20 with the top's bench alone, which is what binds at a release); top 26 of 30 and 18 of 20 | stripe-clean, top-clean sign-off; `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 27 of 30 and 18 of 20 with its own bench, the main bench since `runs/mutants.rst` (25 of 30 with the top's bench before); top 26 of 30 and 18 of 20 | partition `--only design,bench,mutants`; top-clean sign-off |
 | static IR drop, DRC, LVS, antennas | 1.5% a level, clean | partition: drop 0.09%, DRC, LVS, antennas pass; top: drop 0.16%, DRC, LVS, antennas pass | stripe-clean, top-clean sign-off |
 
 ## Open items
@@ -79,11 +79,10 @@ a reason from a report, a review or a failing test.
   `$PDK_ROOT`, which is up to 6% slower on the stages' logic. The ECO repairs setup
   against the kit's revision, on the extraction scaled as sign-off scales it, with a
   margin of 0.25 ns.
-- The partition's mutant check passes with its own bench (`tb/ffc_stripe_tb.sv`),
-  which checks row numbers at the partition's ports. The top's bench alone reaches
-  25 of 30, and a release counts only that bench. Sign-off rejects a bench that
-  reaches inside the design, and none of the five survivors, nor the top's four,
-  changes the top's ports in a run without an overflow (`runs/mutants.rst`).
+- The partition's main bench is now its own (`tb/ffc_stripe_tb.sv`), with the
+  top's bench as an extra bench. Power and gatesim have not run with it, because
+  they need the routed partition, and the partition's `power_mw` in
+  `runs/signoff.csv` is still the top's workload's (`runs/mutants.rst`).
 - Runs stripe-margin and top-margin came from a synthesis whose net numbering varied
   from run to run, so `make` does not rebuild those two layouts
   (`runs/reproducibility.rst`). stripe-clean and top-clean are what `make` builds now.
@@ -93,9 +92,10 @@ a reason from a report, a review or a failing test.
 - `rtl/`: SystemVerilog, one module per file (`ffc_pkg.sv` holds the shared sizes).
 - `model/`: the bit-exact reference model (`ffc_model.py`) and its property check.
 - `tb/`, `tests/`: the self-checking top-level testbench, the partition's own bench
-  (`tb/ffc_stripe_tb.sv`, row numbers and markers at the partition's ports), the case
-  generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`), and the
-  benches of our own four-state, scan shift and buffer occupancy simulations.
+  (`tb/ffc_stripe_tb.sv`, the partition's ports against the model), the case
+  generator (`tests/gen_cases.py`) and the cases it writes (`tests/cases/`, with
+  `NAME.stripeK.hex` for the partition's bench), and the benches of our own
+  four-state, scan shift and buffer occupancy simulations.
 - `constraints/`: SDC by level and mode (`func`, `shift`).
 - `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
 - `scripts/`: our own checks and reports (floorplan, flat timing, clock trees, Gray

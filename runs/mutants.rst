@@ -78,12 +78,21 @@ cycles). None of these was committed.
 Results
 -------
 
-The measurements ran with::
+The final measurement ran with::
 
-   signoff run signoff/ffc_stripe.toml --only lock,design,bench,mutants -j 4
+   signoff run signoff/ffc_stripe.toml --only lock,design,bench,mutants,coverage -j 4
 
-and once more with a copy of the configuration without the ``[[extra_bench]]``,
-which is what a release counts. The tool's lines for the partition's bench alone::
+and printed, among its lines::
+
+   PASS  coverage     3 of 3 items passed, 142 s
+           note: lines: 99.0% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.0% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 298 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+A copy of the configuration without the ``[[extra_bench]]``, which is what a
+release counts, gave for the partition's bench alone::
 
    PASS  mutants      2 of 2 items passed, 139 s
    all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
@@ -159,7 +168,8 @@ What failed or was not checked
 - Nothing failed. The eight runs pass on the RTL and on the copy of the RTL that
   the mutant check builds.
 - Power and gatesim need the routed partition and its netlists, which this
-  worktree does not hold, so neither ran with the new bench. The workload is now
+  worktree does not hold, so neither ran with the new bench. ``--only power``
+  stops at ``error run: files.odb: there is no file build/ffc_stripe/final.odb``. The workload is now
   ``test=workload`` of the partition's bench (stripe 1, lanes at -120 ppm, within
   1% of the signed-off lane period) in place of the top's workload at
   ``dut.u_stripe0``. ``power_mw`` in ``runs/signoff.csv`` still holds the old

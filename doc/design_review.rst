@@ -218,24 +218,26 @@ Open points
 
 - The smallest latency margin is 3.2 cycles (1578.7 against 1581.9 in reset_core
   and reset_all). The latency run gives 1575.6 against 1581.1. The planned parts
-  for S = 2 come to 47 of the 48 cycles.
-- A partition synthesizes to 40,227 cells, about 163,000 for the block against
-  78,000 planned, and above the sign-off ceiling of 34,000 a partition. Every
-  step computes its clamp terms in parallel to keep its loop to one cycle.
-- Routed setup of the partition is -0.408 ns at sign-off in run stripe-eco, on nets
-  from the detector's output registers and the exchange's received words that run up
-  the logic column into stage 1 (``runs/estimates.rst``).
-- The routed standard-cell area of stripe-eco is 53.3% of the core less SRAMs on the
-  outline derived for 52% from the growth measured in stripe-bands (39%).
+  for S = 2 come to 45 of the 48 cycles.
+- A partition synthesizes to 35,065 cells (run stripe-clean), about 142,500 for the
+  block against 78,000 planned. Every step computes its clamp terms in parallel to
+  keep its loop to one cycle. The partition's cell ceiling is now 70,000, twice its
+  size at trial synthesis.
+- Routed setup of the partition was -0.408 ns at sign-off in run stripe-eco, on nets
+  that run up the logic column into stage 1 (``runs/estimates.rst``). It is +0.198 ns
+  in run stripe-ecoskew2.
+- The routed standard-cell area of stripe-eco was 53.3% of the core less SRAMs. It is
+  51.9% in run stripe-ecoskew2, after the tie cells were shared at the ECO.
 - A field start 12 or more words late on one lane was dropped with ERROR at 0.
   The deskew now holds a field start that the core would take, and the early
   buffers report the overflow (lane_errors run, fault late_lane_dropped).
-- No run has more than seven words of skew between lanes, while DR-2 and DR-13
-  are stated for eight.
+- The skew runs put 8.00 to 9.00 words between a lane at -300 ppm and one at
+  +300 ppm, with the slow lane last and first, as DR-2 and DR-13 state.
 - The scan shift simulation of DR-3 passes on every chain of the routed top, and
-  the Gray bus table of DR-14 passes on all 16 buses (``runs/reports.rst``).
+  the Gray bus table of DR-14 passes on all 8 buses (``doc/gray_table.rst``).
 - The review asked for the rounding rule to be checked on every odd excess. The
   field runs compare rounded output with the model, but there is no separate sweep
   of odd excesses.
-- The peak occupancy of DR-13 is not visible at the ports. The 64-line field shows
-  only that no overflow occurs.
+- The peak occupancy of DR-13 is not visible at the ports. ``make buffer-occupancy``
+  reads it inside the partition in its own simulation: 28 of 32 words in the
+  writer's view against the derived 29.

@@ -438,21 +438,21 @@ The parts below are planned where the RTL does not fix them.
    * - prefill, from the ready register to ``line_release``
      - 32
      - ``ffc_pkg::PREFILL_CYCLES``
-   * - partition, from ``line_release`` to ``out_pixel`` (the buffer read, 1 for
+   * - partition, from ``line_release`` to ``out_pixel`` (1 for the buffer read, 1 for
        the detector and 2 for each stage)
-     - 8
-     - RTL
+     - 6
+     - RTL, checked on every line by the partition's bench
    * - rounding and the formatter register at the pins
      - 1
      - RTL
    * - total
-     - 47
+     - 45
      - planned
    * - measured, worst line of each of the eleven testbench runs
      - 42.4 to 44.8
      - testbench
 
-The same parts come to 49 cycles at S = 3, so two stages also leave room in the
+The same parts come to 47 cycles at S = 3, so two stages also leave room in the
 latency. No register may be added on this path, and the last stage's register
 drives the formatter register through the rounding alone.
 

@@ -167,17 +167,21 @@ What failed or was not checked
 
 - Nothing failed. The eight runs pass on the RTL and on the copy of the RTL that
   the mutant check builds.
-- Power and gatesim need the routed partition and its netlists, which this
-  worktree does not hold, so neither ran with the new bench. ``--only power``
-  stops at ``error run: files.odb: there is no file build/ffc_stripe/final.odb``. The workload is now
-  ``test=workload`` of the partition's bench (stripe 1, lanes at -120 ppm, within
-  1% of the signed-off lane period) in place of the top's workload at
-  ``dut.u_stripe0``. ``power_mw`` in ``runs/signoff.csv`` still holds the old
-  workload's 71.7 mW and must be measured and recorded again.
+- Power and gatesim need the routed partition. A full sign-off run of the
+  partition of stripe-ecoskew2 with the new bench passed both (gatesim 16 of 16)
+  and every other check but ``record``::
+
+     fail power_mw: 68.488, recorded as 71.7 (within 1.43)
+
+  The workload is now ``test=workload`` of the partition's bench (stripe 1, lanes
+  at -120 ppm, within 1% of the signed-off lane period) in place of the top's
+  workload at ``dut.u_stripe0``. The partition's figures, and the top's, which
+  count the partition's power four times, were recorded again (68.49 mW and
+  280.70 mW).
 - The partition's bench prints no ``FIGURE`` lines, so the four ``bench_*`` rows
   of ``ffc_stripe`` were taken out of ``runs/signoff.csv``. The top still records
   them.
 - The specification's latency table gives 8 cycles from ``line_release`` to
   ``out_pixel``, while its own basis (1 for the buffer read, 1 for the detector and
   2 for each stage) comes to 6, which is what the partition shows. The bench
-  checks 6.
+  checks 6, and the table now gives 6 (45 cycles in all for S = 2).

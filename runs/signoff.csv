@@ -7,7 +7,7 @@ ffc_stripe,exceptions,25
 ffc_stripe,hold_slack_ns,0.03487
 ffc_stripe,max_delays_ns,109.721
 ffc_stripe,period_ns,8.695
-ffc_stripe,power_mw,71.7003
+ffc_stripe,power_mw,68.4877
 ffc_stripe,setup_slack_ns,0.197608
 ffc_stripe,synth_cells,35065
 ffc_stripe,timed_endpoints,17745
@@ -24,7 +24,7 @@ mahogany_ffc,exceptions,39
 mahogany_ffc,hold_slack_ns,0.055133
 mahogany_ffc,max_delays_ns,146.39
 mahogany_ffc,period_ns,8.695
-mahogany_ffc,power_mw,293.549
+mahogany_ffc,power_mw,280.699
 mahogany_ffc,setup_slack_ns,0.207737
 mahogany_ffc,synth_cells,2289
 mahogany_ffc,timed_endpoints,3754

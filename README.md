@@ -80,9 +80,9 @@ a reason from a report, a review or a failing test.
   against the kit's revision, on the extraction scaled as sign-off scales it, with a
   margin of 0.25 ns.
 - The partition's main bench is now its own (`tb/ffc_stripe_tb.sv`), with the
-  top's bench as an extra bench. Power and gatesim have not run with it, because
-  they need the routed partition, and the partition's `power_mw` in
-  `runs/signoff.csv` is still the top's workload's (`runs/mutants.rst`).
+  top's bench as an extra bench. A full sign-off run of stripe-ecoskew2 with it
+  passed every check but `record`, since its workload gives 68.49 mW against the
+  71.70 mW of the top's bench. Both levels' figures were recorded again.
 - Runs stripe-margin and top-margin came from a synthesis whose net numbering varied
   from run to run, so `make` does not rebuild those two layouts
   (`runs/reproducibility.rst`). stripe-clean and top-clean are what `make` builds now.

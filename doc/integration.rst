@@ -10,8 +10,8 @@ frozen with the RTL. The ports, registers and protocols are in ``interface.rst``
 and the design is in ``specification.rst``.
 
 These notes give what the chip top must provide and what it may assume. Figures
-from layout are from runs stripe-clean and top-clean, the runs that passed sign-off,
-except where a table names the later runs stripe-ecoskew2 and top-close.
+from layout are from runs stripe-release and top-release, the ``make signoff`` of
+commit ``7fa6414`` that signed the design off (``runs/release.rst``).
 
 Picture timing
 --------------
@@ -151,13 +151,12 @@ arrival. The block was timed with every input, the clock pins included, driven b
 a ``sg13g2_buf_4``, so the chip must drive each pin at least as strongly. In scan
 shift every clock pin is driven at 25 MHz.
 
-The figures below are from runs stripe-ecoskew2 and top-close
-(``build/reports/clock_tree.rpt``, written by ``make clock-tree-report``). They are
-the nominal latency of the rising edge, timed flat across both levels with the
-flow's netlists and extraction, scaled as sign-off scales it. The top's own timing
-is not closed on this build, so they will be measured again on the signed-off one.
+The figures below are from run top-release (``build/reports/clock_tree.rpt``,
+written by ``make clock-tree-report``). They are the nominal latency of the rising
+edge, timed flat across both levels with the signed-off netlists and sign-off's
+extraction.
 
-.. list-table:: Measured insertion delay, runs stripe-ecoskew2 and top-close
+.. list-table:: Measured insertion delay, run top-release
    :header-rows: 1
 
    * - clock
@@ -167,34 +166,34 @@ is not closed on this build, so they will be measured again on the signed-off on
      - skew (ns)
    * - ``core_clk``
      - slow
-     - 2.970
-     - 3.577
+     - 2.958
+     - 3.565
      - 0.607
    * - ``core_clk``
      - fast
-     - 1.287
-     - 1.581
-     - 0.295
+     - 1.282
+     - 1.576
+     - 0.294
    * - ``lane0_clk`` .. ``lane3_clk``
      - slow
-     - 1.516 to 1.930
-     - 1.624 to 2.039
+     - 1.520 to 2.051
+     - 1.628 to 2.159
      - 0.108 to 0.109
    * - ``lane0_clk`` .. ``lane3_clk``
      - fast
-     - 0.621 to 0.868
-     - 0.666 to 0.912
-     - 0.045
+     - 0.622 to 0.948
+     - 0.668 to 0.992
+     - 0.044 to 0.045
    * - ``ahb_hclk``
      - slow
-     - 0.711
+     - 0.714
      - 0.777
-     - 0.066
+     - 0.064
    * - ``ahb_hclk``
      - fast
      - 0.303
-     - 0.344
-     - 0.041
+     - 0.343
+     - 0.040
 
 Port budgets
 ------------
@@ -231,7 +230,7 @@ register of the top, so their budgets stay at the pin. The arrivals are measured
 with the partitions as their Liberty views, as sign-off measures them, and are
 the same in both modes.
 
-.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (runs stripe-clean and top-clean, to be updated with the clock tree)
+.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (run top-release)
    :header-rows: 1
 
    * - clock
@@ -241,17 +240,17 @@ the same in both modes.
      - fast (ns)
    * - ``core_clk``
      - 357
-     - 3.235
-     - 2.095
-     - 1.483
+     - 3.214
+     - 2.039
+     - 1.408
    * - ``ahb_hclk``
      - 167
-     - 0.701
-     - 0.445
-     - 0.304
+     - 0.722
+     - 0.459
+     - 0.314
 
-At slow, for example, ``col_*`` get an output delay of 1.065 ns and a minimum
-output delay of -3.735 ns against the ideal ``core_clk`` edge.
+At slow, for example, ``col_*`` get an output delay of 1.086 ns and a minimum
+output delay of -3.714 ns against the ideal ``core_clk`` edge.
 
 Resets
 ------
@@ -342,8 +341,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff`` from the signed-off
-databases of both levels (``build/LEVEL/final.odb``, its GDS and netlist, the
-ECO's extraction and the partition's abstract views) and then runs the pin check.
+databases of both levels (``build/LEVEL/final.odb``, its GDS and netlist, the last
+extraction of the routed database and the partition's abstract views) and then
+runs the pin check.
 ``SIGNED_OFF=DIR`` reads them from another copy of the build. Each OpenROAD or
 OpenSTA session runs on two threads and reads one corner.
 
@@ -372,7 +372,8 @@ OpenSTA session runs on two threads and reads one corner.
      - none read
    * - SPEF of each level, slow and fast
      - ``mahogany_ffc_slow.spef``, ``ffc_stripe_fast.spef`` and so on
-     - the ECO's extraction, scaled by 1.12 at slow and 0.88 at fast
+     - the last extraction (the ECO's in the partition, the ECO round's at the top),
+       scaled by 1.12 at slow and 0.88 at fast
      - none read
    * - SDC by mode and corner
      - ``mahogany_ffc.func.slow.sdc`` and so on, six files
@@ -389,27 +390,31 @@ SRAM's Liberty is the kit's revision 1.0.0, whose fast view is characterized at
 Each SDC stands alone. It sources no file and reads no environment variable, and
 every exception keeps its reason as a comment. It is written for one corner,
 because the arrivals differ by corner. ``build/handoff/port_slacks.txt`` times
-every port group once with the committed SDC and once with the hand-off SDC. Setup
-agrees within 0.05 ns. Hold on ``col_*`` reads 0.22 ns (fast) to 0.38 ns (slow)
-less with the hand-off SDC, because the committed SDC refers to one register near
-the mean at that register's own arrival, while the hand-off SDC takes the mean
-midway between early and late arrival.
+every port group once with the committed SDC and once with the hand-off SDC. On
+run top-release the two agree within 0.07 ns on every group but ``col_*``, where
+the hand-off SDC reads up to 0.22 ns less setup (slow) and up to 0.16 ns less hold
+(slow), because the committed SDC refers to one register near the mean at that
+register's own arrival, while the hand-off SDC takes the mean of all 357 registers.
 
-.. list-table:: Worst slack of the top with its hand-off SDC, func mode (estimates, partitions by their abstract views)
+.. list-table:: Worst port slack of the top with its hand-off SDC, func mode, run top-release (estimates, partitions by their abstract views)
    :header-rows: 1
 
    * - corner
      - setup (ns)
      - hold (ns)
+     - group
    * - slow
-     - 0.166
-     - 0.372
+     - 0.015
+     - 0.450
+     - setup on ``col_*``, hold on AHB-Lite outputs
    * - typical
-     - 2.153
-     - 0.190
+     - 1.583
+     - 0.251
+     - setup on ``col_*``, hold on AHB-Lite outputs
    * - fast
-     - 2.848
-     - 0.083
+     - 2.465
+     - 0.087
+     - both on ``col_*``
 
 The fast figures also rest on the SRAM's -55 C view. The pin check
 (``scripts/check_pins.py``) compares the netlist's ports with the LEF's pins, the
@@ -435,5 +440,3 @@ What was not checked
   compared with the committed SDC's in OpenSTA only.
 - The pin check covers the views of the top. The partition's abstract views are
   read as they are.
-- The clock figures and the arrivals in the hand-off SDC will change with the
-  clock tree rework.

@@ -157,6 +157,14 @@ resets this is three slow lane cycles (55.6 ns), so 100 ns is specified. The
 fabric reset clears only the ``ahb_hclk`` domain and the fabric side of the
 handshakes, so three ``ahb_hclk`` cycles are enough.
 
+At the partition's ports every control output rests at 0 while its reset is low
+and in the first core cycle after it rises. Under ``core_rst_n`` these are
+``line_ready``, ``line_first``, the four error flags, ``out_valid``, ``out_line``,
+``out_field``, both exchange valid bits and both exchange words. Under
+``lane_rst_n`` they are ``line_ready``, ``line_first``, ``err_overflow``,
+``err_underflow`` and ``err_marker``, and ``err_lane_reset`` reports the reset.
+The partition's bench checks both in its reset runs.
+
 Modes
 ~~~~~
 
@@ -775,10 +783,13 @@ of the routed design, without derates. Each partition pin that arrives early get
 early leaf move behind a chain of the same buffers placed beside them until the
 leaf meets the partitions' mean flip-flop latency. A leaf later than the
 partitions' window takes buffers out of the chain ahead of the root. The routed
-trees above the new buffers stay as they are. At the top, hold is repaired only at
-the ECO, after this balance, because hold buffers placed earlier answer a skew that
-the balance removes. The flow's SDC is read again once the trees
-are built.
+trees above the new buffers stay as they are. At the top, hold is repaired only
+after this balance, because hold buffers placed earlier answer a skew that the
+balance removes. A second ECO round then reads the extraction of the routed ECO,
+with the balance buffers routed, repairs hold with a margin of 0.06 ns and sizes up
+drivers over the electrical limits, and routes only the nets that it changed, so
+the trees keep their routes (``runs/top_round.rst``). The flow's SDC is read again
+once the trees are built.
 
 Timing budgets
 --------------

@@ -450,6 +450,28 @@ are after synthesis, and area is the placed standard-cell area.
      - 73,721 (sign-off)
      - 2,289 at synthesis
      - ``top_round.rst``
+   * - stripe-release
+     - partition, ``make signoff`` at 7fa6414
+     - routed, ECO, GDS, sign-off
+     - +0.198 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 657,156 (sign-off)
+     - 35,065 at synthesis
+     - ``release.rst``
+   * - top-release
+     - top, ``make signoff`` at 7fa6414
+     - routed, ECO, ECO round, GDS, sign-off
+     - +0.208 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 73,721 (sign-off)
+     - 2,289 at synthesis
+     - ``release.rst``
 
 
 The outline of each level is derived in ``outline.rst``, and the stage checks

@@ -253,10 +253,83 @@ After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERR
 lane reset or core reset, the core empties all four lane buffers, drops the field
 in progress, and every lane discards words until its next field start. Processing
 resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` is 1.
-A field start seen on only some lanes is dropped without an error when the core
-cannot take a field, and otherwise held until the late lanes present it or the early
-lanes overflow. Rows already inside the pixel path are still sent, so
-an output field can end early, but a line on the output is never a mix of two input lines.
+
+A field start seen on only some lanes is held while the core can take a field,
+until the late lanes present it or the early lanes overflow. When the core cannot
+take a field, the start is dropped without an error. The deskew then flushes all
+four buffers in the 25th core cycle after it first sees a line start on any lane,
+unless the other lanes have presented it by then. It sees a line start in the cycle
+after the fourth rising edge of ``core_clk`` that follows the lane clock edge that
+writes word 0 into the buffer.
+
+Lines on the bus
+~~~~~~~~~~~~~~~~
+
+Every line on the bus is whole, after an error or reset as in normal operation:
+``col_valid`` is high for 480 consecutive cycles with ``col_line`` in the first, and
+each stripe's columns in a line are that stripe's columns of one input line. A field
+that an error ends early ends at a line boundary. Each line is sent or dropped as a
+whole, and the decision is taken in its column 0.
+
+An error is found in the core cycle in which it reaches the deskew. For a lane's own
+buffer error (``OVERFLOW``, ``UNDERFLOW``, ``MARKER``) this is the core cycle after the
+buffer flags it, and for a lane reset the cycle after the fourth rising edge of
+``core_clk`` that follows the fall of ``laneK_rst_n``. What the bus carries then depends on the state of the field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error found
+     - line on the bus
+     - later lines of the field
+   * - before the field's first line is released
+     - none
+     - none
+   * - while the field's lines are taken, up to the end of the read of its last line
+     - completed
+     - none: the rows still in the pixel path are dropped
+   * - during the flush lines after the read of the field's last line
+     - completed
+     - sent, as in an undisturbed field
+   * - between fields
+     - none
+     - none
+
+A line is the line on the bus when its column 0 left before the cycle in which the
+error was found. The same rule holds in every part of a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error found
+     - before column 0
+     - in column 0
+     - in columns 1 to 478
+     - in column 479
+   * - inside a field, up to the end of its last read
+     - line not sent, field ended
+     - line completed, field ends after it
+     - line completed, field ends after it
+     - line completed, field ends after it
+   * - during the field's flush lines
+     - line sent
+     - line completed
+     - line completed
+     - line completed
+
+Every line sent before the last is equal to the model's line of the undisturbed field.
+In the last line sent, the columns of a stripe whose own lane failed while that line
+was on the bus (``OVERFLOW``, ``UNDERFLOW``, ``MARKER`` or ``LANE_RESET`` of that lane)
+may differ from the model from the cycle of the failure on. The correction of a row
+reads the rows below it, and that lane's part of them is lost. Every other stripe's
+columns, and every column after a ``MISMATCH`` or an ``OVERRUN``, are equal to the model.
+The bus rests (``col_valid`` low) from the end of the last line until the first line
+of the next field that the core takes.
+
+Release 1.0 sent the rows still in the pixel path after an error inside a field,
+among them the row that the error cut short, whose columns after the error repeat
+the last word read. It also ended the read of the current line in every partition
+on the error, so that the columns of the last line in every stripe could differ.
 
 Resets
 ------
@@ -275,7 +348,7 @@ Resets
        ``ERROR.CORE_RESET`` is set
    * - ``laneK_rst_n``
      - 100 ns
-     - lane K capture and buffer write side
+     - lane K capture and both sides of lane K's buffer
      - all four buffers are emptied as under Error recovery; ``ERROR.LANE_RESET[K]`` is set
    * - ``ahb_hresetn``
      - 3 fabric cycles
@@ -283,6 +356,33 @@ Resets
      - no flush; the core keeps its settings until the reset values arrive, which take effect
        at the next field start. Because ``CONTROL.ENABLE`` resets to 0, the core then takes no
        further field until software sets it again
+
+On the column-driver bus, ``core_rst_n`` clears ``col_valid``, ``col_line``,
+``col_field`` and ``col_data`` as soon as it falls, so a line on the bus can be cut
+short. They stay low until the first line of the first field that the core takes
+after the reset. A lane reset acts on the bus as an error does (Lines on the bus),
+and a fabric reset has no effect on it.
+
+Each domain leaves reset on a fixed edge of its own clock. The edges are counted from
+the first rising edge after the reset rises, which must meet the synchronizer's
+recovery time (otherwise every count starts one edge later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - leaves reset
+   * - core: deskew, field timing, formatter, the partitions' pixel paths and buffer read sides
+     - on the third ``core_clk`` edge after ``core_rst_n`` rises, and first changes on the fourth
+   * - read side of lane K's buffer after a lane reset
+     - on the second ``core_clk`` edge after ``laneK_rst_n`` rises, but not before the core
+   * - lane K capture and write side
+     - on the second ``laneK_clk`` edge after both ``laneK_rst_n`` and the core's release
+       (its third ``core_clk`` edge) have risen
+   * - registers
+     - when ``ahb_hresetn`` rises, taking a transfer on the first ``ahb_hclk`` edge
+   * - core side of the handshakes, after a fabric reset
+     - on the second ``core_clk`` edge after ``ahb_hresetn`` rises
 
 The fabric sees a release of ``core_rst_n`` through a two-flop synchronizer.
 ``ERROR.CORE_RESET`` is set on every rising edge of ``ahb_hclk`` up to and including

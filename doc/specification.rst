@@ -566,6 +566,45 @@ On a buffer flush, or on an error of its own buffer, a partition stops reading t
 current line. The buffer is emptied behind the read, and further reads would
 report an underflow that did not happen.
 
+Errors inside a field
+~~~~~~~~~~~~~~~~~~~~~
+
+The column drivers load a whole line before they show it, so a line that ends
+early or carries a cut row is a broken row on the panel. The interface therefore
+promises whole lines after every error (``interface.rst``, Lines on the bus).
+Release 1.0 did not keep that promise. Its deskew flushed every buffer in the cycle
+after an error, which ended the read of the current line in all four partitions,
+and field timing then drained the pixel path with S+1 flush lines. Those lines
+carried the row that the error had cut, whose columns after the error repeat the
+last word read, and the rows above it, which had been corrected against it.
+
+Release 1.1 changes two units of the top and leaves the partitions as they are:
+
+- The deskew holds a buffer flush while the partitions read a released data line.
+  A register notes that the last release was a data line, and the read is taken
+  to last from the release until the spacing counter reaches 480 (line cycle 481
+  in the partitions, two cycles after the last pop). The flush then goes out at
+  that point, so a partition whose own buffer did not fail reads the whole row. A
+  partition whose buffer failed stops at once, as before, because its buffer
+  empties itself. The settle counter restarts on the delayed flush too.
+- The deskew marks the field as cut when an error is found while field timing is
+  taking the field's lines, or while the read of its last line is still under way.
+  From the next cycle the formatter sends no line whose column 0 comes later, until
+  field timing takes the next field. Each line is sent or dropped as a whole by a
+  register loaded in its column 0, so a line that has started always completes.
+  The flush lines still run and empty the pixel path, but their rows are not sent.
+- An error during the flush lines after a field's last line cuts nothing, since
+  every row in the pixel path is whole.
+
+The change adds four flip-flops (``data_line``, ``flush_held``, ``cut``,
+``passing``) and a few gates. It adds no register to the pixel path, so the
+latency is unchanged. The buffers that wait for a held flush keep being read at the
+normal rate to the end of the line, so their occupancy never exceeds that of an
+undisturbed line. The lane of a failed buffer stops writing at once, as before.
+The one loss that remains is inherent: in the line on the bus when a lane fails,
+that lane's stripe is corrected against rows below that are partly lost, so its
+columns after the failure can differ from the model.
+
 Floorplan
 ---------
 

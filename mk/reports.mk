@@ -151,6 +151,21 @@ flat-timing-fault: $(REPORT_FAULTS)/placed/ffc_stripe.v
 	$(call expect_rejection,absent_spef,$(call fault_session,absent_spef,flat_timing,$<,$(REPORT_FAULTS)/absent.spef),missing input files.*absent\.spef)
 	$(call expect_rejection,missing_net,$(call fault_session,missing_net,flat_timing,$<,$(REPORT_FAULTS)/missing_net.spef),loaded nets without parasitics.*read_gray\[0\]_reg/Q)
 
+# The top's bound on the lane resets, cut to 0.3 ns in a copy of its SDC, must fail at the cell
+# behind a partition's lane_rst_n pin. It needs the sign-off netlists of both levels, so it runs
+# with the sign-off reports and not in CI.
+.PHONY: flat-timing-lane-fault
+flat-timing-lane-fault:
+	@mkdir -p $(REPORT_FAULTS)/lane_bound
+	sed 's/^\( *set_max_delay\) 4\.0 \(.*lane_rst_n\]\)$$/\1 0.3 \2/' constraints/mahogany_ffc.func.sdc \
+	  > $(REPORT_FAULTS)/lane_bound/mahogany_ffc.func.sdc
+	@! cmp -s constraints/mahogany_ffc.func.sdc $(REPORT_FAULTS)/lane_bound/mahogany_ffc.func.sdc
+	$(call expect_rejection,lane_bound,LEVEL=mahogany_ffc MODE=func CORNER=slow REPORT=$(REPORT_FAULTS)/lane_bound.rpt \
+	  TOP_NETLIST=$(NETLIST_mahogany_ffc) TOP_SPEF=$(call SPEF_mahogany_ffc,slow) \
+	  PARTITION_NETLIST=$(NETLIST_ffc_stripe) PARTITION_SPEF=$(call SPEF_ffc_stripe,slow) \
+	  SDC_DIR=$(REPORT_FAULTS)/lane_bound LIMITS=$(REPORT_LIMITS) CROSSINGS=signoff/ffc_stripe.toml PYTHON=$(PYTHON) \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,FAIL  setup slack -[0-9.]+ ns in path delay at u_stripe[0-3]/input[0-9]+/A)
+
 clock-tree-fault: $(REPORT_FAULTS)/delay_lane_clock/ffc_stripe.v
 	$(call expect_rejection,delay_lane_clock,$(call fault_session,delay_lane_clock,clock_tree,$<,$(<D)/ffc_stripe_slow.spef),FAIL  lane_clk insertion .* at u_buffer\.u_capture\.write_pointer\[3\]_reg/CLK)
 

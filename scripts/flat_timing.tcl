@@ -13,6 +13,44 @@ if { $top == "mahogany_ffc" } {
   set_false_path -from $lanes -to [get_clocks core_clk]
 }
 
+# LANE RESETS
+# The top SDC bounds each lane reset from its pin to the partition's pin. Once the hierarchy is
+# flat that pin is no endpoint, and sta drops the bound with warning 1551. The same bound is set
+# here on the cells that the partition's pin drives, which is where the partition's own paths start.
+foreach line [regexp -all -inline -line {^Warning 1551: .* is not a valid endpoint\.$} $sdc_log] {
+  if { ![regexp {^Warning 1551: .* line (\d+), '(u_stripe(\d))/lane_rst_n' is not} $line -> number partition lane] } {
+    problem "the SDC bounds a path to an invalid endpoint: $line"
+    continue
+  }
+  # The warning gives the last line of the command, which is the end of a loop in the SDC.
+  set source [open $sdc]
+  set lines [lrange [split [read $source] \n] 0 [expr { $number - 1 }]]
+  close $source
+  set bound ""
+  foreach command [lreverse $lines] {
+    if { [regexp {^\s*set_max_delay\s+([0-9.]+)\s.*lane_rst_n\]$} $command -> bound] } {
+      break
+    }
+  }
+  if { $bound == "" } {
+    problem "no set_max_delay to lane_rst_n up to line $number of $sdc"
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $partition/lane_rst_n]] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $pin direction] == "input" && ![string match *antenna* [get_property $cell ref_name]] } {
+      lappend loads $pin
+    }
+  }
+  if { ![llength $loads] } {
+    problem "no cell behind $partition/lane_rst_n for its bound"
+    continue
+  }
+  set_max_delay $bound -ignore_clock_latency -from [get_ports lane${lane}_rst_n] -to $loads
+  puts "lane reset bound $bound ns from lane${lane}_rst_n to [join [lmap pin $loads { get_full_name $pin }] {, }]"
+}
+
 # WORST SLACK BY PATH GROUP
 # Clock groups are named after the capturing clock. The asynchronous and path delay groups
 # hold the recovery, removal and set_max_delay checks.

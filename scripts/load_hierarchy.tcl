@@ -110,6 +110,7 @@ if { $failed } {
 if { [regexp -line {^Warning.*(not found|no valid objects|matches nothing).*$} $log line] } {
   problem "the SDC names objects that do not exist: $line"
 }
+set sdc_log $log
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

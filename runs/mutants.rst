@@ -162,6 +162,49 @@ Survivors
      - It matters only when the word after a popped line start is itself a line
        start, which the lane side never writes.
 
+Survivors at the top
+--------------------
+
+The top's sign-off in run top-release drew 30 mutants and 20 in control logic and
+caught 26 and 18 with the top's bench. These six survived. None changes what a port
+shows in functional mode, so none has a test of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 0
+     - ``|lanes_ready`` stuck at 1 in the deskew's ``discard``
+     - With no lane ready, ``stray_line`` and ``field_seen`` are 0 and the window
+       counter is cleared, so the only new flush comes in the one cycle in which the
+       counter still reads an expired window. That flush lands while every lane is
+       already discarding up to its next field start.
+   * - 10
+     - ``u_exchange2.eastward_data_out`` not reset
+     - The word is read only with its valid bit, which is reset.
+   * - 13
+     - first flop of partition 3's lane reset synchronizer into the core clocked on
+       the falling edge
+     - The read side leaves a lane reset half a cycle earlier, and then waits in
+       ``DRAINING`` for the lane side's acknowledge, which is unchanged.
+   * - 32
+     - partition 3's ``row_count`` not reset
+     - Every field's first line loads row 0 from its field marker before any row
+       number is used.
+   * - 96 (control)
+     - ``line_flush[1]`` stuck at 0 in partition 1's ``row_count`` enable, so flush
+       lines count rows
+     - A flush line is always followed by a field's first line, because field timing
+       releases data only inside a field that it took on a field start seen on all
+       four lanes. That line loads row 0 from its field marker, so the extra counts
+       never reach ``out_row``.
+   * - 97 (control)
+     - ``~test_mode`` stuck at 1 in an SRAM wrapper's read enable
+     - It changes the memory only while ``test_mode`` is 1. The functional runs hold
+       it at 0, and the scan shift check does not capture through the memories.
+
 What failed or was not checked
 ------------------------------
 

@@ -9,9 +9,11 @@ REPORT_LIMITS ?= scripts/hierarchy_limits.tcl
 SIGNOFF_OUT ?= build/signoff
 SPEF_CORNER_slow := slow_1p08V_125C
 SPEF_CORNER_fast := fast_1p32V_m40C
-NETLIST_mahogany_ffc ?= $(SIGNOFF_OUT)/mahogany_ffc/layout/final.v
+# TOP_SIGNOFF names the top's sign-off run, mahogany_ffc_eco1 for the release 1.1 ECO.
+TOP_SIGNOFF ?= mahogany_ffc
+NETLIST_mahogany_ffc ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/layout/final.v
 NETLIST_ffc_stripe ?= $(SIGNOFF_OUT)/ffc_stripe/layout/final.v
-SPEF_mahogany_ffc = $(SIGNOFF_OUT)/mahogany_ffc/parasitics/$(SPEF_CORNER_$(1)).spef
+SPEF_mahogany_ffc = $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/$(SPEF_CORNER_$(1)).spef
 SPEF_ffc_stripe = $(SIGNOFF_OUT)/ffc_stripe/parasitics/$(SPEF_CORNER_$(1)).spef
 UTILIZATION_ODB ?= build/ffc_stripe/final.odb
 

@@ -1,4 +1,5 @@
 SIM_DIR ?= build/sim
+FOURSTATE_DESIGN ?= designs/mahogany_ffc.json
 FOURSTATE_FAULT := $(SIM_DIR)/fourstate-fault
 SCAN_FAULT := $(SIM_DIR)/scan-shift-fault
 SCAN_NETLIST_ffc_stripe := build/ffc_stripe/final.v
@@ -9,7 +10,7 @@ SCAN_NETLIST_mahogany_ffc := build/mahogany_ffc/final.v build/ffc_stripe/final.v
 
 # FOUR-STATE RESET CHECK
 fourstate:
-	$(PYTHON) -B scripts/fourstate.py --design designs/mahogany_ffc.json --out $(SIM_DIR)/fourstate
+	$(PYTHON) -B scripts/fourstate.py --design $(FOURSTATE_DESIGN) --out $(SIM_DIR)/fourstate
 
 # The reset of field timing's flushing register is dropped from a copy of the RTL.
 # STATUS.FLUSHING then stays unknown, and the check must say so.

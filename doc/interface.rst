@@ -265,16 +265,18 @@ writes word 0 into the buffer.
 Lines on the bus
 ~~~~~~~~~~~~~~~~
 
-Every line on the bus is whole, after an error or reset as in normal operation:
+Every line on the bus is whole, after an error as in normal operation:
 ``col_valid`` is high for 480 consecutive cycles with ``col_line`` in the first, and
 each stripe's columns in a line are that stripe's columns of one input line. A field
 that an error ends early ends at a line boundary. Each line is sent or dropped as a
-whole, and the decision is taken in its column 0.
+whole. A core reset is the one exception (see Resets).
 
-An error is found in the core cycle in which it reaches the deskew. For a lane's own
-buffer error (``OVERFLOW``, ``UNDERFLOW``, ``MARKER``) this is the core cycle after the
-buffer flags it, and for a lane reset the cycle after the fourth rising edge of
-``core_clk`` that follows the fall of ``laneK_rst_n``. What the bus carries then depends on the state of the field:
+An error is found in the core cycle in which it reaches the deskew. For an error of
+a lane's own buffer (``OVERFLOW``, ``UNDERFLOW``, ``MARKER``) this is the core cycle
+after the buffer flags it, and for a lane reset the cycle after the fourth rising edge
+of ``core_clk`` that follows the fall of ``laneK_rst_n``. ``OVERRUN`` is found in the
+cycle in which the deskew sees the early line start. What the bus carries then
+depends on the state of the field:
 
 .. list-table::
    :header-rows: 1
@@ -285,18 +287,23 @@ buffer flags it, and for a lane reset the cycle after the fourth rising edge of
    * - before the field's first line is released
      - none
      - none
-   * - while the field's lines are taken, up to the end of the read of its last line
+   * - from the field's first release until its first flush line is released
      - completed
      - none: the rows still in the pixel path are dropped
-   * - during the flush lines after the read of the field's last line
+   * - after the field's first flush line is released
      - completed
      - sent, as in an undisturbed field
    * - between fields
      - none
      - none
 
-A line is the line on the bus when its column 0 left before the cycle in which the
-error was found. The same rule holds in every part of a line:
+The window of the second row runs past the read of the field's last line. A lane
+reset damages the read at once but is found four cycles later, and an overrun can
+come from a line start seen after the last read.
+
+An error found before the cycle in which a line's ``col_line`` is high on the bus
+drops that line. From that cycle on, the line completes. The same rule holds in every
+part of a line:
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +313,12 @@ error was found. The same rule holds in every part of a line:
      - in column 0
      - in columns 1 to 478
      - in column 479
-   * - inside a field, up to the end of its last read
+   * - up to the release of the field's first flush line
      - line not sent, field ended
      - line completed, field ends after it
      - line completed, field ends after it
      - line completed, field ends after it
-   * - during the field's flush lines
+   * - after that release
      - line sent
      - line completed
      - line completed
@@ -320,16 +327,25 @@ error was found. The same rule holds in every part of a line:
 Every line sent before the last is equal to the model's line of the undisturbed field.
 In the last line sent, the columns of a stripe whose own lane failed while that line
 was on the bus (``OVERFLOW``, ``UNDERFLOW``, ``MARKER`` or ``LANE_RESET`` of that lane)
-may differ from the model from the cycle of the failure on. The correction of a row
-reads the rows below it, and that lane's part of them is lost. Every other stripe's
-columns, and every column after a ``MISMATCH`` or an ``OVERRUN``, are equal to the model.
-The bus rests (``col_valid`` low) from the end of the last line until the first line
-of the next field that the core takes.
+may differ from the model from the cycle of the failure on. That partition stops its
+read at once, and the correction of a row reads the rows below it. Every other
+stripe's columns are equal to the model, because the other partitions finish reading
+the line before their buffers are emptied.
+
+``MISMATCH`` means that the stripes disagree, so it ends the field at any time, during
+the flush lines too. A line whose stripes already disagree in its column 0 is not
+sent. A line in which they start to disagree after column 0 is completed as it is,
+and its columns need not be those of one input line.
+
+The bus rests (``col_valid``, ``col_line`` and ``col_field`` low) from the end of the
+last line until the first line of the next field that the core takes. ``col_data``
+is not held while ``col_valid`` is low. A field that an error ends is not counted in
+``FIELD_COUNT``, and ``STATUS.FLUSHING`` is 1 while its flush lines run.
 
 Release 1.0 sent the rows still in the pixel path after an error inside a field,
 among them the row that the error cut short, whose columns after the error repeat
 the last word read. It also ended the read of the current line in every partition
-on the error, so that the columns of the last line in every stripe could differ.
+on the error, so the columns of the last line in every stripe could differ.
 
 Resets
 ------

@@ -583,27 +583,34 @@ Release 1.1 changes two units of the top and leaves the partitions as they are:
 - The deskew holds a buffer flush while the partitions read a released data line.
   A register notes that the last release was a data line, and the read is taken
   to last from the release until the spacing counter reaches 480 (line cycle 481
-  in the partitions, two cycles after the last pop). The flush then goes out at
-  that point, so a partition whose own buffer did not fail reads the whole row. A
-  partition whose buffer failed stops at once, as before, because its buffer
-  empties itself. The settle counter restarts on the delayed flush too.
-- The deskew marks the field as cut when an error is found while field timing is
-  taking the field's lines, or while the read of its last line is still under way.
+  in the partitions, two cycles after the last pop). The flush then goes out, so a
+  partition whose own buffer did not fail reads the whole row. A partition whose
+  buffer failed or whose lane was reset stops at once, as before, because its own
+  buffer empties itself. The settle counter restarts on the delayed flush too.
+- The deskew marks the field as cut when an error is found from the field's first
+  release until its first flush line is released, and at any time on ``MISMATCH``.
   From the next cycle the formatter sends no line whose column 0 comes later, until
   field timing takes the next field. Each line is sent or dropped as a whole by a
-  register loaded in its column 0, so a line that has started always completes.
-  The flush lines still run and empty the pixel path, but their rows are not sent.
-- An error during the flush lines after a field's last line cuts nothing, since
-  every row in the pixel path is whole.
+  register loaded in its column 0, which also drops a line whose stripes already
+  disagree there. The flush lines still run and empty the pixel path, but their
+  rows are not sent.
+- An error found after the first flush line is released cuts nothing but a
+  ``MISMATCH``, since every row in the pixel path is whole and no row is read.
+- After an error no data line is released until field timing takes a new field on
+  a field start seen on all four lanes, as in release 1.0, so the lines that the
+  held flush leaves ready are dropped by that flush.
 
 The change adds four flip-flops (``data_line``, ``flush_held``, ``cut``,
 ``passing``) and a few gates. It adds no register to the pixel path, so the
 latency is unchanged. The buffers that wait for a held flush keep being read at the
 normal rate to the end of the line, so their occupancy never exceeds that of an
 undisturbed line. The lane of a failed buffer stops writing at once, as before.
-The one loss that remains is inherent: in the line on the bus when a lane fails,
-that lane's stripe is corrected against rows below that are partly lost, so its
-columns after the failure can differ from the model.
+The one loss that remains is in the line on the bus when a lane fails. That lane's
+stripe is corrected against rows below that are partly lost, so its columns after
+the failure can differ from the model. For ``OVERFLOW``, ``UNDERFLOW`` and a lane
+reset those words are gone. For ``MARKER`` the words before the fault may still be
+in the buffer, but the partition stops at once all the same, which keeps one rule
+for every error of its own buffer.
 
 Floorplan
 ---------

@@ -19,23 +19,27 @@
  
    // LINE STATUS REGISTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
-@@ -109,6 +114,15 @@
+@@ -109,6 +114,19 @@
                   & (stray_line | (window_expired & ~field_seen & ~field_wanted) | (field_seen & ~field_accept));
    assign flush_buffers = abort | discard;
  
 +  // READ OF A DATA LINE
 +  // The partitions pop a released line in line cycles 0 to 478. A buffer flush in that time would
 +  // cut the line in every partition, so it is held until the read has ended; a partition whose own
-+  // buffer failed has stopped its read already. An error while the field's lines are being taken,
-+  // or while its last line is read, ends the field after the line on the bus (ffc_formatter).
++  // buffer failed has stopped its read already.
 +  assign read_busy = data_go | (data_line & (spacing_count < SPACING_BITS'(COLUMNS)));
 +  assign flush_now = (flush_buffers | flush_held) & ~read_busy;
-+  assign field_cut = abort & (field_open | read_busy);
++
++  // An error found from the field start until the first flush line is released ends the field
++  // after the line on the bus (ffc_formatter). The window runs past the last read because a lane
++  // reset damages the read at once and is found four cycles later. Stripes that disagree end it
++  // at any time.
++  assign field_cut = (abort & (field_open | data_line)) | mismatch;
 +
    // COUNTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -117,7 +131,7 @@
+@@ -117,7 +135,7 @@
        spacing_count <= SPACING_BITS'(MIN_LINE_CYCLES - 1);
        window_count <= '0;
      end else begin
@@ -44,7 +48,7 @@
          settle_count <= '0;
        else if (!settled)
          settle_count <= settle_count + 1'b1;
-@@ -139,6 +153,17 @@
+@@ -139,6 +157,17 @@
      end
    end
  
@@ -62,7 +66,7 @@
    // FAN-OUT REGISTERS
    // One register per partition, all at the same depth and each placed beside
    // its partition. keep stops synthesis from merging the four copies.
-@@ -152,7 +177,7 @@
+@@ -152,7 +181,7 @@
        end else begin
          line_release[k] <= data_go | flush_go;
          line_flush[k] <= flush_go;
@@ -84,25 +88,27 @@
    // COLUMN DRIVERS
    output logic [39:0]      col_data,
    output logic             col_valid,
-@@ -24,6 +28,9 @@
+@@ -24,6 +28,10 @@
    logic [39:0]     interleaved;
    logic            markers_differ;
    logic            rows_differ;
++  logic            stripes_differ;
 +  logic            cut;
 +  logic            passing;
 +  logic            send;
  
    // ROUNDING, HALF TO EVEN
    for (genvar k = 0; k < 4; k++) begin : g_round
-@@ -41,6 +48,22 @@
+@@ -41,6 +49,23 @@
      end
    end
  
 +  // CUT FIELD
 +  // After an error in a field, no line that starts later is sent until the next field is taken,
 +  // so the field ends at a line boundary and the rows left in the pixel path are dropped. Each
-+  // line is sent or dropped whole, as decided in its column 0.
-+  assign send = stripe_line[0] ? !(cut || field_cut) : passing;
++  // line is sent or dropped whole, as decided in its column 0, where stripes that already
++  // disagree drop it too.
++  assign send = stripe_line[0] ? !(cut || field_cut || stripes_differ) : passing;
 +
 +  always_ff @(posedge core_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
@@ -117,7 +123,7 @@
    // OUTPUT REGISTERS
    // Stripe 0 supplies the markers, and the check below flags any stripe that
    // disagrees with it.
-@@ -52,9 +75,9 @@
+@@ -52,9 +77,9 @@
        col_field <= 1'b0;
      end else begin
        col_data <= interleaved;
@@ -130,6 +136,21 @@
      end
    end
  
+@@ -66,11 +91,13 @@
+                      | (stripe_row[2] != stripe_row[0])
+                      | (stripe_row[3] != stripe_row[0]);
+ 
++  assign stripes_differ = markers_differ | (rows_differ & (|stripe_valid));
++
+   always_ff @(posedge core_clk or negedge core_rst_n) begin
+     if (!core_rst_n)
+       mismatch <= 1'b0;
+     else
+-      mismatch <= markers_differ | (rows_differ & (|stripe_valid));
++      mismatch <= stripes_differ;
+   end
+ 
+ endmodule
 --- a/rtl/mahogany_ffc.sv
 +++ b/rtl/mahogany_ffc.sv
 @@ -110,6 +110,7 @@

@@ -1,0 +1,388 @@
+import math
+import os
+import re
+import subprocess
+import sys
+
+import odb
+from openroad import Design, Tech
+
+from eco_netlist import Netlist, Signatures, match_registers, prove
+
+build = os.environ["BUILD_DIR"]
+base = os.environ["BASE_DIR"]
+design_name = os.environ["DESIGN"]
+yosys = os.environ.get("YOSYS", "yosys")
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+cell_liberty = os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+block_liberty = [os.path.join(base, "..", block, f"{block}_slow.lib") for block in os.environ["HARD_BLOCKS"].split()]
+scan_chain = int(os.environ["SCAN_CHAIN"])
+max_fanout = 8  # the kit's Liberty limit, which binds the clock leaves too
+
+
+def db_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# NETLISTS
+work = os.path.join(build, "2_patch")
+os.makedirs(work, exist_ok=True)
+netlists = {}
+for side, path in (("old", os.path.join(base, "1_synth.v")), ("new", os.path.join(build, "1_synth.v"))):
+    target = os.path.join(work, f"{side}.json")
+    reads = " ".join(f"read_liberty -lib {path};" for path in [cell_liberty] + block_liberty)
+    subprocess.run([yosys, "-q", "-p", f"{reads} read_verilog {path}; write_json {target}"], check=True)
+    netlists[side] = Netlist(target, design_name)
+old, new = netlists["old"], netlists["new"]
+
+# CHANGED REGISTERS
+# Next states are compared by SAT with every register cut, so a cone that ABC only rebuilt counts as unchanged.
+pairs, added, removed = match_registers(old, new)
+unproven, compared, summary = prove(old, new, pairs, cell_liberty, work, yosys)
+print(f"{compared} endpoints compared ({summary}), {len(unproven)} changed")
+for key in sorted(unproven, key=str):
+    print("changed", *key)
+for name in added:
+    print("new register", name)
+for name in removed:
+    print("removed register", name)
+if any(key[0] == "register" and key[2] == "CLK" for key in unproven):
+    sys.exit("a register changed its clock, which this patch does not rewire")
+
+# DATABASE
+tech = Tech()
+design = Design(tech)
+design.readDb(os.path.join(base, os.environ["BASE_ODB"]))
+block = design.getBlock()
+database = block.getDataBase()
+
+added_cells = []
+removed_count = 0
+changed_nets = set()
+
+
+def find_inst(name):
+    inst = block.findInst(db_name(name)) or block.findInst(name)
+    return inst
+
+
+def new_net(name):
+    candidate = db_name(name) if name else None
+    if candidate is None or block.findNet(candidate) is not None or block.findInst(candidate) is not None:
+        candidate = f"eco1_net_{len(changed_nets)}"
+        while block.findNet(candidate) is not None:
+            candidate += "_"
+    net = odb.dbNet.create(block, candidate)
+    changed_nets.add(net.getName())
+    return net
+
+
+def connect(iterm, net):
+    previous = iterm.getNet()
+    if previous is not None:
+        if previous.getName() == net.getName():
+            return
+        changed_nets.add(previous.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    changed_nets.add(net.getName())
+
+
+def pin_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    if iterm.getNet() is None:
+        connect(iterm, new_net(f"{inst.getName()}_{pin}"))
+    return iterm.getNet()
+
+
+# NEW REGISTERS
+# Each takes the scan twin that the database uses for its cell type. Clock, reset and scan pins are
+# hooked up once the flop has a place.
+flops = {}
+for name in added:
+    cell = new.cells[name]["type"]
+    master = database.findMaster(cell.replace("sg13g2_", "sg13g2_s", 1))
+    if master is None or not any(inst.getMaster().getName() == master.getName() for inst in block.getInsts()):
+        sys.exit(f"no scan twin of {cell} in use for {name}")
+    inst = odb.dbInst.create(block, master, db_name(name))
+    flops[name] = inst
+    added_cells.append(inst)
+
+# CONE COPY
+# Leaves bind to the nets of the matching register, port or partition pin. A gate whose structure the old
+# netlist has already is taken from the database as it stands.
+signatures = Signatures()
+old_memo, new_memo = {}, {}
+old_gates = {}
+for bit, source in old.driver.items():
+    if source[0] == "cell" and old.kind(source[1]) == "gate":
+        old_gates.setdefault(signatures.of_bit(old, bit, {}, old_memo), source)
+
+ties = {}
+created = {}
+reused = set()
+
+
+# Numbered names of the new netlist would meet cells and nets of the old one, so those nets take an own name.
+def bit_name(netlist, bit):
+    name = netlist.names.get(bit)
+    if name is None or name.startswith("$") or re.search(r"(^|\.)_[0-9]+_$", name):
+        return None
+    return name
+
+
+def tie_net(value):
+    if value not in ties:
+        master = database.findMaster("sg13g2_tiehi" if value == "1" else "sg13g2_tielo")
+        inst = odb.dbInst.create(block, master, f"eco1_tie_{'hi' if value == '1' else 'lo'}")
+        added_cells.append(inst)
+        net = new_net(None)
+        connect(inst.findITerm("L_HI" if value == "1" else "L_LO"), net)
+        ties[value] = net
+    return ties[value]
+
+
+def resolve(bit):
+    leaf = new.leaf(bit, pairs)
+    if leaf is not None:
+        if leaf[0] == "const":
+            return tie_net(leaf[1])
+        if leaf[0] == "port":
+            width = len(new.ports[leaf[1]]["bits"])
+            bterm = block.findBTerm(f"{leaf[1]}[{leaf[2]}]" if width > 1 else leaf[1])
+            return bterm.getNet()
+        if leaf[0] == "block":
+            width = len(new.cells[leaf[1]]["connections"][leaf[2]])
+            return pin_net(find_inst(leaf[1]), f"{leaf[2]}[{leaf[3]}]" if width > 1 else leaf[2])
+        _, name, pin = leaf
+        if name in flops:
+            inst = flops[name]
+            if inst.findITerm(pin).getNet() is None:
+                connect(inst.findITerm(pin), new_net(bit_name(new, bit)))
+            return inst.findITerm(pin).getNet()
+        return pin_net(find_inst(name), pin)
+
+    _, name, pin, _ = new.driver[bit]
+    known = old_gates.get(signatures.of_bit(new, bit, pairs, new_memo))
+    if known is not None and find_inst(known[1]) is not None:
+        reused.add(known[1])
+        return pin_net(find_inst(known[1]), known[2])
+    if name not in created:
+        numbered = re.match(r"^(.*\.)?_([0-9]+)_$", name)
+        label = f"{numbered.group(1) or ''}eco1_{numbered.group(2)}" if numbered else f"eco1_{name}"
+        inst = odb.dbInst.create(block, database.findMaster(new.cells[name]["type"]), db_name(label))
+        created[name] = inst
+        added_cells.append(inst)
+        for output, bits in new.outputs(name).items():
+            connect(inst.findITerm(output), new_net(bit_name(new, bits[0])))
+        for input_pin, bits in new.inputs(name).items():
+            connect(inst.findITerm(input_pin), resolve(bits[0]))
+    return created[name].findITerm(pin).getNet()
+
+
+new_points = new.endpoints(pairs)
+for key in sorted(unproven, key=str):
+    net = resolve(new_points[key])
+    if key[0] == "register":
+        connect(find_inst(key[1]).findITerm(key[2]), net)
+    elif key[0] == "block":
+        width = len(new.cells[key[1]]["connections"][key[2]])
+        connect(find_inst(key[1]).findITerm(f"{key[2]}[{key[3]}]" if width > 1 else key[2]), net)
+    else:
+        width = len(new.ports[key[1]]["bits"])
+        bterm = block.findBTerm(f"{key[1]}[{key[2]}]" if width > 1 else key[1])
+        driver = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
+        # An output port keeps its port buffer, whose input takes the new cone.
+        if len(driver) == 1 and driver[0].getInst().getName().startswith("output"):
+            connect(driver[0].getInst().findITerm("A"), net)
+        else:
+            changed_nets.add(bterm.getNet().getName())
+            bterm.disconnect()
+            bterm.connect(net)
+            changed_nets.add(net.getName())
+for name, inst in flops.items():
+    for pin, bits in new.inputs(name).items():
+        if pin not in ("CLK", "RESET_B"):
+            connect(inst.findITerm(pin), resolve(bits[0]))
+print(f"{len(created)} gates copied, {len(reused)} gates of the database reused")
+
+
+# PLACEMENT AT THE CENTROID
+# Each new cell goes to the mean of the pins that it connects, clock, reset and scan pins aside. The
+# placement of the cells around it is not touched, and detailed placement makes it legal.
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+skipped_pins = {"CLK", "RESET_B", "SCD", "SCE"}
+position = {}
+for _ in range(40):
+    for inst in added_cells:
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() in skipped_pins:
+                continue
+            members = []
+            for other in net.getITerms():
+                neighbour = other.getInst()
+                if neighbour.getName() == inst.getName():
+                    continue
+                if neighbour.getName() in position:
+                    members.append(position[neighbour.getName()])
+                elif neighbour.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED"):
+                    members.append(centre(neighbour.getBBox()))
+            for bterm in net.getBTerms():
+                members.append(centre(bterm.getBBox()))
+            if members:
+                points.append((sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members)))
+        if points:
+            position[inst.getName()] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+core = block.getCoreArea()
+for inst in added_cells:
+    x, y = position.get(inst.getName(), centre(core))
+    master = inst.getMaster()
+    x = min(max(x - master.getWidth() / 2, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y - master.getHeight() / 2, core.yMin()), core.yMax() - master.getHeight())
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+
+
+# CLOCK AND RESET
+# A new flop takes the clock leaf and reset net of the nearest register of its own module with the same
+# clock and reset in the new netlist, on a leaf that still has room under the fanout limit.
+def distance(first, second):
+    return math.dist(centre(first.getBBox()), centre(second.getBBox()))
+
+
+def clock_loads(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+
+
+for name, inst in flops.items():
+    module = name.rsplit(".", 1)[0] + "." if "." in name else ""
+    wanted = {pin: new.leaf(new.inputs(name)[pin][0], pairs) for pin in ("CLK", "RESET_B")}
+    candidates = []
+    for other in new.registers():
+        if other in flops or not other.startswith(module):
+            continue
+        if all(new.leaf(new.inputs(other)[pin][0], pairs) == leaf for pin, leaf in wanted.items()):
+            reference = find_inst(pairs[other])
+            if reference is not None:
+                candidates.append(reference)
+    if not candidates:
+        sys.exit(f"no register of {module} shares the clock and reset of {name}")
+    candidates.sort(key=lambda reference: distance(reference, inst))
+    roomy = [reference for reference in candidates if clock_loads(reference.findITerm("CLK").getNet()) < max_fanout]
+    reference = (roomy or candidates)[0]
+    connect(inst.findITerm("CLK"), reference.findITerm("CLK").getNet())
+    connect(inst.findITerm("RESET_B"), reference.findITerm("RESET_B").getNet())
+    print(f"{name} clocked as {reference.getName()} on {reference.findITerm('CLK').getNet().getName()}")
+
+
+# SCAN CHAIN
+# The chain is traced from its scan input through SCD pins, past the hold buffers on the shift path.
+def shift_loads(net):
+    found, queue, seen = [], [net], set()
+    while queue:
+        current = queue.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            member = iterm.getInst()
+            cell = member.getMaster().getName()
+            if cell.startswith("sg13g2_sdf") and iterm.getMTerm().getName() == "SCD":
+                found.append(member)
+            elif re.match(r"sg13g2_(buf|dlygate)", cell):
+                queue.append(member.findITerm("X").getNet())
+    return found
+
+
+chain = []
+net = block.findBTerm(f"scan_in[{scan_chain}]").getNet()
+while True:
+    following = shift_loads(net)
+    if len(following) > 1:
+        sys.exit(f"chain {scan_chain} forks after {chain[-1].getName() if chain else 'its scan input'}")
+    if not following:
+        break
+    chain.append(following[0])
+    net = following[0].findITerm("Q").getNet()
+print(f"chain {scan_chain}: {len(chain)} flops traced")
+
+for name in removed:
+    inst = find_inst(name)
+    if inst.getName() in [member.getName() for member in chain]:
+        successors = shift_loads(inst.findITerm("Q").getNet())
+        for successor in successors:
+            connect(successor.findITerm("SCD"), inst.findITerm("SCD").getNet())
+        chain = [member for member in chain if member.getName() != inst.getName()]
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None:
+            changed_nets.add(iterm.getNet().getName())
+    odb.dbInst.destroy(inst)
+    removed_count += 1
+
+# A new flop goes into the chain just ahead of the nearest chain flop, so the chain's ends stay as they are.
+for name, inst in flops.items():
+    successor = min(chain, key=lambda member: distance(member, inst))
+    connect(inst.findITerm("SCD"), successor.findITerm("SCD").getNet())
+    connect(inst.findITerm("SCE"), successor.findITerm("SCE").getNet())
+    connect(successor.findITerm("SCD"), pin_net(inst, "Q"))
+    chain.insert(chain.index(successor), inst)
+    print(f"{name} stitched ahead of {successor.getName()}")
+
+chain_check = []
+net = block.findBTerm(f"scan_in[{scan_chain}]").getNet()
+while following := shift_loads(net):
+    chain_check.append(following[0].getName())
+    net = following[0].findITerm("Q").getNet()
+if chain_check != [member.getName() for member in chain]:
+    sys.exit(f"chain {scan_chain} does not trace as stitched")
+
+
+# SWEEP
+# Gates, buffers and ties left without a load go, and so do the diodes on their nets. Repeated until none is left.
+def real_loads(net):
+    loads = [iterm for iterm in net.getITerms()
+             if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")]
+    return len(loads) + len(net.getBTerms())
+
+
+while True:
+    dead = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(("sg13g2_sdf", "sg13g2_df", "sg13g2_fill", "sg13g2_antenna")):
+            continue
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if outputs and all(iterm.getNet() is None or real_loads(iterm.getNet()) == 0 for iterm in outputs):
+            dead.append(inst)
+    if not dead:
+        break
+    if {inst.getName() for inst in dead} & {inst.getName() for inst in added_cells}:
+        sys.exit("the sweep would remove a cell of the patch")
+    for inst in dead:
+        nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        for net in nets:
+            changed_nets.add(net.getName())
+        odb.dbInst.destroy(inst)
+        removed_count += 1
+        for net in outputs:
+            for iterm in list(net.getITerms()):
+                odb.dbInst.destroy(iterm.getInst())
+                removed_count += 1
+            odb.dbNet.destroy(net)
+
+# RECORD
+surviving = sorted(name for name in changed_nets if block.findNet(name) is not None)
+with open(os.path.join(build, "2_patch.nets"), "w") as handle:
+    handle.write("".join(f"{name}\n" for name in surviving))
+with open(os.path.join(build, "2_patch.cells"), "w") as handle:
+    handle.write("".join(f"{inst.getName()}\n" for inst in added_cells))
+print(f"cells added {len(added_cells)}, cells removed {removed_count}, nets changed {len(changed_nets)}")
+design.writeDb(os.path.join(build, "2_patch.odb"))

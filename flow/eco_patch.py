@@ -7,7 +7,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-from eco_netlist import Netlist, Signatures, match_registers, prove
+from eco_netlist import SEQUENTIAL, Netlist, Signatures, match_registers, prove
 
 build = os.environ["BUILD_DIR"]
 base = os.environ["BASE_DIR"]
@@ -17,6 +17,7 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 cell_liberty = os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 block_liberty = [os.path.join(base, "..", block, f"{block}_slow.lib") for block in os.environ["HARD_BLOCKS"].split()]
 scan_chain = int(os.environ["SCAN_CHAIN"])
+prefix = os.environ["ECO"]  # names of the new gates and nets
 max_fanout = 8  # the kit's Liberty limit, which binds the clock leaves too
 
 
@@ -69,7 +70,7 @@ def find_inst(name):
 def new_net(name):
     candidate = db_name(name) if name else None
     if candidate is None or block.findNet(candidate) is not None or block.findInst(candidate) is not None:
-        candidate = f"eco1_net_{len(changed_nets)}"
+        candidate = f"{prefix}_net_{len(changed_nets)}"
         while block.findNet(candidate) is not None:
             candidate += "_"
     net = odb.dbNet.create(block, candidate)
@@ -134,7 +135,7 @@ def bit_name(netlist, bit):
 def tie_net(value):
     if value not in ties:
         master = database.findMaster("sg13g2_tiehi" if value == "1" else "sg13g2_tielo")
-        inst = odb.dbInst.create(block, master, f"eco1_tie_{'hi' if value == '1' else 'lo'}")
+        inst = odb.dbInst.create(block, master, f"{prefix}_tie_{'hi' if value == '1' else 'lo'}")
         added_cells.append(inst)
         net = new_net(None)
         connect(inst.findITerm("L_HI" if value == "1" else "L_LO"), net)
@@ -169,7 +170,7 @@ def resolve(bit):
         return pin_net(find_inst(known[1]), known[2])
     if name not in created:
         numbered = re.match(r"^(.*\.)?_([0-9]+)_$", name)
-        label = f"{numbered.group(1) or ''}eco1_{numbered.group(2)}" if numbered else f"eco1_{name}"
+        label = f"{numbered.group(1) or ''}{prefix}_{numbered.group(2)}" if numbered else f"{prefix}_{name}"
         inst = odb.dbInst.create(block, database.findMaster(new.cells[name]["type"]), db_name(label))
         created[name] = inst
         added_cells.append(inst)
@@ -208,8 +209,8 @@ print(f"{len(created)} gates copied, {len(reused)} gates of the database reused"
 
 
 # PLACEMENT AT THE CENTROID
-# Each new cell goes to the mean of the pins that it connects, clock, reset and scan pins aside. The
-# placement of the cells around it is not touched, and detailed placement makes it legal.
+# Each new cell goes to the mean of the pins that it connects, clock, reset and scan pins aside. A partition
+# counts by its pin, not by its centre, which lies hundreds of microns south of the top's rows.
 def centre(box):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
@@ -231,7 +232,7 @@ for _ in range(40):
                 if neighbour.getName() in position:
                     members.append(position[neighbour.getName()])
                 elif neighbour.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED"):
-                    members.append(centre(neighbour.getBBox()))
+                    members.append(centre(other.getBBox()))
             for bterm in net.getBTerms():
                 members.append(centre(bterm.getBBox()))
             if members:
@@ -249,14 +250,22 @@ for inst in added_cells:
 
 
 # CLOCK AND RESET
-# A new flop takes the clock leaf and reset net of the nearest register of its own module with the same
-# clock and reset in the new netlist, on a leaf that still has room under the fanout limit.
+# A new flop takes the clock leaf and the reset net of the nearest registers of its own module with the same
+# clock and reset in the new netlist, each on a net that still has room under the fanout limit.
 def distance(first, second):
     return math.dist(centre(first.getBBox()), centre(second.getBBox()))
 
 
-def clock_loads(net):
-    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+def has_room(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) < max_fanout
+
+
+def nearest(inst, candidates, pin):
+    ranked = sorted(candidates, key=lambda candidate: distance(candidate, inst))
+    roomy = [candidate for candidate in ranked if has_room(candidate.findITerm(pin).getNet())]
+    if not roomy:
+        print(f"warning: every {pin} net near {inst.getName()} is at the fanout limit")
+    return (roomy or ranked)[0]
 
 
 for name, inst in flops.items():
@@ -272,12 +281,10 @@ for name, inst in flops.items():
                 candidates.append(reference)
     if not candidates:
         sys.exit(f"no register of {module} shares the clock and reset of {name}")
-    candidates.sort(key=lambda reference: distance(reference, inst))
-    roomy = [reference for reference in candidates if clock_loads(reference.findITerm("CLK").getNet()) < max_fanout]
-    reference = (roomy or candidates)[0]
-    connect(inst.findITerm("CLK"), reference.findITerm("CLK").getNet())
-    connect(inst.findITerm("RESET_B"), reference.findITerm("RESET_B").getNet())
-    print(f"{name} clocked as {reference.getName()} on {reference.findITerm('CLK').getNet().getName()}")
+    for pin in ("CLK", "RESET_B"):
+        reference = nearest(inst, candidates, pin)
+        connect(inst.findITerm(pin), reference.findITerm(pin).getNet())
+        print(f"{name} {pin} as {reference.getName()} on {reference.findITerm(pin).getNet().getName()}")
 
 
 # SCAN CHAIN
@@ -327,10 +334,11 @@ for name in removed:
     removed_count += 1
 
 # A new flop goes into the chain just ahead of the nearest chain flop, so the chain's ends stay as they are.
+# Its scan enable comes from the nearest branch of the scan_en tree with room.
 for name, inst in flops.items():
     successor = min(chain, key=lambda member: distance(member, inst))
     connect(inst.findITerm("SCD"), successor.findITerm("SCD").getNet())
-    connect(inst.findITerm("SCE"), successor.findITerm("SCE").getNet())
+    connect(inst.findITerm("SCE"), nearest(inst, chain, "SCE").findITerm("SCE").getNet())
     connect(successor.findITerm("SCD"), pin_net(inst, "Q"))
     chain.insert(chain.index(successor), inst)
     print(f"{name} stitched ahead of {successor.getName()}")
@@ -345,38 +353,45 @@ if chain_check != [member.getName() for member in chain]:
 
 
 # SWEEP
-# Gates, buffers and ties left without a load go, and so do the diodes on their nets. Repeated until none is left.
+# Starting from the nets that lost a load, a gate, buffer or tie left without one goes, with the diodes on its
+# output, and its input nets are looked at in turn. Cells that never had a load, such as the clock tree's
+# dummy loads, are left alone.
 def real_loads(net):
     loads = [iterm for iterm in net.getITerms()
              if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")]
     return len(loads) + len(net.getBTerms())
 
 
-while True:
-    dead = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or master.getName().startswith(("sg13g2_sdf", "sg13g2_df", "sg13g2_fill", "sg13g2_antenna")):
+def sweepable(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not SEQUENTIAL.match(master.getName()) \
+        and not master.getName().startswith(("sg13g2_fill", "sg13g2_antenna"))
+
+
+patch_cells = {inst.getName() for inst in added_cells}
+pending = set(changed_nets)
+while pending:
+    net = block.findNet(pending.pop())
+    if net is None or net.getSigType() in ("POWER", "GROUND") or real_loads(net):
+        continue
+    for driver in [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]:
+        if not sweepable(driver) or driver.getName() in patch_cells:
             continue
-        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
-        if outputs and all(iterm.getNet() is None or real_loads(iterm.getNet()) == 0 for iterm in outputs):
-            dead.append(inst)
-    if not dead:
-        break
-    if {inst.getName() for inst in dead} & {inst.getName() for inst in added_cells}:
-        sys.exit("the sweep would remove a cell of the patch")
-    for inst in dead:
-        nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
-        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
-        for net in nets:
-            changed_nets.add(net.getName())
-        odb.dbInst.destroy(inst)
+        outputs = [iterm.getNet() for iterm in driver.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if any(real_loads(output) for output in outputs):
+            continue
+        inputs = {iterm.getNet().getName() for iterm in driver.getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+        odb.dbInst.destroy(driver)
         removed_count += 1
-        for net in outputs:
-            for iterm in list(net.getITerms()):
+        for output in outputs:
+            changed_nets.add(output.getName())
+            for iterm in list(output.getITerms()):
                 odb.dbInst.destroy(iterm.getInst())
                 removed_count += 1
-            odb.dbNet.destroy(net)
+            odb.dbNet.destroy(output)
+        changed_nets.update(inputs)
+        pending.update(inputs)
 
 # RECORD
 surviving = sorted(name for name in changed_nets if block.findNet(name) is not None)

@@ -11,7 +11,7 @@ ECO_CHAIN := 12
 ECO_TREES := rtl tb model tests designs
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' | sort)
-ECO_ENV := DESIGN=mahogany_ffc BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_THREADS)
+ECO_ENV := DESIGN=mahogany_ffc BUILD_DIR=$(ECO_DIR) THREADS=$(ECO_THREADS) ECO=$(ECO)
 ECO_PARTITION := $(foreach corner,slow fast typ,build/ffc_stripe/ffc_stripe_$(corner).lib) build/ffc_stripe/ffc_stripe.lef
 
 eco_files = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/designs/$(1).json"))["files"]))'))

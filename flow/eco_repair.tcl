@@ -80,7 +80,7 @@ repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_
 if { [sta::worst_slack_cmd max] < 0.0 } {
   repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 # PLACEMENT OF THE CHANGED CELLS
 # Every cell that repair left as it was is locked, so only new and resized cells move.

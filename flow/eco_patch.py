@@ -181,15 +181,44 @@ def resolve(bit):
     return created[name].findITerm(pin).getNet()
 
 
+# REPEATERS
+# Where release 1.0 reaches a changed pin through buffers that serve only pins taking the same new net, the
+# first of those buffers takes the net instead. The repeaters on the long nets to the partitions' fan-out
+# registers (load_slew2503, max_cap2504) so keep their places and wires.
+def repeater(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    if len(drivers) != 1 or net.getBTerms() or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+        return None
+    return drivers[0].getInst()
+
+
+def leaves(buffer):
+    found = set()
+    for iterm in buffer.findITerm("X").getNet().getITerms():
+        load = iterm.getInst()
+        if not iterm.isInputSignal() or load.getMaster().getName().startswith("sg13g2_antenna"):
+            continue
+        if load.getMaster().getName().startswith("sg13g2_buf_"):
+            found |= leaves(load)
+        else:
+            found.add((load.getName(), iterm.getMTerm().getName()))
+    return found
+
+
 new_points = new.endpoints(pairs)
+targets = {}
 for key in sorted(unproven, key=str):
     net = resolve(new_points[key])
     if key[0] == "register":
-        connect(find_inst(key[1]).findITerm(key[2]), net)
+        iterm = find_inst(key[1]).findITerm(key[2])
     elif key[0] == "block":
         width = len(new.cells[key[1]]["connections"][key[2]])
-        connect(find_inst(key[1]).findITerm(f"{key[2]}[{key[3]}]" if width > 1 else key[2]), net)
+        iterm = find_inst(key[1]).findITerm(f"{key[2]}[{key[3]}]" if width > 1 else key[2])
     else:
+        iterm = None
+    if iterm is not None:
+        targets[(iterm.getInst().getName(), iterm.getMTerm().getName())] = (iterm, net)
+        continue
         width = len(new.ports[key[1]]["bits"])
         bterm = block.findBTerm(f"{key[1]}[{key[2]}]" if width > 1 else key[1])
         driver = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
@@ -201,11 +230,19 @@ for key in sorted(unproven, key=str):
             bterm.disconnect()
             bterm.connect(net)
             changed_nets.add(net.getName())
+kept_repeaters = set()
+for iterm, net in targets.values():
+    while (buffer := repeater(iterm.getNet())) is not None and \
+            all(targets.get(leaf, (None, None))[1] is not None and targets[leaf][1].getName() == net.getName()
+                for leaf in leaves(buffer)):
+        iterm = buffer.findITerm("A")
+        kept_repeaters.add(buffer.getName())
+    connect(iterm, net)
 for name, inst in flops.items():
     for pin, bits in new.inputs(name).items():
         if pin not in ("CLK", "RESET_B"):
             connect(inst.findITerm(pin), resolve(bits[0]))
-print(f"{len(created)} gates copied, {len(reused)} gates of the database reused")
+print(f"{len(created)} gates copied, {len(reused)} gates of the database reused, {len(kept_repeaters)} repeaters kept")
 
 
 # PLACEMENT AT THE CENTROID
@@ -247,6 +284,48 @@ for inst in added_cells:
     y = min(max(y - master.getHeight() / 2, core.yMin()), core.yMax() - master.getHeight())
     inst.setLocation(int(x), int(y))
     inst.setPlacementStatus("PLACED")
+
+
+# FANOUT
+# A net of the patch over the kit's fanout limit moves its new loads, and as many old loads nearest to them as
+# needed, behind buffers placed at each group's centroid. Synthesis leaves fanout to the flow, and a register
+# of release 1.0 may already drive the limit.
+def real_loads(net):
+    return [iterm for iterm in net.getITerms()
+            if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")]
+
+
+fanout_buffer = database.findMaster("sg13g2_buf_4")
+for name in sorted(changed_nets):
+    net = block.findNet(name)
+    if net is None or net.getSigType() != "SIGNAL" or net.getBTerms() or len(real_loads(net)) <= max_fanout:
+        continue
+    patch_cells = {inst.getName() for inst in added_cells}
+    driver = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    loads = real_loads(net)
+    moved = [iterm for iterm in loads if iterm.getInst().getName() in patch_cells or driver[0] in patch_cells]
+    kept = [iterm for iterm in loads if iterm not in moved]
+    while len(kept) + math.ceil(len(moved) / max_fanout) > max_fanout:
+        x = sum(centre(iterm.getBBox())[0] for iterm in moved) / len(moved)
+        y = sum(centre(iterm.getBBox())[1] for iterm in moved) / len(moved)
+        closest = min(kept, key=lambda iterm: math.dist((x, y), centre(iterm.getBBox())))
+        kept.remove(closest)
+        moved.append(closest)
+    moved.sort(key=lambda iterm: centre(iterm.getBBox()))
+    for index in range(0, len(moved), max_fanout):
+        group = moved[index:index + max_fanout]
+        buffer = odb.dbInst.create(block, fanout_buffer, f"{prefix}_fanout_{len(added_cells)}")
+        added_cells.append(buffer)
+        connect(buffer.findITerm("A"), net)
+        output = new_net(None)
+        connect(buffer.findITerm("X"), output)
+        for iterm in group:
+            connect(iterm, output)
+        x = sum(centre(iterm.getBBox())[0] for iterm in group) / len(group)
+        y = sum(centre(iterm.getBBox())[1] for iterm in group) / len(group)
+        buffer.setLocation(int(x - fanout_buffer.getWidth() / 2), int(y - fanout_buffer.getHeight() / 2))
+        buffer.setPlacementStatus("PLACED")
+    print(f"{name}: {len(loads)} loads, {len(moved)} behind {math.ceil(len(moved) / max_fanout)} buffers")
 
 
 # CLOCK AND RESET
@@ -356,10 +435,8 @@ if chain_check != [member.getName() for member in chain]:
 # Starting from the nets that lost a load, a gate, buffer or tie left without one goes, with the diodes on its
 # output, and its input nets are looked at in turn. Cells that never had a load, such as the clock tree's
 # dummy loads, are left alone.
-def real_loads(net):
-    loads = [iterm for iterm in net.getITerms()
-             if iterm.isInputSignal() and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")]
-    return len(loads) + len(net.getBTerms())
+def loaded(net):
+    return len(real_loads(net)) + len(net.getBTerms())
 
 
 def sweepable(inst):
@@ -372,13 +449,13 @@ patch_cells = {inst.getName() for inst in added_cells}
 pending = set(changed_nets)
 while pending:
     net = block.findNet(pending.pop())
-    if net is None or net.getSigType() in ("POWER", "GROUND") or real_loads(net):
+    if net is None or net.getSigType() in ("POWER", "GROUND") or loaded(net):
         continue
     for driver in [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]:
         if not sweepable(driver) or driver.getName() in patch_cells:
             continue
         outputs = [iterm.getNet() for iterm in driver.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
-        if any(real_loads(output) for output in outputs):
+        if any(loaded(output) for output in outputs):
             continue
         inputs = {iterm.getNet().getName() for iterm in driver.getITerms()
                   if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}

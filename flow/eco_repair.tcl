@@ -76,9 +76,9 @@ foreach pass {1 2} {
 # Margins stay below release 1.0's own worst slacks (setup 0.208 ns, hold 0.051 ns), so repair reaches only
 # the paths that the patch made worse. Setup is mended by sizing alone first, and by buffering only if that
 # leaves a miss.
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 if { [sta::worst_slack_cmd max] < 0.0 } {
-  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.2 -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05
 

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# PARASITICS
 # The route stage's own extraction of this database, read inside the incremental session, since the
 # global router drops parasitics read before it.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -29,7 +30,8 @@ foreach inst [$block getInsts] {
 
 # ELECTRICAL MISSES
 # As in round.tcl, the driver of a net over the slew or capacitance limit takes the next size up, but only
-# on the nets of the patch. Release 1.0 kept 39 such drivers that have no larger size, and those stay.
+# on the nets of the patch. Release 1.0 left 39 drivers over the flow's own limits, which sign-off passes,
+# and those stay as they are.
 set handle [open $build/2_patch.nets]
 set patch_nets [split [string trim [read $handle]] \n]
 close $handle
@@ -100,6 +102,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# NETS TO ROUTE AGAIN
 set added 0
 set resized 0
 set changed [dict create]

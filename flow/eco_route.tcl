@@ -10,9 +10,11 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# The patch changed its nets in an earlier session, and the global router loads only the nets that have
-# guides. Each changed net is therefore built again here, with the same name and pins, so that the
-# router takes it as new. A full global route would move the core trunk (see round.tcl).
+# INCREMENTAL GLOBAL ROUTE
+# The patch changed its nets in an earlier session, and an incremental session alone left all 61 nets
+# that the patch created without a route. Each changed net is built again inside the session, with the
+# same name and pins, so that the router takes it as new. A full global route would re-route the core
+# trunk and move the partitions' clock pins.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

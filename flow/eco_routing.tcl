@@ -1,8 +1,8 @@
 # DETAILED ROUTE OF THE PATCH
-# Fill goes in first, then the router works on the nets without wires. It can stop on a wire of release
-# 1.0 that it cannot read back (DRT-1010, a jog off the track at a partition pin) or on a pin without
-# access (DRT-1231), on nets that the patch never touched. The wires of the nets that it names are taken
-# up and the route is run again, at most three times.
+# Fill goes in first, then the router works on the nets without wires. It can stop on a wire that it
+# cannot read back (DRT-1010, a jog at a partition pin as an extraction earlier in the session leaves it)
+# or on a pin without access (DRT-1231), on nets that the patch never touched. The wires of the nets that
+# it names are taken up and the route is run again, at most three times.
 proc detailed_route_patch { stage } {
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {tee -variable log [list detailed_route -output_drc $::build/$stage.drc.rpt \

@@ -127,3 +127,10 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/image.tcl
 
 $(ECO_DIR)/$(ROUTED_mahogany_ffc)%spef: $(ECO_DIR)/5_repair%spef
 	cp $< $@
+
+# SCAN SHIFT
+# The project's shift check on the ECO's netlist and the partition's, in a simulation folder of its own.
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift-mahogany_ffc NETLIST="$< build/ffc_stripe/final.v" \
+	  SIM_DIR=build/$(ECO)/sim THREADS=$(ECO_THREADS)

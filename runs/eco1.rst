@@ -1,0 +1,266 @@
+Functional ECO eco1 on the routed top
+=====================================
+
+Release 1.1 changes the top's RTL only (``eco/rtl.patch``): the deskew holds a
+buffer flush while the partitions read a released line, and the formatter
+drops every line that starts after an error inside a field. The partitions do
+not change, so their databases, views and sign-off stay those of release 1.0.
+We carry the change into ``build/mahogany_ffc/11_round.odb``, release 1.0's
+last routed database of the top, and leave release 1.0's sources, scripts and
+build as they are. ``make`` still builds release 1.0 unchanged.
+
+Stages
+------
+
+Each stage is a rule of ``mk/eco.mk``, keyed on the checksums of its inputs as
+the ``Makefile``'s stages are. Release 1.0's files are hashed into the stamps
+but are not prerequisites, so no ECO target can rebuild release 1.0. Every tool
+runs on 4 threads. Outputs go to ``build/eco1`` and ``build/mahogany_ffc_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - output
+     - work
+   * - ``eco-src``
+     - ``build/eco1/src``
+     - copies ``rtl tb model tests designs`` and applies every ``eco/*.patch``
+       in name order
+   * - ``eco-synth``
+     - ``1_synth.v``
+     - ``flow/synth.tcl`` as release 1.0 runs it, on the patched copy
+   * - ``eco-patch``
+     - ``2_patch.odb``
+     - ``flow/eco_patch.py``: changed cones into ``11_round.odb``, new flops
+       clocked and stitched, dead gates swept
+   * - ``eco-place``
+     - ``3_place.odb``
+     - ``flow/eco_place.tcl``: detailed placement with every old cell locked
+   * - ``eco-route``
+     - ``4_route.odb``
+     - ``flow/eco_route.tcl``: incremental global route of the changed nets,
+       detailed route, antennas, extraction
+   * - ``eco-repair``
+     - ``5_repair.odb``
+     - ``flow/eco_repair.tcl``: sizing on the extraction, route of what
+       changed, extraction
+   * - ``eco-final``
+     - ``final.*``
+     - ``flow/final.tcl``, ``flow/gds.py`` and ``flow/image.tcl`` as release 1.0
+       runs them, and the last extraction copied to ``11_round*.spef``, the
+       names that the hand-off rules read
+   * - ``eco-scan-shift``
+     - ``build/eco1/sim``
+     - the project's scan shift check on ``final.v`` with the partition's
+       netlist
+
+Finding the change
+------------------
+
+Yosys and ABC rebuild every module whose RTL changes, so a structural
+comparison of the two syntheses flagged 103 registers, the 40 bits of
+``col_data`` and 32 registers of ``u_field_timing`` among them. The patch stage
+compares next states instead. Each netlist's gates are written as one module
+whose inputs are the register outputs, ports and partition outputs, and whose
+outputs are the register inputs, ports and partition inputs. ``equiv_simple``
+then proves each output of the new netlist against the old one.
+
+Eight registers have no name of their own. They are the bits of
+``spacing_count`` that reset to 1, which ``dfflibmap`` builds with inverters,
+and ABC numbers them ``u_deskew._296_`` to ``_303_`` in release 1.0 and
+``_323_`` to ``_330_`` after the change. They are paired in the order of their
+numbers within the module, and the proof confirms the pairs.
+
+Of 2,012 endpoints, 11 differ, as the RTL change says:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``u_deskew.buffer_flush[0..3]_reg``
+     - new D cone
+   * - ``u_deskew.settle_count[0..3]_reg``
+     - new D cone
+   * - ``u_formatter.col_valid_reg``, ``col_line_reg``, ``col_field_reg``
+     - new D cone
+   * - ``u_deskew.data_line_reg``, ``u_deskew.flush_held_reg``
+     - new
+   * - ``u_formatter.cut_reg``, ``u_formatter.passing_reg``
+     - new
+
+Patch
+-----
+
+- The cones are copied from the new netlist. A gate whose structure over the
+  same leaves exists in release 1.0's netlist is taken from the database as it
+  stands, so 57 gates are copied and 24 reused.
+- ``load_slew2503`` fed only ``buffer_flush[0]`` and ``[1]``, so it takes the
+  new net in their place, and its route stays.
+- ``core_report[18]`` already had 8 loads. Its new load and the nearest old one
+  are moved behind one ``sg13g2_buf_4``.
+- The new flops are ``sg13g2_sdfrbpq_1``, the scan twin in use. Each takes the
+  clock leaf and the reset net of the nearest register of its module with the
+  same clock and reset, on nets under the fanout limit of 8.
+- Each new flop is stitched into chain 12 just ahead of the nearest chain flop,
+  which leaves both ends of the chain in place (357 flops before, 361 after).
+- Gates left without a load are swept, starting from the nets that lost one.
+- Every new cell starts at the centroid of the pins that it connects, clock,
+  reset and scan pins aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - count
+   * - cells added
+     - 62 (57 gates, 4 flops, 1 buffer)
+   * - cells removed
+     - 15
+   * - nets changed by the patch
+     - 143
+   * - cells resized by the repair
+     - 9, of which 1 of release 1.0 (``u_deskew._197_``, inv_2 to inv_4)
+   * - nets routed by the route stage
+     - 128
+   * - nets routed by the repair stage
+     - 24
+   * - nets whose wires differ from release 1.0 (sign-off)
+     - 174
+
+Detailed placement moved the new cells by 31.5 um at most, and no cell of
+release 1.0 moved. Fill changed only around the new cells.
+
+Traps
+-----
+
+- The patch runs in a session of its own, and the global router's incremental
+  session then left all 61 nets that the patch created without a route. The
+  route stage builds each changed net again inside the incremental session,
+  with the same name and pins, and the router takes it as new.
+- Extraction rewrites the wires at some partition pins into jogs that a later
+  detailed route in the same session refuses::
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(134.4, 1753.92)
+       end=(135.36, 1754.34), layer Metal4 on net net3074
+
+  It stopped the first repair stage on 16 untouched nets, and again on others
+  after their wires were taken up. The route stage now extracts after it writes
+  its database, and the repair stage reads that SPEF, as ``round.tcl`` does.
+  The detailed route still takes up the wires of the nets named by a DRT-1010
+  or DRT-1231 and runs again, up to three times. It did not need to here.
+- A sweep of every cell without a load removed 34 of the clock tree's dummy
+  loads (``clkload*``). The sweep now starts only from the nets that the patch
+  took a load from.
+- The first clock, reset and scan-enable choice took the nearest net, and
+  sign-off's fanout check failed on two reset buffers (10 and 9 loads) and a
+  scan-enable buffer.
+- The centroid counted a partition at its centre, about 900 um south of the
+  top's rows, and detailed placement then moved one inverter 267 um. The
+  partition's pin counts now.
+
+Timing
+------
+
+The new cones cost 1.7 ns of setup before repair::
+
+   core_clk    worst setup   -1.710 ns  worst hold    0.050 ns
+
+The repair keeps its margins under release 1.0's worst flow slacks (setup
+0.208 ns, hold 0.051 ns), so it reaches only the endpoints that the patch made
+worse. Sizing alone mended setup, and no hold buffer was needed::
+
+   [INFO RSZ-0051] Resized 8 instances: 8 up, 0 up match, 0 down, 0 VT
+   repair: 0 cells added, 9 resized, 24 nets routed again
+   core_clk    worst setup    0.285 ns  worst hold    0.051 ns
+
+The output delays of ``col_*`` take the register clock pin nearest the mean
+arrival as reference (``at_mean_arrival``). That is now
+``u_deskew.data_line_reg/CLK``, 0.08 ns later at slow than release 1.0's
+``u_field_timing.pending_events[10]_reg/CLK``, so the outputs gain that much
+setup and lose it on hold.
+
+.. list-table:: Worst slack (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - eco1
+   * - flow setup, slow (``11_round`` and ``5_repair``)
+     - +0.208
+     - +0.285
+   * - flow hold, fast
+     - +0.051
+     - +0.051
+   * - sign-off setup, func, slow
+     - +0.2077
+     - +0.2120
+   * - sign-off hold, func, slow
+     - +0.2081
+     - +0.2080
+   * - sign-off setup, func, fast
+     - +2.5574
+     - +2.5604
+   * - sign-off hold, func, fast
+     - +0.0753
+     - +0.0744
+   * - sign-off hold, shift, fast
+     - +0.0551
+     - +0.0550
+   * - router DRC after detailed route
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+
+Checks
+------
+
+We ran ``signoff`` from a trial copy of ``signoff/mahogany_ffc.toml`` kept
+outside the project. It names ``build/mahogany_ffc_eco1/1_synth.v``,
+``final.odb`` and ``final.gds`` under ``[files]`` and adds::
+
+   [frozen]
+   start = "build/mahogany_ffc/11_round.odb"
+   keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+   except = [the 15 swept gates, u_deskew._213_ to u_deskew._295_, and the 4 new flops]
+
+Without ``except``, placement fails on the 15 swept gates and clock_tree on the
+4 new flops, as expected of a functional ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv
+     - PASS: 527 registers, 78 outputs and 356 partition inputs proved against
+       ``1_synth.v`` with ``scan_en`` at 0
+   * - frozen (with ``except``)
+     - PASS: cells_added 62, cells_removed 15, cells_resized 1, cells_moved 0,
+       nets_rerouted 174
+   * - slack, electrical, clocks, structure, crossings, routing, antenna, size
+     - PASS
+   * - drc, lvs, placement, grid, macros, parasitics, corners, sdc,
+       constrained, exceptions
+     - PASS
+   * - ``make eco-scan-shift``
+     - PASS: 14 chains, 17,180 flops, chain 12 at 361
+   * - lock, design, bench, coverage, mutants, gatesim, rtl, faults, power,
+       ir, goals, levels, rebuilt, record
+     - not run
+
+The checks that were not run read the RTL and benches of ``designs/`` and
+``tb/``, which the trial copy leaves at release 1.0, so they need the ECO's own
+configuration. drc and lvs ran on the build before the last clean rebuild,
+which gave the same placement, wire length (569,120 um) and via count (30,000).
+
+Run times
+---------
+
+With 4 threads, ``make eco-final`` from empty ECO folders took 4.0 minutes:
+patch, synthesis and placement 14 s, the route stage 2.4 minutes, the repair
+stage 1.2 minutes and the hand-off views 12 s. ``make eco-scan-shift`` took
+2.2 minutes. The sign-off checks took 28 s, and drc with lvs 10.5 minutes.

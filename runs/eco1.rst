@@ -225,7 +225,13 @@ outside the project. It names ``build/mahogany_ffc_eco1/1_synth.v``,
    [frozen]
    start = "build/mahogany_ffc/11_round.odb"
    keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-   except = [the 15 swept gates, u_deskew._213_ to u_deskew._295_, and the 4 new flops]
+   except = ["u_deskew._213_", "u_deskew._214_", "u_deskew._217_", "u_deskew._222_",
+             "u_deskew._225_", "u_deskew._226_", "u_deskew._227_", "u_deskew._230_",
+             "u_deskew._231_", "u_deskew._232_", "u_deskew._233_", "u_deskew._236_",
+             "u_deskew._238_", "u_deskew._284_", "u_deskew._295_",
+             "u_deskew.data_line_reg", "u_deskew.flush_held_reg", "u_formatter.cut_reg",
+             "u_formatter.passing_reg"]
+   reason = "functional ECO: the patch removes the gates that it leaves without a load and clocks four new flops"
 
 Without ``except``, placement fails on the 15 swept gates and clock_tree on the
 4 new flops, as expected of a functional ECO.
@@ -236,18 +242,18 @@ Without ``except``, placement fails on the 15 swept gates and clock_tree on the
    * - check
      - result
    * - equiv
-     - PASS: 527 registers, 78 outputs and 356 partition inputs proved against
-       ``1_synth.v`` with ``scan_en`` at 0
+     - PASS, with 527 registers, 78 outputs and 356 partition inputs proved
+       against ``1_synth.v`` and ``scan_en`` held at 0
    * - frozen (with ``except``)
-     - PASS: cells_added 62, cells_removed 15, cells_resized 1, cells_moved 0,
-       nets_rerouted 174
+     - PASS, with cells_added 62, cells_removed 15, cells_resized 1,
+       cells_moved 0 and nets_rerouted 174
    * - slack, electrical, clocks, structure, crossings, routing, antenna, size
      - PASS
    * - drc, lvs, placement, grid, macros, parasitics, corners, sdc,
        constrained, exceptions
      - PASS
    * - ``make eco-scan-shift``
-     - PASS: 14 chains, 17,180 flops, chain 12 at 361
+     - PASS on 14 chains and 17,180 flops, with chain 12 at 361 flops
    * - lock, design, bench, coverage, mutants, gatesim, rtl, faults, power,
        ir, goals, levels, rebuilt, record
      - not run

@@ -333,9 +333,9 @@ stripe's columns are equal to the model, because the other partitions finish rea
 the line before their buffers are emptied.
 
 ``MISMATCH`` means that the stripes disagree, so it ends the field at any time, during
-the flush lines too. A line whose stripes already disagree in its column 0 is not
-sent. A line in which they start to disagree after column 0 is completed as it is,
-and its columns need not be those of one input line.
+the flush lines too. It is found in the cycle after the stripes disagree, so the line
+in which they do is completed as it is, and its columns need not be those of one
+input line. No line after it is sent.
 
 The bus rests (``col_valid``, ``col_line`` and ``col_field`` low) from the end of the
 last line until the first line of the next field that the core takes. ``col_data``

@@ -591,9 +591,12 @@ Release 1.1 changes two units of the top and leaves the partitions as they are:
   release until its first flush line is released, and at any time on ``MISMATCH``.
   From the next cycle the formatter sends no line whose column 0 comes later, until
   field timing takes the next field. Each line is sent or dropped as a whole by a
-  register loaded in its column 0, which also drops a line whose stripes already
-  disagree there. The flush lines still run and empty the pixel path, but their
-  rows are not sent.
+  register loaded in its column 0. The flush lines still run and empty the pixel
+  path, but their rows are not sent. A line in which the stripes disagree is not
+  dropped, because ``MISMATCH`` comes a cycle after the disagreement. Dropping it
+  would need the formatter's compare of all four row numbers in front of its
+  output registers, and in the ECO those new loads on the partitions' long
+  ``out_row`` nets rerouted them and broke the antenna rule.
 - An error found after the first flush line is released cuts nothing but a
   ``MISMATCH``, since every row in the pixel path is whole and no row is read.
 - After an error no data line is released until field timing takes a new field on

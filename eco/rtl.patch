@@ -88,27 +88,25 @@
    // COLUMN DRIVERS
    output logic [39:0]      col_data,
    output logic             col_valid,
-@@ -24,6 +28,10 @@
+@@ -24,6 +28,9 @@
    logic [39:0]     interleaved;
    logic            markers_differ;
    logic            rows_differ;
-+  logic            stripes_differ;
 +  logic            cut;
 +  logic            passing;
 +  logic            send;
  
    // ROUNDING, HALF TO EVEN
    for (genvar k = 0; k < 4; k++) begin : g_round
-@@ -41,6 +49,23 @@
+@@ -41,6 +48,22 @@
      end
    end
  
 +  // CUT FIELD
 +  // After an error in a field, no line that starts later is sent until the next field is taken,
 +  // so the field ends at a line boundary and the rows left in the pixel path are dropped. Each
-+  // line is sent or dropped whole, as decided in its column 0, where stripes that already
-+  // disagree drop it too.
-+  assign send = stripe_line[0] ? !(cut || field_cut || stripes_differ) : passing;
++  // line is sent or dropped whole, as decided in its column 0.
++  assign send = stripe_line[0] ? !(cut || field_cut) : passing;
 +
 +  always_ff @(posedge core_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
@@ -123,7 +121,7 @@
    // OUTPUT REGISTERS
    // Stripe 0 supplies the markers, and the check below flags any stripe that
    // disagrees with it.
-@@ -52,9 +77,9 @@
+@@ -52,9 +75,9 @@
        col_field <= 1'b0;
      end else begin
        col_data <= interleaved;
@@ -136,21 +134,6 @@
      end
    end
  
-@@ -66,11 +91,13 @@
-                      | (stripe_row[2] != stripe_row[0])
-                      | (stripe_row[3] != stripe_row[0]);
- 
-+  assign stripes_differ = markers_differ | (rows_differ & (|stripe_valid));
-+
-   always_ff @(posedge core_clk or negedge core_rst_n) begin
-     if (!core_rst_n)
-       mismatch <= 1'b0;
-     else
--      mismatch <= markers_differ | (rows_differ & (|stripe_valid));
-+      mismatch <= stripes_differ;
-   end
- 
- endmodule
 --- a/rtl/mahogany_ffc.sv
 +++ b/rtl/mahogany_ffc.sv
 @@ -110,6 +110,7 @@

@@ -595,8 +595,9 @@ Release 1.1 changes two units of the top and leaves the partitions as they are:
   path, but their rows are not sent. A line in which the stripes disagree is not
   dropped, because ``MISMATCH`` comes a cycle after the disagreement. Dropping it
   would need the formatter's compare of all four row numbers in front of its
-  output registers, and in the ECO those new loads on the partitions' long
-  ``out_row`` nets rerouted them and broke the antenna rule.
+  output registers. In a trial ECO those new loads on the partitions' long
+  ``out_row`` nets left 19 antenna violations after the first detailed route, and
+  the detailed route after their repair had not converged after 15 minutes.
 - An error found after the first flush line is released cuts nothing but a
   ``MISMATCH``, since every row in the pixel path is whole and no row is read.
 - After an error no data line is released until field timing takes a new field on

@@ -1,32 +1,47 @@
 comma := ,
 CI_DIR := build/ci
-CI_STEPS := bench-ffc_stripe bench-mahogany_ffc gpl-ffc_stripe place-ffc_stripe flow-faults early-ffc_stripe \
-  abstract-ffc_stripe early-mahogany_ffc floorplan-ffc_stripe floorplan-fault model-properties model-fault \
-  fourstate fourstate-fault scan-shift scan-shift-fault buffer-occupancy-fault report-faults
+# Two lanes run side by side: the sign-off benches and model checks, which mostly wait on
+# simulation, and the flow with its checks. Each lane keeps its steps in order.
+CI_BENCH_STEPS := bench-ffc_stripe bench-mahogany_ffc bench-mahogany_ffc_eco1 model-properties model-fault \
+  fourstate fourstate-fault
+CI_FLOW_STEPS := gpl-ffc_stripe place-ffc_stripe flow-faults early-ffc_stripe abstract-ffc_stripe early-mahogany_ffc \
+  floorplan-ffc_stripe floorplan-fault scan-shift scan-shift-fault buffer-occupancy-fault report-faults
+CI_STEPS := $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 FLOORPLAN_CHECK = DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -python -exit -no_splash -threads $(THREADS) \
   scripts/check_floorplan.py $(2)
 
-# Run every step, even after a failure, and count them.
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# Run every step, even after a failure, and count them. A step's log is printed when it ends.
+.PHONY: ci ci-lane $(addprefix ci-,$(CI_STEPS))
 ci:
-	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory ABSTRACT_SOURCE=6_place.odb ci-$$step; then \
-	    passed=$$((passed + 1)); echo "==== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "==== $$step FAILED"; \
-	  fi; \
-	done; \
+	@mkdir -p $(CI_DIR)/steps
+	@rm -f $(CI_DIR)/steps/*.result
+	@$(MAKE) --no-print-directory ci-lane STEPS="$(CI_BENCH_STEPS)" & bench=$$!; \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FLOW_STEPS)"; \
+	wait $$bench; \
+	passed=$$(cat $(CI_DIR)/steps/*.result | grep -c '^passed' || true); \
+	failed=$$(cat $(CI_DIR)/steps/*.result | grep -c '^FAILED' || true); \
+	counted=$$(ls $(CI_DIR)/steps/*.result | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$counted -eq $(words $(CI_STEPS)) && test $$failed -eq 0
+
+ci-lane:
+	@for step in $(STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ABSTRACT_SOURCE=6_place.odb ci-$$step > $(CI_DIR)/steps/$$step.log 2>&1; then \
+	    result=passed; \
+	  else \
+	    result=FAILED; \
+	  fi; \
+	  echo "$$result" > $(CI_DIR)/steps/$$step.result; \
+	  { echo "==== $$step"; cat $(CI_DIR)/steps/$$step.log; \
+	    echo "==== $$step $$result ($$(( $$(date +%s) - start )) s)"; } | flock $(CI_DIR)/steps/print.lock cat; \
+	done
 
 # SIGN-OFF VERDICTS
 # A run passes only on a last line of PASS, OPEN or PARTIAL, so a crash without a verdict fails too.
 define signoff_step
 	@mkdir -p $(CI_DIR)
-	signoff run $(1) 2>&1 | tee $(CI_DIR)/$(2).log
+	signoff run $(1) --out $(CI_DIR)/signoff-$(2) 2>&1 | tee $(CI_DIR)/$(2).log
 	@tail -n 1 $(CI_DIR)/$(2).log | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'
 endef
 
@@ -35,6 +50,10 @@ ci-bench-ffc_stripe:
 
 ci-bench-mahogany_ffc:
 	$(call signoff_step,signoff/mahogany_ffc.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage$(comma)faults -j $(THREADS),bench-mahogany_ffc)
+
+# The ECO's configuration names its patched copy of the sources.
+ci-bench-mahogany_ffc_eco1: eco-src
+	$(call signoff_step,signoff/mahogany_ffc_eco1.toml --only lock$(comma)design$(comma)bench -j $(THREADS),bench-mahogany_ffc_eco1)
 
 ci-early-ffc_stripe: build/ffc_stripe/6_place.odb
 	$(call signoff_step,signoff/ffc_stripe.toml --early build/ffc_stripe/6_place.odb,early-ffc_stripe)

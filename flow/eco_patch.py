@@ -59,6 +59,7 @@ database = block.getDataBase()
 
 added_cells = []
 removed_count = 0
+removed_names = []
 changed_nets = set()
 
 
@@ -409,6 +410,7 @@ for name in removed:
     for iterm in inst.getITerms():
         if iterm.getNet() is not None:
             changed_nets.add(iterm.getNet().getName())
+    removed_names.append(inst.getName())
     odb.dbInst.destroy(inst)
     removed_count += 1
 
@@ -459,11 +461,13 @@ while pending:
             continue
         inputs = {iterm.getNet().getName() for iterm in driver.getITerms()
                   if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+        removed_names.append(driver.getName())
         odb.dbInst.destroy(driver)
         removed_count += 1
         for output in outputs:
             changed_nets.add(output.getName())
             for iterm in list(output.getITerms()):
+                removed_names.append(iterm.getInst().getName())
                 odb.dbInst.destroy(iterm.getInst())
                 removed_count += 1
             odb.dbNet.destroy(output)
@@ -476,5 +480,7 @@ with open(os.path.join(build, "2_patch.nets"), "w") as handle:
     handle.write("".join(f"{name}\n" for name in surviving))
 with open(os.path.join(build, "2_patch.cells"), "w") as handle:
     handle.write("".join(f"{inst.getName()}\n" for inst in added_cells))
+with open(os.path.join(build, "2_patch.removed"), "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(removed_names)))
 print(f"cells added {len(added_cells)}, cells removed {removed_count}, nets changed {len(changed_nets)}")
 design.writeDb(os.path.join(build, "2_patch.odb"))

@@ -8,7 +8,7 @@
  
    // PARTITION LINE CONTROL
    output logic [3:0]  line_release,
-@@ -66,6 +67,10 @@
+@@ -66,6 +67,11 @@
    logic                    data_go;
    logic                    flush_go;
    logic                    flush_buffers;
@@ -16,19 +16,23 @@
 +  logic                    read_busy;        // the partitions are reading a data line
 +  logic                    flush_held;
 +  logic                    flush_now;
++  logic [3:0]              own_failed;       // the partition's own buffer or lane failed
  
    // LINE STATUS REGISTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
-@@ -109,6 +114,19 @@
+@@ -109,6 +115,22 @@
                   & (stray_line | (window_expired & ~field_seen & ~field_wanted) | (field_seen & ~field_accept));
    assign flush_buffers = abort | discard;
  
 +  // READ OF A DATA LINE
 +  // The partitions pop a released line in line cycles 0 to 478. A buffer flush in that time would
-+  // cut the line in every partition, so it is held until the read has ended; a partition whose own
-+  // buffer failed has stopped its read already.
++  // cut the line in every partition, so it is held until the read has ended. A partition whose own
++  // buffer failed gets its flush at once: it has no line left to read, and a partition ignores its
++  // own error flag in the cycle of a release.
 +  assign read_busy = data_go | (data_line & (spacing_count < SPACING_BITS'(COLUMNS)));
 +  assign flush_now = (flush_buffers | flush_held) & ~read_busy;
++  assign own_failed = partition_errors[3:0] | partition_errors[7:4] | partition_errors[11:8]
++                    | partition_errors[15:12];
 +
 +  // An error found from the field start until the first flush line is released ends the field
 +  // after the line on the bus (ffc_formatter). The window runs past the last read because a lane
@@ -39,7 +43,7 @@
    // COUNTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -117,7 +135,7 @@
+@@ -117,7 +139,7 @@
        spacing_count <= SPACING_BITS'(MIN_LINE_CYCLES - 1);
        window_count <= '0;
      end else begin
@@ -48,7 +52,7 @@
          settle_count <= '0;
        else if (!settled)
          settle_count <= settle_count + 1'b1;
-@@ -139,6 +157,17 @@
+@@ -139,6 +161,17 @@
      end
    end
  
@@ -66,12 +70,12 @@
    // FAN-OUT REGISTERS
    // One register per partition, all at the same depth and each placed beside
    // its partition. keep stops synthesis from merging the four copies.
-@@ -152,7 +181,7 @@
+@@ -152,7 +185,7 @@
        end else begin
          line_release[k] <= data_go | flush_go;
          line_flush[k] <= flush_go;
 -        buffer_flush[k] <= flush_buffers;
-+        buffer_flush[k] <= flush_now;
++        buffer_flush[k] <= flush_now | own_failed[k];
        end
      end
    end

@@ -106,7 +106,13 @@
    "+test=reset_lane",
    "+test=reset_core",
    "+test=reset_fabric",
-   "+test=reset_all"
+   "+test=reset_all",
+   "+test=cut_skew",
+   "+test=cut_overrun",
+   "+test=cut_lane_reset",
+   "+test=cut_marker",
+   "+test=cut_overflow",
+   "+test=cut_underflow"
   ],
   "timescale": "1ns/1ps"
  },

@@ -230,7 +230,8 @@ def vertical_steps_beside_boundary():
 # CASES
 
 def cases():
-    """name: (rows, horizontal threshold, vertical threshold), thresholds in quarter levels."""
+    """name: (rows, horizontal threshold, vertical threshold[, rows sent after the field]),
+    thresholds in quarter levels."""
     table = {}
     table["workload"] = (mixed_field(11, 24, 100), 0x190, 0x190)
     table["skew64"] = (mixed_field(12, 64, 100), 0x190, 0x140)
@@ -256,7 +257,14 @@ def cases():
     table["clean_steps"] = (step_field(3), 0x004, 0x008)
     table["clean_fine"] = (mixed_field(21, 3, 2), 0x008, 0x004)
     table["errors_first"] = (mixed_field(19, 4, 100), 0x190, 0x190)
+    errors_rows = mixed_field(19, 4, 100)
+    table["errors_long"] = (errors_rows[:3], 0x190, 0x190, errors_rows[3:])
     table["checker_starts"] = (checker_starts(26, 4, 100), 0x190, 0x140)
+    table["cut_mixed"] = (mixed_field(31, 7, 100), 0x190, 0x190)
+    table["cut_checker"] = (checker_starts(32, 7, 100), 0x190, 0x140)
+    table["cut_far"] = (far_field(33, 7, 160), 0x020, 0x010)
+    long_rows = mixed_field(34, 8, 100)
+    table["cut_long"] = (long_rows[:7], 0x190, 0x190, long_rows[7:])
     return table
 
 
@@ -362,7 +370,7 @@ def boundary_sums(rows, received, emitted):
     return faults
 
 
-def write_case(name, rows, threshold_h, threshold_v, count):
+def write_case(name, rows, threshold_h, threshold_v, count, extra=()):
     faults = check_properties.check_field(rows, threshold_h, threshold_v, count)
     trace = []
     output = model.process_field(rows, threshold_h, threshold_v, count, trace)
@@ -372,8 +380,9 @@ def write_case(name, rows, threshold_h, threshold_v, count):
     if len(output) != len(rows):
         sys.exit(f"gen_cases: {name}: {len(output)} rows out of the model for {len(rows)} in")
 
+    # Extra rows go to the lanes only: the field that FIELD_LINES gives ends before them.
     lane_lines = [HEADER]
-    for row in rows:
+    for row in list(rows) + list(extra):
         for stripe in range(model.STRIPES):
             base = stripe * model.COLUMNS
             for word in range(WORDS):
@@ -397,7 +406,7 @@ def write_case(name, rows, threshold_h, threshold_v, count):
     (OUTPUT / f"{name}.cfg.hex").write_text(settings)
 
     moved = sum(1 for a, b in zip(trace[0][0], trace[-1][1]) for x, y in zip(a, b) if x != y)
-    print(f"{name}: {len(rows)} lines, thresholds 0x{threshold_h:03x} 0x{threshold_v:03x}, {moved} pixels moved")
+    print(f"{name}: {len(rows)} lines ({len(extra)} more on the lanes), thresholds 0x{threshold_h:03x} 0x{threshold_v:03x}, {moved} pixels moved")
 
 
 def main():
@@ -405,8 +414,8 @@ def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     for stale in OUTPUT.glob("*.hex"):
         stale.unlink()
-    for name, (rows, threshold_h, threshold_v) in cases().items():
-        write_case(name, rows, threshold_h, threshold_v, count)
+    for name, (rows, threshold_h, threshold_v, *extra) in cases().items():
+        write_case(name, rows, threshold_h, threshold_v, count, *extra)
         if name in STRIPE_CASES:
             write_stripes(name, rows, threshold_h, threshold_v, count, STRIPE_CASES[name])
     return 0

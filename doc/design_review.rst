@@ -213,6 +213,118 @@ pass.
        ``CORE_RESET``.
      - lane_errors, reset_lane, reset_core and reset_all
 
+Review of the release 1.1 change
+--------------------------------
+
+The change of error handling for release 1.1 (specification, Errors inside a field,
+and interface, Lines on the bus) was reviewed in the same way, from the two
+documents alone, by working errors, resets and mode changes through it cycle by
+cycle. A first version of the RTL patch existed at that point. Every fix below went
+into the plan and the patch before the layout ECO was built. In the failing cases,
+s is the deskew's spacing counter (0 in the release cycle), and the last line of a
+field of N lines is N-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Lane 2 is reset at s = 476 in the read of the field's last line. Its read
+       side is cleared at once, so the pop at s = 478 reads an empty buffer, but the
+       reset is found at s = 480 or 481, after the read window closed. The field is
+       not cut, and the flush lines send rows N-3 to N-1, which carry the damage.
+     - serious
+     - The cut window runs from the field's first release until its first flush
+       line is released (s = 504 at the earliest), not to the end of the read.
+     - not covered: no run places a lane reset in the read of a field's last line
+   * - R3-2
+     - The stripes disagree in column 0 of a line. ``MISMATCH`` is flagged a cycle
+       later, after the line's send decision, so the mismatched line and, in the
+       flush lines, the lines after it are sent.
+     - serious
+     - ``MISMATCH`` cuts the field at any time, flush lines included. The line in
+       which the stripes disagree is completed, as the interface now states. A
+       version that also dropped a line whose stripes disagree in column 0 put new
+       loads on the partitions' long ``out_row`` nets. Its trial ECO left 19 antenna
+       violations, and the route after their repair did not converge in 15
+       minutes, so it was not kept.
+     - not run: no port can make the stripes disagree, so this rests on the RTL
+       reading and on the equivalence of the layout with the patched RTL
+   * - R3-3
+     - The interface put the decision "before column 0" and also said an error found
+       in column 0 completes the line, and the plan decides on the formatter's input.
+       An overflow found one cycle before ``col_line`` is on the pins drops the line,
+       which the text did not say.
+     - moderate
+     - The interface defines the decision cycle as the one in which ``col_line`` is
+       high on the bus: found before it, the line is dropped.
+     - cut_lane_reset, cut_marker, cut_overflow and cut_underflow, each aimed just before column 0 of a line, in its middle and at its last column; the exact boundary cycle is not probed
+   * - R3-4
+     - A lane reset in mid-line is no flush, so the held flush would leave that
+       partition reading an empty buffer after the reset ends, with a false
+       ``UNDERFLOW``.
+     - none
+     - The partition already ends its read on its own ``err_lane_reset``, as on any
+       error of its own buffer. The specification now names the lane reset with them.
+     - cut_lane_reset (``ERROR`` must read ``LANE_RESET`` alone)
+   * - R3-5
+     - After an error found early in a line the lanes keep writing, and the next
+       line becomes ready in all four buffers just as the held flush goes out. A data
+       release then would read emptied buffers.
+     - none
+     - No data line is released after an error until a new field is taken on a field
+       start seen on all four lanes, as in release 1.0. The specification says so.
+     - cut_marker, cut_overflow and cut_underflow, each followed by a clean field and an ``ERROR`` check
+   * - R3-6
+     - A core reset cuts the line on the bus, against "every line is whole after an
+       error or reset".
+     - minor
+     - The interface names the core reset as the exception.
+     - reset_core and reset_all
+   * - R3-7
+     - An extra line of a field longer than ``FIELD_LINES`` is seen near the end of
+       the last read, so whether the field is cut depends on lane timing.
+     - minor
+     - The window is defined by the release of the first flush line, so the outcome
+       follows from the stated timing. A cut drops three whole rows, which the
+       interface allows.
+     - cut_overrun, with the extra line seen during the flush lines (all seven lines sent); the case inside the window is not placed
+   * - R3-8
+     - At the minimum gap the next field's start is seen during the last flush line.
+     - none
+     - Field timing holds the flush open until a line could be released on time, and
+       a start seen after that is taken, as in release 1.0.
+     - every run with fields back to back at S + 1 blank lines
+   * - R3-9
+     - A marker error stops the partition at once although the words before the
+       fault may still be in its buffer, so "the remaining loss is inherent" was not
+       true for it.
+     - minor
+     - The specification says why one rule is kept for every error of the own buffer.
+     - cut_marker
+   * - R3-10
+     - An error found while the core side of the handshakes is still in reset after
+       a fabric reset cuts or flushes the field but never reaches ``ERROR``.
+     - minor
+     - none: release 1.0 behaves the same, and the interface's reset table states
+       the handshakes' release.
+     - not run
+   * - R3-11
+     - Found by the testbench (cut_skew). Lane 1 starts a line 16.6 words late, and
+       lane 2's overflow reaches its partition in the cycle of a release. The
+       partition ignores its own error flag in a release cycle, and the deskew held
+       its flush to the end of the read, so it read on from an emptied buffer and
+       set ``UNDERFLOW[2]`` as well.
+     - moderate
+     - A partition whose own buffer or lane failed gets its flush at once, as in
+       release 1.0. Only the other partitions wait for the end of the read.
+     - cut_skew at 12, 16 and 24 words, seeds 1 and 2
+
 Open points
 -----------
 

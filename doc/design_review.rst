@@ -219,8 +219,9 @@ Review of the release 1.1 change
 The change of error handling for release 1.1 (specification, Errors inside a field,
 and interface, Lines on the bus) was reviewed in the same way, from the two
 documents alone, by working errors, resets and mode changes through it cycle by
-cycle. A first version of the RTL patch existed at that point. Every fix below went
-into the plan and the patch before the layout ECO was built. In the failing cases,
+cycle. A first version of the RTL patch existed at that point, and trial ECO
+layouts were built from it. Every fix below is in the plan and in the patch from
+which the release 1.1 layout is built. In the failing cases,
 s is the deskew's spacing counter (0 in the release cycle), and the last line of a
 field of N lines is N-1.
 

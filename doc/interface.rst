@@ -375,8 +375,9 @@ Resets
 
 On the column-driver bus, ``core_rst_n`` clears ``col_valid``, ``col_line``,
 ``col_field`` and ``col_data`` as soon as it falls, so a line on the bus can be cut
-short. They stay low until the first line of the first field that the core takes
-after the reset. A lane reset acts on the bus as an error does (Lines on the bus),
+short. ``col_valid``, ``col_line`` and ``col_field`` stay low until the first line of
+the first field that the core takes after the reset. ``col_data`` is held at 0 only
+while ``core_rst_n`` is low, and is not held while ``col_valid`` is low afterwards. A lane reset acts on the bus as an error does (Lines on the bus),
 and a fabric reset has no effect on it.
 
 Each domain leaves reset on a fixed edge of its own clock. The edges are counted from

@@ -112,7 +112,12 @@
    "+test=cut_lane_reset",
    "+test=cut_marker",
    "+test=cut_overflow",
-   "+test=cut_underflow"
+   "+test=cut_underflow",
+   "+test=reset_minimum",
+   "+test=reset_cycles_settings",
+   "+test=reset_cycles_report",
+   "+test=reset_cycles_field_end",
+   "+test=reset_cycles_lane"
   ],
   "timescale": "1ns/1ps"
  },

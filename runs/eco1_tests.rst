@@ -141,35 +141,51 @@ at both seeds. A run takes 0.4 to 4.5 s of wall time, and the six new runs take 
 
    * - run
      - release 1.0
-     - patched RTL
+     - first patch
+     - release 1.1 patch
    * - ``workload``, ``skew``, ``skew_mirrored``, ``latency``, ``boundary``, ``ahb``,
        ``reset_core``, ``reset_fabric``, ``reset_all``
+     - pass
      - pass
      - pass
    * - ``lane_errors``
      - fail, 15 errors
      - pass
+     - pass
    * - ``reset_lane``
      - fail, 18 errors
+     - pass
      - pass
    * - ``cut_skew``
      - fail, 15 errors
      - fail, 1 error
+     - pass
    * - ``cut_overrun``
      - fail, 7 errors
+     - pass
      - pass
    * - ``cut_lane_reset``
      - fail, 36 errors
      - pass
+     - pass
    * - ``cut_marker``
      - fail, 33 errors
+     - pass
      - pass
    * - ``cut_overflow``
      - fail, 33 errors
      - pass
+     - pass
    * - ``cut_underflow``
      - fail, 39 errors
      - pass
+     - pass
+
+The first patch held every partition's flush to the end of the read. The release 1.1
+patch (``eco/rtl.patch``) flushes a partition whose own buffer or lane failed at once,
+after the miss below. Its column comes from the same runs at seeds 1 and 2 with the
+bench of ``eco/bench.patch``, which also holds the reset runs of
+``runs/eco1_resets.rst``.
 
 Release 1.0 sends the rows still in the pixel path after an error, 5 or 6 lines of 7
 where the patched RTL sends 2 or 3, and the extra rows differ from the model in every
@@ -194,10 +210,10 @@ stripe matched the model there as well. Release 1.0 does use it, for example
 ``field cut_checker last line 5 stripe 3: 234 columns differ from column 246 on, after
 a fault of lane 3``, but its earlier lines fail.
 
-Miss on the patched RTL
+Miss on the first patch
 -----------------------
 
-Episode 1 of ``cut_skew`` fails on ``ERROR``. Lane 1 starts input lines 5 and 6 of
+Episode 1 of ``cut_skew`` failed on ``ERROR``. Lane 1 starts input lines 5 and 6 of
 ``cut_checker`` 16.64 words after lane 2. The bus carries lines 0 and 1, both equal to
 the model, and then rests, which is correct. ``ERROR`` then reads::
 
@@ -225,8 +241,10 @@ lane and overflows, so the window points at an overflow that reaches the deskew 
 the release of input line 5, where the patched deskew holds the flush for the read. The specification states that a partition whose
 own buffer failed stops reading, and that further reads would report an underflow that
 did not happen. For skew beyond the margin it names only ``OVERFLOW``. The run
-therefore keeps its check. Either the RTL must not report this underflow, or the
-interface must allow ``UNDERFLOW`` on a lane that overflowed at a line release.
+kept its check. The cause was in the patch: a partition ignores its own error flag
+in the cycle of a release, and the first patch also held that partition's flush, so
+it read on from its emptied buffer. The release 1.1 patch flushes such a partition at
+once, as release 1.0 did, and the episode passes at both seeds (design review R3-11).
 
 Monitor seen to fail
 --------------------
@@ -271,4 +289,4 @@ Not checked
 - The lane clock rates that force the overflows and underflows lie far outside the
   lane tolerance. They serve only to place the fault.
 - The new runs are not in ``designs/mahogany_ffc.json``, which keeps release 1.0's
-  list, so sign-off does not run them. They run with ``+test=NAME``.
+  list. Sign-off runs them on the ECO through ``designs/mahogany_ffc_eco1.json``.

@@ -160,6 +160,58 @@ one edge early, so the clear in the first cycle removes ``CORE_RESET``. The four
 other even steps release the core within 2 ns of an ``ahb_hclk`` edge, where the
 run writes ``THRESHOLD`` in place of the clear.
 
+After the records above
+-----------------------
+
+The interface now states that ``col_data`` is held at 0 only while ``core_rst_n`` is
+low, since its own text said in one place that ``col_data`` is not held outside a
+line. The at-rest check was brought to that rule: ``col_valid``, ``col_line`` and
+``col_field`` stay at rest to the next field, and ``col_data`` only during the
+reset. The five runs were then merged with the cut-field runs into
+``eco/bench.patch`` and run on the release 1.1 patch at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.1 patch
+     - first error
+   * - ``test=reset_minimum``
+     - fail, 2 errors
+     - ``ERROR after a core reset that ends 100 ns before a field: read 0x40006,
+       expected 0x40000``, and the same at 200 ns (``0x40007``)
+   * - ``test=reset_cycles_settings``
+     - pass
+     -
+   * - ``test=reset_cycles_report``
+     - fail, 9 errors
+     - ``ERROR after a core reset 6 core cycles after a lane 2 reset: read 0x40000,
+       expected 0x44000``, and the same from 7 to 14 cycles
+   * - ``test=reset_cycles_field_end``
+     - pass
+     -
+   * - ``test=reset_cycles_lane``
+     - pass
+     -
+
+Both misses are faults of release 1.0 that release 1.1 keeps, and both stand in
+``signoff/pending``:
+
+- ``LANE_RESET`` is found in the core and carried to ``ERROR`` by the report
+  handshake. A core reset clears the core side of that handshake with the event in
+  it, so a lane reset found less than one report transfer before a core reset is
+  lost, and only ``CORE_RESET`` shows.
+- After a core reset the core takes no field until the copy of the settings has
+  arrived (at most 40 core cycles plus 8 fabric cycles). A field start seen on some
+  lanes before the copy is dropped, and on the others after it is held, so those
+  lanes overflow. Whether the interface should allow this for a field that starts
+  inside that window, or the deskew should drop a start that lanes have already
+  dropped, is not decided yet.
+
+A copy of the deskew whose settle counter leaves reset already settled was tried
+for the second miss, since the settle delays the drop. It still set ``OVERFLOW``
+(``0x4000b`` at 200 ns), so the settle is not the cause. It was not kept.
+
 Not checked
 -----------
 
@@ -176,4 +228,5 @@ Not checked
   reset is only asserted on an ``ahb_hclk`` edge.
 - A fabric reset before the core has taken the field in progress. The runs hold
   it at least 0.3 line periods into the field.
-- The runs are not in ``designs/mahogany_ffc.json``.
+- The runs are not in ``designs/mahogany_ffc.json``. Sign-off runs them on the ECO
+  through ``designs/mahogany_ffc_eco1.json``.

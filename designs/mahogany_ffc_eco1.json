@@ -97,22 +97,12 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=skew",
-   "+test=skew_mirrored",
+   "+test=skew,skew_mirrored",
    "+test=latency",
    "+test=boundary",
    "+test=ahb",
-   "+test=lane_errors",
-   "+test=reset_lane",
-   "+test=reset_core",
-   "+test=reset_fabric",
-   "+test=reset_all",
-   "+test=cut_skew",
-   "+test=cut_overrun",
-   "+test=cut_lane_reset",
-   "+test=cut_marker",
-   "+test=cut_overflow",
-   "+test=cut_underflow",
+   "+test=lane_errors,reset_lane,reset_core,reset_fabric,reset_all",
+   "+test=cut_skew,cut_overrun,cut_lane_reset,cut_marker,cut_overflow,cut_underflow",
    "+test=reset_minimum",
    "+test=reset_cycles_settings",
    "+test=reset_cycles_report",

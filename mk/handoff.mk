@@ -17,18 +17,21 @@ CELL_CORNER_fast := fast_1p32V_m40C
 
 # SIGNED-OFF INPUTS
 # SIGNED_OFF can name a copy of the build, so that the views are made without the flow's own rules.
+# TOP_BUILD names the top's build folder: mahogany_ffc_eco1 gives the views of release 1.1.
 SIGNED_OFF ?= build
-TOP_ODB := $(SIGNED_OFF)/mahogany_ffc/final.odb
-TOP_GDS := $(SIGNED_OFF)/mahogany_ffc/final.gds
-TOP_NETLIST := $(SIGNED_OFF)/mahogany_ffc/final.v
+TOP_BUILD ?= mahogany_ffc
+TOP_ODB := $(SIGNED_OFF)/$(TOP_BUILD)/final.odb
+TOP_GDS := $(SIGNED_OFF)/$(TOP_BUILD)/final.gds
+TOP_NETLIST := $(SIGNED_OFF)/$(TOP_BUILD)/final.v
 PARTITION_DIR := $(SIGNED_OFF)/ffc_stripe
 PARTITION_GDS := $(PARTITION_DIR)/final.gds
 PARTITION_NETLIST := $(PARTITION_DIR)/final.v
 PARTITION_LIB = $(PARTITION_DIR)/ffc_stripe_$(1).lib
 # The last extraction is of the database that final.odb copies, scaled by corner as sign-off scales it.
-LEVEL_SPEF_slow = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1))_slow.spef
-LEVEL_SPEF_fast = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1))_fast.spef
-LEVEL_SPEF_typ = $(SIGNED_OFF)/$(1)/$(ROUTED_$(1)).spef
+level_build = $(SIGNED_OFF)/$(if $(filter mahogany_ffc,$(1)),$(TOP_BUILD),$(1))
+LEVEL_SPEF_slow = $(call level_build,$(1))/$(ROUTED_$(1))_slow.spef
+LEVEL_SPEF_fast = $(call level_build,$(1))/$(ROUTED_$(1))_fast.spef
+LEVEL_SPEF_typ = $(call level_build,$(1))/$(ROUTED_$(1)).spef
 
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mahogany_ffc.$(mode).$(corner).sdc))
 HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mahogany_ffc_$(corner).lib)

@@ -20,7 +20,43 @@ passed at the partition, 32 at the top), and all seven of our own reports passed
 table below comes from that run unless its row names another.
 
 RTL freeze is declared at commit `60138bd`, the last commit that changed `rtl/`.
-Nothing since has called for an RTL change.
+Release 1.0 is built from `rtl/` as it stands. Release 1.1 changes the top's RTL
+only as a patch in `eco/`, carried into release 1.0's routed top as a functional
+ECO (below), and is not declared yet.
+
+## Release 1.1 (in progress)
+
+Release 1.1 keeps every line on the column-driver bus whole after every error and
+lane reset (`doc/interface.rst`, Lines on the bus). Release 1.0 sent the rows still
+in the pixel path after an error inside a field, among them the row that the error
+cut short, and ended the read of the current line in every partition. The column
+drivers load a whole line before they show it, so such a line is a broken row on
+the panel.
+
+- The change is `eco/rtl.patch`, in the deskew and the formatter of the top, so the
+  partitions' databases and sign-off stay those of release 1.0. The deskew holds a
+  buffer flush until the partitions have read the released line, except for a
+  partition whose own buffer or lane failed, and the formatter sends no line that
+  starts after an error found from a field's first release until its first flush
+  line (`doc/specification.rst`, Errors inside a field). Its plan was reviewed
+  before the layout ECO (`doc/design_review.rst`, R3-1 to R3-11).
+- `eco/bench.patch` adds a bus monitor that is on in every run and eleven tests
+  (`runs/eco1_tests.rst`, `runs/eco1_resets.rst`). The six cut-field tests and the
+  two error runs of release 1.0 fail on release 1.0's RTL and pass on the patch.
+- `make eco-final` copies the changed registers' cones from the synthesis of the
+  patched RTL into release 1.0's `build/mahogany_ffc/11_round.odb`, places the new
+  cells with the old ones held, routes only the changed nets, repairs on the
+  extraction and writes the views into `build/mahogany_ffc_eco1` (`runs/eco1.rst`).
+- `signoff/mahogany_ffc_eco1.toml` judges it, with release 1.0's routed top as its
+  frozen start, and `make signoff` runs it and our own reports on the ECO's build
+  after release 1.0's. `make handoff TOP_BUILD=mahogany_ffc_eco1 HANDOFF=DIR` writes
+  its views.
+- Two reset tests find faults that release 1.0 has as well and that the patch keeps.
+  They stand in `signoff/pending`, so the ECO's sign-off reads OPEN until they are
+  mended (see Open items).
+
+Release 1.0 still builds from the same checkout: every rule of release 1.0 reads
+`rtl/`, `tb/` and `flow/` as they are, and the ECO's rules only read its build.
 
 ## Release 1.0
 
@@ -69,9 +105,25 @@ documents and records of the commit that declares it.
 
 ## Open items
 
-- The top's four surviving mutants (runs/mutants.rst) have no test of their own.
-  None of them changes the top's ports in a run without a lane overflow, and the
-  top meets its bars without them.
+- Release 1.1 is not signed off. Its sign-off configuration and the ECO's build
+  were run on a working build (runs/eco1.rst), but one `make signoff` from a clean
+  checkout over both releases has not passed yet.
+- A core reset 6 to 14 core cycles after a lane reset loses `ERROR.LANE_RESET`,
+  because the event is still in the core side of the report handshake, which the
+  core reset clears (`test=reset_cycles_report`, 9 errors). Release 1.0 does the
+  same.
+- A field that starts 100 or 200 ns after a core reset ends sets `OVERFLOW` on two
+  or three lanes. Its start is dropped on the lanes seen before the settings copy
+  arrives and held on the others (`test=reset_minimum`, 2 errors). Release 1.0 does
+  the same.
+- No run places a lane reset in the read of a field's last line (review R3-1) or an
+  overrun inside the cut window (R3-7), and the exact column-0 cycle of the cut is
+  not probed from the ports.
+- A line in which the stripes disagree is completed before `MISMATCH` cuts the
+  field. No port can make the stripes disagree, so this rests on the RTL.
+- The top's six surviving mutants of release 1.0 (0, 10, 13, 32, 96 and 97) have
+  no test of their own. `runs/mutants.rst` gives for each why no functional port
+  shows it.
 - The partition synthesizes to 35,065 cells against the plan's 17,000, because every
   clamp term of a correction step is computed in parallel to keep each loop to one
   cycle. The specification's ceiling is now 70,000.
@@ -82,15 +134,6 @@ documents and records of the commit that declares it.
   extraction, so it times new and changed nets without wires (`runs/top_round.rst`).
   The top takes an ECO round on its extraction for that reason. The partition
   passes sign-off without one and was left as it is.
-- The exact core cycle in which each domain leaves reset and the flush cycles after
-  a skew window expires are not stated in the specification. The partition's
-  outputs in and just after reset are (`doc/specification.rst`, Resets).
-- At 12 or more words of skew, outside the specification, the rows already in the
-  pixel path after an overflow leave unlike the model, and a line cut short by the
-  flush may still be sent. This has not been analysed.
-- The top SDC's 4 ns bound on `u_stripeN/lane_rst_n` names a pin of the partition.
-  Sign-off applies it at the top, but the flat reports warn that it is not a valid
-  endpoint there and do not apply it.
 
 ## Layout of the repository
 
@@ -121,15 +164,23 @@ level is signed off.
 
     make ci
 
-It runs the testbench through `signoff` at both levels with the mutant, coverage and
-fault checks at the top, the flow of the partition through global and detailed
-placement with its stage checks and their fault tests, the partition's abstract views,
-`signoff run --early` at both levels, the floorplan check with its rejection of bad
-inputs, the model's property check with its fault, the four-state and scan shift
-simulations, the buffer occupancy check with its fault, and the bad inputs of the
-hierarchy reports. Known misses are listed in
-`signoff/pending` and, for the floorplan check, `scripts/floorplan_misses.txt`.
-`.ci/run` installs what CI needs and calls it.
+It runs two lanes side by side. The first runs the testbench through `signoff` at
+both levels with the mutant, coverage and fault checks at the top, the lock, design
+and bench checks of release 1.1's configuration on the patched copy (`make
+eco-src`), the model's property check with its fault, and the four-state simulation
+with its fault. The second runs the flow of the partition through global and
+detailed placement with its stage checks and their fault tests, the partition's
+abstract views, `signoff run --early` at both levels, the floorplan check with its
+rejection of bad inputs, the scan shift simulation, the buffer occupancy check with
+its fault, and the bad inputs of the hierarchy reports. Each step's log is printed
+when it ends, with its time. Known misses are listed in `signoff/pending` and, for
+the floorplan check, `scripts/floorplan_misses.txt`. `.ci/run` installs what CI
+needs and calls it.
+
+CI leaves to `make signoff` the flow of the top and of the ECO, the partition's and
+the top's routing, every check of sign-off on layouts (timing, DRC, LVS, power and
+the rest), gate-level simulation, the mutants and coverage of release 1.1, and our
+own reports on routed builds.
 
 ## Building
 
@@ -137,8 +188,11 @@ hierarchy reports. Known misses are listed in
 stage to `build/LEVEL/final.gds`, saving a database after each stage under `build/`.
 `make signoff` rebuilds every level from the committed files, runs `signoff run` on
 the partition and then the top, and then our own reports (`flat-timing`,
-`clock-tree-report`, `gray-table`, `utilization`, `fourstate`, `scan-shift-LEVEL`);
-it takes hours and runs outside CI.
+`clock-tree-report`, `flat-timing-lane-fault`, `gray-table`, `utilization`,
+`fourstate`, `scan-shift-LEVEL`). It then builds release 1.1's ECO on release 1.0's
+top (`make eco-final`), runs `signoff run` on `signoff/mahogany_ffc_eco1.toml` and
+the same reports on the ECO's build (`eco1-*` steps). It takes hours and runs
+outside CI.
 `make handoff` writes the views of the top for the chip (GDS, LEF, Liberty, netlist,
 SPEF and SDC) into `build/handoff` from the signed-off build and checks their pins.
 They are described in `doc/integration.rst`.

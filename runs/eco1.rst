@@ -160,6 +160,58 @@ Traps
   top's rows, and detailed placement then moved one inverter 267 um. The
   partition's pin counts now.
 
+Three patches
+-------------
+
+The figures above and the timing and checks below are of the first patch, which
+held every partition's flush to the end of the read. Two more ECOs were built on
+the same release 1.0 database with the same stages, after the plan's review and the
+testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - cells added
+     - cells removed
+     - nets changed by the patch
+     - result
+   * - first (this record, run eco1-trial)
+     - 62
+     - 15
+     - 143
+     - clean route, trial sign-off as below
+   * - column-0 drop of a line whose stripes disagree (review R3-2, run eco1-wide)
+     - 149
+     - 18
+     - 300
+     - 19 antenna violations on the partitions' ``out_row`` nets after the first
+       detailed route, and the route after their repair had not converged after
+       15 minutes; stopped, and the change was not kept
+   * - release 1.1 (``eco/rtl.patch``, run eco1)
+     - 116
+     - 25
+     - 228
+     - clean route, sign-off below
+
+The release 1.1 patch also flushes a partition whose own buffer or lane failed at
+once (review R3-11), which ABC resynthesizes into larger cones of
+``buffer_flush[0..3]`` and ``settle_count``, so 116 cells are added. Its route stage
+routed 203 nets, and the repair sized 9 cells and routed 26 nets again, with no
+buffer added::
+
+   core_clk    worst setup   -1.090 ns  worst hold    0.051 ns     (route stage)
+   [INFO RSZ-0051] Resized 8 instances: 8 up, 0 up match, 0 down, 0 VT
+   repair: 0 cells added, 9 resized, 26 nets routed again
+   core_clk    worst setup    0.310 ns  worst hold    0.052 ns     (repair stage)
+
+The four new flops are stitched into chain 12 ahead of ``settle_count[0]`` and two
+bits of ``col_data``. Two cells of release 1.0 that the new logic loads,
+``u_deskew._206_`` (nor2_1 to nor2_2) and ``ready_seen[0]_reg`` (sdfrbpq_1 to
+sdfrbpq_2), were sized up by the repair and legalized 0.96 um and one row from
+their old places. The ECO's configuration lists them under ``frozen.except`` with the
+25 swept gates and the four new flops.
+
 Timing
 ------
 

@@ -138,7 +138,7 @@ fails = "bench:run/test=ahb"
 [[fault]]
 name = "late_lane_dropped"
 build = "sed -i 's/ & ~field_wanted)/)/' build/eco1/src/rtl/ffc_deskew.sv"
-fails = "bench:run/test=lane_errors"
+fails = "bench:run/test=lane_errors,reset_lane,reset_core,reset_fabric,reset_all"
 
 [[crossing]]
 scheme = "other"

@@ -472,6 +472,39 @@ are after synthesis, and area is the placed standard-cell area.
      - 73,721 (sign-off)
      - 2,289 at synthesis
      - ``release.rst``
+   * - eco1-trial
+     - top, release 1.1's first patch on top-release's ``11_round.odb``
+     - ECO patch, route, repair, GDS, trial sign-off
+     - +0.212 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 62 cells added
+     - 2,320 at synthesis
+     - ``eco1.rst``
+   * - eco1-wide
+     - top, patch that also drops a line whose stripes disagree in column 0
+     - ECO patch, route (stopped)
+     - none
+     - none
+     - none
+     - 0
+     - 19 antenna violations, second route not converged in 15 minutes
+     - 149 cells added
+     - none
+     - ``eco1.rst``
+   * - eco1
+     - top, release 1.1's patch on top-release's ``11_round.odb``
+     - ECO patch, route, repair, GDS, sign-off (FAIL: gatesim, faults; open: bench, coverage, mutants)
+     - +0.242 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 74,819 (sign-off), 116 cells added, 25 removed
+     - 2,328 at synthesis
+     - ``eco1.rst``
 
 
 The outline of each level is derived in ``outline.rst``, and the stage checks

@@ -481,7 +481,7 @@ are after synthesis, and area is the placed standard-cell area.
      - 0
      - 0 router violations, sign-off DRC clean
      - 62 cells added
-     - 2,320 at synthesis
+     - 2,326 at synthesis
      - ``eco1.rst``
    * - eco1-wide
      - top, patch that also drops a line whose stripes disagree in column 0

@@ -278,6 +278,35 @@ Sign-off of the release 1.1 patch
      - clean
      - clean
 
+Our own reports on the ECO's build
+----------------------------------
+
+``make eco1-flat-timing eco1-clock-tree-report eco1-gray-table eco1-utilization
+eco1-fourstate eco1-scan-shift-mahogany_ffc`` ran on the netlists and extraction of
+that sign-off run and all six passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - release 1.0 (top-release)
+     - release 1.1 (eco1)
+   * - flat timing, setup and hold (ns)
+     - +0.056 / +0.031
+     - +0.056 / +0.031
+   * - lane reset bound in flat timing (ns of slack, slow)
+     - +2.905 (on release 1.0's netlists, at this commit)
+     - +2.914
+   * - core clock insertion and skew at slow (ns)
+     - 3.565, 0.607
+     - 3.590, 0.614
+   * - Gray buses
+     - 8 pass
+     - 8 pass, worst spread 0.089 ns at slow
+   * - four-state, scan shift through every chain
+     - pass
+     - pass
+
 Timing
 ------
 

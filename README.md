@@ -55,6 +55,28 @@ the panel.
   They stand in `signoff/pending`, so the ECO's sign-off reads OPEN until they are
   mended (see Open items).
 
+Figures of the ECO's build (run eco1 on the working build, `runs/eco1.rst`; not yet
+from a clean `make signoff`):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| cells at synthesis (top) | 2,289 | 2,328 |
+| ECO | | 116 cells added, 25 removed, 3 resized, 315 nets rerouted, no cell of release 1.0 moved but the 2 resized |
+| setup, sign-off slow | +0.208 ns | +0.242 ns |
+| hold, sign-off fast | +0.055 ns | +0.055 ns |
+| flat timing across both levels | +0.056 / +0.031 ns | +0.056 / +0.031 ns |
+| core insertion and skew (slow) | 3.565 ns, 0.607 ns | 3.590 ns, 0.614 ns |
+| power with the partitions | 280.70 mW | 280.73 mW |
+| standard-cell area at the top | 73,721 um2 | 74,819 um2 |
+| DRC, LVS, antennas, IR drop | clean, 0.132% | clean, 0.131% |
+| hand-off pin check | 11 views, 264 ports, 0 differences | 11 views, 264 ports, 0 differences |
+| new tests | 8 of 8 cut-field and error runs fail | all pass; 2 of 5 reset runs fail as on 1.0 |
+
+A `make signoff` from a clean checkout of commit `8653ac4` passed release 1.0 again
+at both levels (SIGNOFF PASS, 30 and 32 checks) with the new flat-timing lane bound
+and its fault step. That checkout still had the ECO bench in 22 runs, over sign-off's
+twelve, so its ECO step was not the one recorded here.
+
 Release 1.0 still builds from the same checkout: every rule of release 1.0 reads
 `rtl/`, `tb/` and `flow/` as they are, and the ECO's rules only read its build.
 

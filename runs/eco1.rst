@@ -226,8 +226,11 @@ Sign-off of the release 1.1 patch
   runs. All other 18 items of the bench pass, the six cut-field tests among them.
 - gatesim failed every run at 0.000 ns: the bench's new bus monitor judged the bus
   during the core reset at time 0, before the reset had acted on the netlists'
-  all-ones start. The monitor now judges from the first instant after time 0, and
-  gatesim and faults were run again alone (below).
+  all-ones start. The monitor now judges from the first instant after time 0.
+  ``--only gatesim,faults`` in its own output folder then gave gatesim 20 of 24
+  items passed, open on the two pending reset runs on the synthesized and the final
+  netlist: every other run, the cut-field tests among them, passes on both
+  netlists from three random starts and from all ones.
 - faults failed because ``late_lane_dropped`` named the run ``test=lane_errors``,
   which the ECO's bench now runs grouped with release 1.0's reset runs. The fault did
   turn that grouped run from pass to fail. The configuration now names it.

@@ -72,10 +72,12 @@ from a clean `make signoff`):
 | hand-off pin check | 11 views, 264 ports, 0 differences | 11 views, 264 ports, 0 differences |
 | new tests | 8 of 8 cut-field and error runs fail | all pass; 2 of 5 reset runs fail as on 1.0 |
 
-A `make signoff` from a clean checkout of commit `8653ac4` passed release 1.0 again
-at both levels (SIGNOFF PASS, 30 and 32 checks) with the new flat-timing lane bound
-and its fault step. That checkout still had the ECO bench in 22 runs, over sign-off's
-twelve, so its ECO step was not the one recorded here.
+A `make signoff` from a clean checkout of commit `8653ac4`, with an empty build
+folder and 8 threads, passed release 1.0 again: SIGNOFF PASS at both levels (30 and
+32 checks), and all eight of our own steps for release 1.0, the new flat-timing
+lane bound and its fault step among them, in 1 h 55 min. That checkout still listed
+the ECO bench in 22 runs, over sign-off's twelve, so its ECO steps are not the ones
+recorded here.
 
 Release 1.0 still builds from the same checkout: every rule of release 1.0 reads
 `rtl/`, `tb/` and `flow/` as they are, and the ECO's rules only read its build.

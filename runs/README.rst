@@ -513,4 +513,4 @@ pictured in ``stripe_s2.png`` and the top in ``top.png``, and the routed levels 
 stripe-margin and top-margin in ``stripe_margin.png`` and ``top_margin.png``, and of
 stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``, and of
 stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``, and
-of top-round in ``top_round.png``.
+of top-round in ``top_round.png``, and the ECO eco1 in ``eco1.png``.

@@ -230,7 +230,9 @@ Sign-off of the release 1.1 patch
   ``--only gatesim,faults`` in its own output folder then gave gatesim 20 of 24
   items passed, open on the two pending reset runs on the synthesized and the final
   netlist: every other run, the cut-field tests among them, passes on both
-  netlists from three random starts and from all ones.
+  netlists from three random starts and from all ones. faults passed 2 of 2 in the
+  same run. With the two fixes every check has passed or is open on the pending
+  runs, but no single full run of the final configuration has been made.
 - faults failed because ``late_lane_dropped`` named the run ``test=lane_errors``,
   which the ECO's bench now runs grouped with release 1.0's reset runs. The fault did
   turn that grouped run from pass to fail. The configuration now names it.

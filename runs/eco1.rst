@@ -194,6 +194,10 @@ testbench:
      - 228
      - clean route, sign-off below
 
+The clean ``make signoff`` at commit 8653ac4 rebuilt this ECO from an empty build
+folder with the same counts (116 cells added, 25 removed, 228 nets changed, 9 cells
+resized and 26 nets routed again by the repair).
+
 The release 1.1 patch also flushes a partition whose own buffer or lane failed at
 once (review R3-11), which ABC resynthesizes into larger cones of
 ``buffer_flush[0..3]`` and ``settle_count``, so 116 cells are added. Its route stage

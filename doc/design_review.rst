@@ -325,6 +325,24 @@ field of N lines is N-1.
      - A partition whose own buffer or lane failed gets its flush at once, as in
        release 1.0. Only the other partitions wait for the end of the read.
      - cut_skew at 12, 16 and 24 words, seeds 1 and 2
+   * - R3-12
+     - Found by the testbench (reset_cycles_report). A core reset 6 to 14 core cycles
+       after a lane reset clears the lane's event in the core side of the report
+       handshake, and ``ERROR`` shows ``CORE_RESET`` alone. Release 1.0 does the same.
+     - minor
+     - none in the logic: the core reset clears every handshake's core side, as the
+       reset table states. The interface now says that an event inside the report lag
+       before a core reset may be lost, and that ``CORE_RESET`` stands for it.
+     - reset_cycles_report, which counts the steps that lost the event
+   * - R3-13
+     - Found by the testbench (reset_minimum). A field that starts 100 or 200 ns after
+       a core reset reaches some lanes while others still finish the flush that
+       follows the reset. The settings copy arrives inside the skew window, so the
+       deskew holds the start, and the early lanes overflow. Release 1.0 does the same.
+     - moderate
+     - A start that the deskew first sees within 64 core cycles of the core leaving
+       reset is dropped at the end of the skew window unless every lane has presented it.
+     - reset_minimum, fields 100 to 500 ns after a core reset
 
 Open points
 -----------

@@ -220,7 +220,8 @@ bytes. Unused addresses read as zero and ignore writes. Bits not listed read as 
 - ``UNDERFLOW``: the core read a lane buffer while it was empty.
 - ``MARKER``: the lane broke the lane protocol.
 - ``LANE_RESET``: the lane's reset was asserted while the core was out of reset. A lane
-  reset that lies inside a core reset shows only as ``CORE_RESET``.
+  reset that lies inside a core reset shows only as ``CORE_RESET``, and so may one that
+  a core reset follows within the report lag (Status and errors).
 - ``MISMATCH``: the four stripes leaving the core disagreed in their row numbers or markers.
 - ``OVERRUN``: a field started before the previous field's flush lines ended, or a field
   had more lines than ``FIELD_LINES``.
@@ -244,7 +245,13 @@ Status and errors
 Error events in the core and lane domains reach ``ERROR`` through a handshake of
 the same kind. An event and a write that clears the same bit may meet in one fabric
 cycle: the event wins, and the bit stays set. ``STATUS`` and ``FIELD_COUNT`` are
-copies that lag the core by at most 40 core cycles plus 8 fabric cycles.
+copies that lag the core by at most 40 core cycles plus 8 fabric cycles, and an event
+reaches ``ERROR`` within the same lag.
+
+A core reset clears the core side of the handshake, so an event that has not reached
+``ERROR`` when ``core_rst_n`` falls is lost, and ``CORE_RESET`` stands for it. Whether
+an event inside the lag before a core reset is reported is free. An event that comes
+earlier is always reported.
 
 Error recovery
 --------------
@@ -256,7 +263,11 @@ resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` 
 
 A field start seen on only some lanes is held while the core can take a field,
 until the late lanes present it or the early lanes overflow. When the core cannot
-take a field, the start is dropped without an error. The deskew then flushes all
+take a field, the start is dropped without an error. The same holds for a start
+that the deskew first sees within 64 core cycles of the core leaving reset, even
+when the core can take a field by the end of the window. A lane can still be
+completing the buffer flush that follows the reset then, so it may miss a start
+that the other lanes take, and holding the start would overflow their buffers. The deskew then flushes all
 four buffers in the 25th core cycle after it first sees a line start on any lane,
 unless the other lanes have presented it by then. It sees a line start in the cycle
 after the fourth rising edge of ``core_clk`` that follows the lane clock edge that

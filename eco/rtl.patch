@@ -8,7 +8,7 @@
  
    // PARTITION LINE CONTROL
    output logic [3:0]  line_release,
-@@ -66,6 +67,11 @@
+@@ -66,6 +67,15 @@
    logic                    data_go;
    logic                    flush_go;
    logic                    flush_buffers;
@@ -17,11 +17,26 @@
 +  logic                    flush_held;
 +  logic                    flush_now;
 +  logic [3:0]              own_failed;       // the partition's own buffer or lane failed
++  logic [5:0]              recovery_count;
++  logic                    recovered;
++  logic                    start_recovered;  // the skew window opened after the recovery
++  logic                    start_held;
  
    // LINE STATUS REGISTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
-@@ -109,6 +115,22 @@
-                  & (stray_line | (window_expired & ~field_seen & ~field_wanted) | (field_seen & ~field_accept));
+@@ -106,9 +116,32 @@
+   assign window_expired = window_count == SKEW_BITS'(SKEW_CYCLES - 1);
+   assign stray_line = |(lanes_ready & ~lanes_first);
+   assign discard = ~field_busy & (|lanes_ready)
+-                 & (stray_line | (window_expired & ~field_seen & ~field_wanted) | (field_seen & ~field_accept));
++                 & (stray_line | (window_expired & ~field_seen & ~start_held) | (field_seen & ~field_accept));
++
++  // RECOVERY AFTER A CORE RESET
++  // For 64 cycles after the core leaves reset a lane can still be finishing the buffer flush that
++  // follows the reset, and miss a field start that the other lanes take. A start whose skew window
++  // opens then is dropped at the end of the window rather than held, so it raises no overflow.
++  assign recovered = &recovery_count;
++  assign start_held = field_wanted & start_recovered;
    assign flush_buffers = abort | discard;
  
 +  // READ OF A DATA LINE
@@ -43,7 +58,7 @@
    // COUNTERS
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -117,7 +139,7 @@
+@@ -117,7 +150,7 @@
        spacing_count <= SPACING_BITS'(MIN_LINE_CYCLES - 1);
        window_count <= '0;
      end else begin
@@ -52,10 +67,22 @@
          settle_count <= '0;
        else if (!settled)
          settle_count <= settle_count + 1'b1;
-@@ -139,6 +161,17 @@
+@@ -139,6 +172,29 @@
      end
    end
  
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      recovery_count <= '0;
++      start_recovered <= 1'b0;
++    end else begin
++      if (!recovered)
++        recovery_count <= recovery_count + 1'b1;
++      if (window_count == '0)
++        start_recovered <= recovered;
++    end
++  end
++
 +  always_ff @(posedge core_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      data_line <= 1'b0;
@@ -70,7 +97,7 @@
    // FAN-OUT REGISTERS
    // One register per partition, all at the same depth and each placed beside
    // its partition. keep stops synthesis from merging the four copies.
-@@ -152,7 +185,7 @@
+@@ -152,7 +208,7 @@
        end else begin
          line_release[k] <= data_go | flush_go;
          line_flush[k] <= flush_go;

@@ -330,8 +330,11 @@ for name in sorted(changed_nets):
 
 
 # CLOCK AND RESET
-# A new flop takes the clock leaf and the reset net of the nearest registers of its own module with the same
-# clock and reset in the new netlist, each on a net that still has room under the fanout limit.
+# A new flop takes the clock leaf whose buffer is nearest to it among the leaves of its clock with room under
+# the fanout limit. The leaves of the kept tree are balanced, and the registers of a module can lie far apart
+# (the deskew's fan-out registers sit beside their partitions), so the nearest register would give a long
+# clock wire. The reset net is chosen the same way among the nets of registers of its own module with the
+# same reset, since the netlist names no reset behind a gate and another module's could differ.
 def distance(first, second):
     return math.dist(centre(first.getBBox()), centre(second.getBBox()))
 
@@ -340,31 +343,41 @@ def has_room(net):
     return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) < max_fanout
 
 
-def nearest(inst, candidates, pin):
-    ranked = sorted(candidates, key=lambda candidate: distance(candidate, inst))
-    roomy = [candidate for candidate in ranked if has_room(candidate.findITerm(pin).getNet())]
+def nearest_net(inst, registers, pin):
+    nets = {}
+    for register in registers:
+        net = register.findITerm(pin).getNet()
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        reach = distance(drivers[0] if drivers else register, inst)
+        nets[net.getName()] = min(reach, nets.get(net.getName(), (math.inf, net))[0]), net
+    ranked = [net for _, net in sorted(nets.values(), key=lambda entry: entry[0])]
+    roomy = [net for net in ranked if has_room(net)]
     if not roomy:
-        print(f"warning: every {pin} net near {inst.getName()} is at the fanout limit")
+        print(f"warning: every {pin} net that {inst.getName()} could take is at the fanout limit")
     return (roomy or ranked)[0]
 
 
 for name, inst in flops.items():
     module = name.rsplit(".", 1)[0] + "." if "." in name else ""
     wanted = {pin: new.leaf(new.inputs(name)[pin][0], pairs) for pin in ("CLK", "RESET_B")}
-    candidates = []
+    same_reset, same_clock = [], []
     for other in new.registers():
-        if other in flops or not other.startswith(module):
+        if other in flops:
             continue
-        if all(new.leaf(new.inputs(other)[pin][0], pairs) == leaf for pin, leaf in wanted.items()):
-            reference = find_inst(pairs[other])
-            if reference is not None:
-                candidates.append(reference)
-    if not candidates:
+        leaves = {pin: new.leaf(new.inputs(other)[pin][0], pairs) for pin in ("CLK", "RESET_B")}
+        reference = find_inst(pairs[other])
+        if reference is None or leaves["CLK"] != wanted["CLK"]:
+            continue
+        if other.startswith(module) and leaves["RESET_B"] == wanted["RESET_B"]:
+            same_reset.append(reference)
+        if wanted["CLK"] is not None or other.startswith(module):
+            same_clock.append(reference)
+    if not same_reset:
         sys.exit(f"no register of {module} shares the clock and reset of {name}")
-    for pin in ("CLK", "RESET_B"):
-        reference = nearest(inst, candidates, pin)
-        connect(inst.findITerm(pin), reference.findITerm(pin).getNet())
-        print(f"{name} {pin} as {reference.getName()} on {reference.findITerm(pin).getNet().getName()}")
+    for pin, registers in (("CLK", same_clock), ("RESET_B", same_reset)):
+        net = nearest_net(inst, registers, pin)
+        connect(inst.findITerm(pin), net)
+        print(f"{name} {pin} on {net.getName()}")
 
 
 # SCAN CHAIN
@@ -419,7 +432,7 @@ for name in removed:
 for name, inst in flops.items():
     successor = min(chain, key=lambda member: distance(member, inst))
     connect(inst.findITerm("SCD"), successor.findITerm("SCD").getNet())
-    connect(inst.findITerm("SCE"), nearest(inst, chain, "SCE").findITerm("SCE").getNet())
+    connect(inst.findITerm("SCE"), nearest_net(inst, chain, "SCE"))
     connect(successor.findITerm("SCD"), pin_net(inst, "Q"))
     chain.insert(chain.index(successor), inst)
     print(f"{name} stitched ahead of {successor.getName()}")

@@ -18,12 +18,15 @@ except = ["u_deskew._207_", "u_deskew._208_", "u_deskew._213_", "u_deskew._214_"
   "u_deskew._231_", "u_deskew._232_", "u_deskew._233_", "u_deskew._234_", "u_deskew._235_",
   "u_deskew._236_", "u_deskew._237_", "u_deskew._238_", "u_deskew._284_", "u_deskew._295_",
   "u_deskew.data_line_reg", "u_deskew.flush_held_reg", "u_formatter.cut_reg",
-  "u_formatter.passing_reg", "u_deskew._206_", "u_deskew.ready_seen[0]_reg"]
-reason = "functional ECO of release 1.1: the patch sweeps the 25 gates of release 1.0 that it leaves without a load and clocks four new flops (data_line, flush_held, cut, passing); the repair on the extraction sized up u_deskew._206_ and ready_seen[0]_reg, which the new logic loads, and legalization placed them beside their old places"
+  "u_formatter.passing_reg", "u_deskew.recovery_count[0]_reg", "u_deskew.recovery_count[1]_reg",
+  "u_deskew.recovery_count[2]_reg", "u_deskew.recovery_count[3]_reg", "u_deskew.recovery_count[4]_reg",
+  "u_deskew.recovery_count[5]_reg", "u_deskew.start_recovered_reg", "u_deskew._206_", "u_deskew.ready_seen[0]_reg"]
+reason = "functional ECO of release 1.1: the patch sweeps the 25 gates of release 1.0 that it leaves without a load and clocks eleven new flops (data_line, flush_held, cut, passing, the six bits of recovery_count and start_recovered); the repair on the extraction sized up u_deskew._206_ and ready_seen[0]_reg, which the new logic loads, and legalization placed them beside their old places"
 
 # ECO TARGETS
 # Release 1.0 signed off with 0.208 ns of setup and 0.055 ns of hold slack at the top. The ECO may
-# spend at most half of either. The patch stays small: under 150 cells and 400 rerouted nets.
+# spend at most half of either. The patch stays small: under 175 cells and 400 rerouted nets. The
+# cell goal was 150 until the recovery counter after a core reset added 35 cells.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.104
@@ -34,7 +37,7 @@ min = 0.027
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 175
 
 [[goal]]
 figure = "nets_rerouted"
@@ -137,7 +140,7 @@ fails = "bench:run/test=ahb"
 # A field start that the core would take is dropped at the end of the skew window, with no error.
 [[fault]]
 name = "late_lane_dropped"
-build = "sed -i 's/ & ~field_wanted)/)/' build/eco1/src/rtl/ffc_deskew.sv"
+build = "sed -i 's/ & ~start_held)/)/' build/eco1/src/rtl/ffc_deskew.sv"
 fails = "bench:run/test=lane_errors,reset_lane,reset_core,reset_fabric,reset_all"
 
 [[crossing]]

@@ -330,17 +330,20 @@ for name in sorted(changed_nets):
 
 
 # CLOCK AND RESET
-# A new flop takes the clock leaf whose buffer is nearest to it among the leaves of its clock with room under
-# the fanout limit. The leaves of the kept tree are balanced, and the registers of a module can lie far apart
-# (the deskew's fan-out registers sit beside their partitions), so the nearest register would give a long
-# clock wire. The reset net is chosen the same way among the nets of registers of its own module with the
-# same reset, since the netlist names no reset behind a gate and another module's could differ.
+# The leaves of the kept clock tree are full or far: the deskew's registers lie across the whole strip (its
+# fan-out registers sit beside their partitions), and new loads on a leaf 270 um away pushed its slew over
+# the limit. The new flops of the tree's clock are therefore grouped by place, at most eight to a group, and
+# each group gets a leaf buffer of its own at its centroid. The buffer copies the leaf buffer nearest to the
+# group and hangs on that buffer's own input net, so its insertion delay matches the leaves around it.
+# A reset net is taken from the registers of the flop's own module with the same reset, nearest first and
+# with room under the fanout limit, since the netlist names no reset behind a gate and another module's
+# could differ.
 def distance(first, second):
     return math.dist(centre(first.getBBox()), centre(second.getBBox()))
 
 
 def has_room(net):
-    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) < max_fanout
+    return len(real_loads(net)) < max_fanout
 
 
 def nearest_net(inst, registers, pin):
@@ -357,27 +360,69 @@ def nearest_net(inst, registers, pin):
     return (roomy or ranked)[0]
 
 
+def signal_iterm(inst, output):
+    return next(iterm for iterm in inst.getITerms()
+                if (iterm.isOutputSignal() if output else iterm.isInputSignal()))
+
+
+tree_flops = {}
 for name, inst in flops.items():
     module = name.rsplit(".", 1)[0] + "." if "." in name else ""
     wanted = {pin: new.leaf(new.inputs(name)[pin][0], pairs) for pin in ("CLK", "RESET_B")}
-    same_reset, same_clock = [], []
+    same_reset, tree_leaves = [], {}
     for other in new.registers():
         if other in flops:
             continue
-        leaves = {pin: new.leaf(new.inputs(other)[pin][0], pairs) for pin in ("CLK", "RESET_B")}
         reference = find_inst(pairs[other])
-        if reference is None or leaves["CLK"] != wanted["CLK"]:
+        if reference is None or new.leaf(new.inputs(other)["CLK"][0], pairs) != wanted["CLK"]:
             continue
-        if other.startswith(module) and leaves["RESET_B"] == wanted["RESET_B"]:
+        if other.startswith(module) and new.leaf(new.inputs(other)["RESET_B"][0], pairs) == wanted["RESET_B"]:
             same_reset.append(reference)
-        if wanted["CLK"] is not None or other.startswith(module):
-            same_clock.append(reference)
+        leaf = reference.findITerm("CLK").getNet()
+        if leaf.getName().startswith("clknet_leaf"):
+            tree_leaves[leaf.getName()] = leaf
     if not same_reset:
         sys.exit(f"no register of {module} shares the clock and reset of {name}")
-    for pin, registers in (("CLK", same_clock), ("RESET_B", same_reset)):
-        net = nearest_net(inst, registers, pin)
-        connect(inst.findITerm(pin), net)
-        print(f"{name} {pin} on {net.getName()}")
+    if wanted["CLK"] is None or not tree_leaves:
+        sys.exit(f"{name} has no clock tree leaf to copy")
+    tree_flops.setdefault(wanted["CLK"], ([], tree_leaves))[0].append(inst)
+    net = nearest_net(inst, same_reset, "RESET_B")
+    connect(inst.findITerm("RESET_B"), net)
+    print(f"{name} RESET_B on {net.getName()}")
+
+group_gap = 200.0 * block.getDbUnitsPerMicron()
+leaf_count = 0
+for members, tree_leaves in tree_flops.values():
+    members.sort(key=lambda inst: centre(inst.getBBox()))
+    groups = [[members[0]]]
+    for inst in members[1:]:
+        if distance(inst, groups[-1][-1]) > group_gap:
+            groups.append([])
+        groups[-1].append(inst)
+    groups = [group[index:index + max_fanout] for group in groups for index in range(0, len(group), max_fanout)]
+    for group in groups:
+        x = sum(centre(inst.getBBox())[0] for inst in group) / len(group)
+        y = sum(centre(inst.getBBox())[1] for inst in group) / len(group)
+        drivers = [net.getITerms() for net in tree_leaves.values()]
+        drivers = [next(iterm.getInst() for iterm in iterms if iterm.isOutputSignal()) for iterms in drivers]
+        drivers = [inst for inst in drivers if has_room(signal_iterm(inst, False).getNet())]
+        if not drivers:
+            sys.exit("no leaf buffer of the clock tree has room on its input net")
+        template = min(drivers, key=lambda inst: math.dist(centre(inst.getBBox()), (x, y)))
+        buffer = odb.dbInst.create(block, template.getMaster(), f"{prefix}_clkbuf_leaf_{leaf_count}")
+        added_cells.append(buffer)
+        connect(signal_iterm(buffer, False), signal_iterm(template, False).getNet())
+        output = new_net(f"clknet_leaf_{prefix}_{leaf_count}")
+        output.setSigType(signal_iterm(template, True).getNet().getSigType())
+        connect(signal_iterm(buffer, True), output)
+        for inst in group:
+            connect(inst.findITerm("CLK"), output)
+        buffer.setLocation(int(x - template.getMaster().getWidth() / 2),
+                           int(y - template.getMaster().getHeight() / 2))
+        buffer.setPlacementStatus("PLACED")
+        print(f"{buffer.getName()} copies {template.getName()} on {signal_iterm(template, False).getNet().getName()}"
+              f" for {len(group)} flops: {', '.join(inst.getName() for inst in group)}")
+        leaf_count += 1
 
 
 # SCAN CHAIN

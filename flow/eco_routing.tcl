@@ -32,9 +32,13 @@ proc route_patch { stage } {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
   detailed_route_patch $stage
+
+  # The patch's incremental global route ends with congestion that the detailed route clears, as the
+  # route stage allows. A diode repair without the same flag marks the rerouted guides congested, and
+  # the detailed route after it then stops on DRT-0352.
   for {set round 0} {[check_antennas -report_file $::build/$stage.antenna.rpt] > 0 && $round < 3} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     connect_supplies
     detailed_route_patch $stage

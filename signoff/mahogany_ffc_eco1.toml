@@ -20,8 +20,9 @@ except = ["u_deskew._207_", "u_deskew._208_", "u_deskew._213_", "u_deskew._214_"
   "u_deskew.data_line_reg", "u_deskew.flush_held_reg", "u_formatter.cut_reg",
   "u_formatter.passing_reg", "u_deskew.recovery_count[0]_reg", "u_deskew.recovery_count[1]_reg",
   "u_deskew.recovery_count[2]_reg", "u_deskew.recovery_count[3]_reg", "u_deskew.recovery_count[4]_reg",
-  "u_deskew.recovery_count[5]_reg", "u_deskew.start_recovered_reg", "u_deskew._206_", "u_deskew.ready_seen[0]_reg"]
-reason = "functional ECO of release 1.1: the patch sweeps the 25 gates of release 1.0 that it leaves without a load and clocks eleven new flops (data_line, flush_held, cut, passing, the six bits of recovery_count and start_recovered); the repair on the extraction sized up u_deskew._206_ and ready_seen[0]_reg, which the new logic loads, and legalization placed them beside their old places"
+  "u_deskew.recovery_count[5]_reg", "u_deskew.start_recovered_reg", "eco1_clkbuf_leaf_0", "eco1_clkbuf_leaf_1",
+  "eco1_clkbuf_leaf_2", "u_deskew._206_", "u_deskew.ready_seen[0]_reg"]
+reason = "functional ECO of release 1.1: the patch sweeps the 25 gates of release 1.0 that it leaves without a load and clocks eleven new flops (data_line, flush_held, cut, passing, the six bits of recovery_count and start_recovered) from three new leaf buffers, each a copy of the nearest leaf's last buffer on that buffer's input net, since the leaves near the new flops are full; the repair on the extraction sized up u_deskew._206_ and ready_seen[0]_reg, which the new logic loads, and legalization placed them beside their old places"
 
 # ECO TARGETS
 # Release 1.0 signed off with 0.208 ns of setup and 0.055 ns of hold slack at the top. The ECO may

@@ -216,6 +216,68 @@ sdfrbpq_2), were sized up by the repair and legalized 0.96 um and one row from
 their old places. The ECO's configuration lists them under ``frozen.except`` with the
 25 swept gates and the four new flops.
 
+The reset fixes and new clock leaves (run eco1-resets)
+------------------------------------------------------
+
+The two reset faults of ``runs/eco1_resets.rst`` were then mended in the patch.
+The deskew gains a recovery counter after a core reset (``recovery_count``, six
+bits, and ``start_recovered``). Seven new flops and their logic brought the patch
+to 150 cells, and the cell goal went from 150 to 175.
+
+The first build of this patch took each new flop's clock from the nearest register
+of its module, as before. The deskew's registers lie across the whole strip (its
+fan-out registers sit beside their partitions), so two leaves went over the fanout
+limit and some flops hung on leaves 650 to 850 um away. Taking the nearest leaf with
+room instead left the fanout within 8, but four new loads landed on one leaf about
+270 um away, and the full sign-off of that build (working build, before this
+record's commit) failed on clock slew alone, with 31 checks passed::
+
+   FAIL  clocks       14 of 16 items passed, 44 s
+           fail slew/func/typ_1p20V_25C: 150.48 ps (at most 150), u_deskew.recovery_count[4]_reg/CLK; 3 of 535 pins over
+
+Spreading the flops one to a leaf sent some 900 um away and raised the slew to
+153.82 ps. The leaves near the deskew are full, so the patch now groups the new flops
+by place, at most eight to a group, and gives each group a leaf buffer of its own.
+The buffer copies the last buffer of the leaf nearest to the group (each leaf of the
+top ends in three padding buffers) and hangs on that buffer's input net, so its
+insertion delay matches the leaves around it::
+
+   eco1_clkbuf_leaf_0 copies clknet_leaf_3_core_clk_pad_3_buffer on clknet_leaf_3_core_clk_pad_2 for 1 flops: u_formatter.passing_reg
+   eco1_clkbuf_leaf_1 copies clknet_leaf_11_core_clk_pad_3_buffer on clknet_leaf_11_core_clk_pad_2 for 8 flops: ...
+   eco1_clkbuf_leaf_2 copies clknet_leaf_20_core_clk_pad_3_buffer on clknet_leaf_20_core_clk_pad_2 for 2 flops: ...
+
+Worst clock slew is then 118 ps, and core skew at the top 0.209 ns. The three buffers
+are listed under ``frozen.except`` with the flops.
+
+One build's route stage stopped after its diode repair::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The incremental global route of the patch ends with congestion that the detailed
+route clears, and the route stage allows it. ``repair_antennas`` sets the router's
+own flag again, so the guides that it rerouted were marked congested. The antenna
+repair of the ECO's route now passes ``-allow_congestion`` as well.
+
+.. list-table:: The patch with the reset fixes
+   :header-rows: 1
+
+   * - figure
+     - count
+   * - cells added by the patch
+     - 153 (136 gates copied, 19 reused, 11 flops, 3 fanout buffers, 3 leaf buffers)
+   * - cells removed
+     - 25
+   * - nets changed by the patch
+     - 276
+   * - nets routed by the route stage
+     - 251
+   * - repair
+     - 0 cells added, 13 resized, 40 nets routed again
+   * - flow setup after route, after repair (slow)
+     - -2.557 ns, +0.142 ns
+   * - flow hold after repair (fast)
+     - +0.059 ns
+
 Sign-off of the release 1.1 patch
 ---------------------------------
 

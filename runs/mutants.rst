@@ -205,6 +205,44 @@ shows in functional mode, so none has a test of its own.
      - It changes the memory only while ``test_mode`` is 1. The functional runs hold
        it at 0, and the scan shift check does not capture through the memories.
 
+Release 1.1
+-----------
+
+The sign-off of release 1.1's ECO (``signoff/mahogany_ffc_eco1.toml``, run
+eco1-resets) draws its mutants from the patched RTL and runs them against the
+ECO's bench, twelve grouped runs with the cut-field and reset tests. It caught 27
+of 30 and 18 of 20 in control logic (1.0: 26 and 18). Mutant 32 of release 1.0
+(partition 3's ``row_count`` not reset) is not among the survivors. Four of the
+survivors are release 1.0's, under new numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1
+     - release 1.0
+     - change
+   * - 0
+     - 0
+     - ``|lanes_ready`` stuck at 1 in the deskew's ``discard``
+   * - 10
+     - 10
+     - ``u_exchange2.eastward_data_out`` not reset
+   * - 13
+     - 13
+     - first flop of partition 3's lane reset synchronizer into the core clocked
+       on the falling edge
+   * - 97 (control)
+     - 96
+     - ``line_flush[1]`` stuck at 0 in partition 1's ``row_count`` enable
+   * - 98 (control)
+     - 97
+     - ``~test_mode`` stuck at 1 in an SRAM wrapper's read enable
+
+The cut-field runs end fields at every point of a line and after them send the
+flush lines, so they were expected to catch the ``line_flush[1]`` mutant. They
+do not, for the reason in the table above: the cut lines and the flush lines are
+followed by the first line of a new field, which loads row 0 from its marker.
+
 What failed or was not checked
 ------------------------------
 

@@ -33,16 +33,16 @@ mahogany_ffc_eco1,bench_latency_cycles,1575.6
 mahogany_ffc_eco1,bench_mpixel_per_s,460
 mahogany_ffc_eco1,bench_skew_words,8.02
 mahogany_ffc_eco1,bench_widest_skew_words,8.94
-mahogany_ffc_eco1,cell_area_um2,74818.6
+mahogany_ffc_eco1,cell_area_um2,75479
 mahogany_ffc_eco1,core_area_um2,7.7539e+06
 mahogany_ffc_eco1,die_area_um2,7.85272e+06
-mahogany_ffc_eco1,excepted_endpoints,1112
+mahogany_ffc_eco1,excepted_endpoints,1126
 mahogany_ffc_eco1,exceptions,39
-mahogany_ffc_eco1,hold_slack_ns,0.054554
+mahogany_ffc_eco1,hold_slack_ns,0.055041
 mahogany_ffc_eco1,max_delays_ns,146.39
 mahogany_ffc_eco1,period_ns,8.695
-mahogany_ffc_eco1,power_mw,280.733
-mahogany_ffc_eco1,setup_slack_ns,0.242036
-mahogany_ffc_eco1,synth_cells,2328
-mahogany_ffc_eco1,timed_endpoints,3777
-mahogany_ffc_eco1,wire_length_um,574431
+mahogany_ffc_eco1,power_mw,280.801
+mahogany_ffc_eco1,setup_slack_ns,0.219246
+mahogany_ffc_eco1,synth_cells,2362
+mahogany_ffc_eco1,timed_endpoints,3819
+mahogany_ffc_eco1,wire_length_um,578598

@@ -616,6 +616,18 @@ reset those words are gone. For ``MARKER`` the words before the fault may still 
 in the buffer, but the partition stops at once all the same, which keeps one rule
 for every error of its own buffer.
 
+Release 1.1 also mends a fault after a core reset. Each buffer's read side leaves
+the reset in its flush, and the lane side acknowledges the flush only after its
+own release, so by our count of the synchronizers a lane can still discard words
+about 280 ns after ``core_rst_n`` rises. The settings copy can arrive after about
+100 ns. A field start in between reaches some lanes and not others, and once the
+copy has arrived the deskew would hold it until the early lanes overflow. A
+six-bit counter in the deskew (``recovery_count``) runs for 64 core cycles after
+the reset, and a register (``start_recovered``) notes whether the skew window of a
+start opened after it. A start whose window opened earlier is dropped at the end of
+the window unless every lane has presented it. The seven flip-flops and their
+gates add no register to the pixel path.
+
 Floorplan
 ---------
 

@@ -505,6 +505,29 @@ are after synthesis, and area is the placed standard-cell area.
      - 74,819 (sign-off), 116 cells added, 25 removed
      - 2,328 at synthesis
      - ``eco1.rst``
+   * - eco1-resets
+     - top, release 1.1's patch with the reset fixes and three new clock leaves, on
+       top-release's ``11_round.odb`` (working build)
+     - ECO patch, route, repair, GDS, sign-off (PASS, 32 passed)
+     - +0.219 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 75,479 (sign-off), 153 cells added, 25 removed
+     - 2,362 at synthesis
+     - ``eco1.rst``
+   * - clean-1.1
+     - both levels and the ECO, one ``make signoff`` in a new clone
+     - GDS, sign-off of ``ffc_stripe``, ``mahogany_ffc`` and ``mahogany_ffc_eco1``, own reports
+     - +0.208 (1.0), +0.219 (1.1) (sign-off)
+     - 0
+     - +0.055 (1.0 and 1.1) (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 73,721 (1.0), 75,479 (1.1) (sign-off)
+     - 2,289 and 2,362 at synthesis (top)
+     - ``release11.rst``
 
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
@@ -513,4 +536,5 @@ pictured in ``stripe_s2.png`` and the top in ``top.png``, and the routed levels 
 stripe-margin and top-margin in ``stripe_margin.png`` and ``top_margin.png``, and of
 stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``, and of
 stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``, and
-of top-round in ``top_round.png``, and the ECO eco1 in ``eco1.png``.
+of top-round in ``top_round.png``, and the ECO of release 1.1 (run eco1-resets,
+rebuilt as clean-1.1) in ``eco1.png``.

@@ -278,8 +278,8 @@ repair of the ECO's route now passes ``-allow_congestion`` as well.
    * - flow hold after repair (fast)
      - +0.059 ns
 
-Sign-off of the release 1.1 patch
----------------------------------
+Sign-off of the first release 1.1 patch
+---------------------------------------
 
 ``signoff run signoff/mahogany_ffc_eco1.toml -j 8 --record`` on the working build
 (release 1.0's databases of commit 7fa6414 with the ECO's build beside them) gave::
@@ -306,46 +306,81 @@ Sign-off of the release 1.1 patch
   up by the repair) and 315 nets rerouted, within the goals of 150 cells and 400
   nets. The nets goal was 300 before this run counted 315.
 
+Sign-off with the reset fixes (run eco1-resets)
+-----------------------------------------------
+
+``signoff run signoff/mahogany_ffc_eco1.toml -j 7 --record`` on the working build of
+commit ``7cf0bcf`` (release 1.0's databases of commit 7fa6414 beside the ECO's
+build) gave::
+
+   SIGNOFF PASS mahogany_ffc_eco1: 32 passed; not applicable: rebuilt, record
+
+- bench passed 20 of 20 items and gatesim 24 of 24: the twelve grouped runs, the
+  cut-field and reset runs among them, pass on the RTL, on ``1_synth.v`` and on
+  ``final.v`` from three random starts and from all ones.
+- coverage: 99.5% of lines (920 of 925) and 98.6% of branches (411 of 417).
+- mutants: 27 of 30 and 18 of 20 in control logic (``runs/mutants.rst``).
+- frozen: 153 cells added, 25 removed, 4 resized, 2 moved and 337 nets rerouted,
+  within the goals of 175 cells and 400 nets. Clock tree, placement, ports, pins,
+  pin order and outline have no change outside ``except``.
+- faults passed 2 of 2, with ``late_lane_dropped`` now removing ``~start_held``.
+- The figures were recorded in ``runs/signoff.csv``. Run clean-1.1 rebuilt this ECO
+  from an empty build folder with identical ``final.v`` and ``final.def``
+  (``runs/release11.rst``).
+
 .. list-table:: Release 1.0 against release 1.1 at the top (sign-off, slow unless named)
    :header-rows: 1
 
    * - figure
      - release 1.0 (top-release)
-     - release 1.1 (eco1)
+     - first 1.1 patch (eco1)
+     - release 1.1 (eco1-resets)
    * - cells at synthesis
      - 2,289
      - 2,328
+     - 2,362
    * - placed cells
      - 4,024
      - 4,128
+     - 4,152
    * - registers
      - 524
      - 528
+     - 535
    * - standard-cell area (um2)
      - 73,721
      - 74,819
+     - 75,479
    * - setup slack (ns)
      - +0.208
      - +0.242
+     - +0.219
    * - hold slack (ns, shift at fast)
+     - +0.055
      - +0.055
      - +0.055
    * - core clock skew (ns)
      - 0.215
      - 0.190
+     - 0.209
    * - power (mW, with the partitions)
      - 280.70
      - 280.73
+     - 280.80
    * - static IR drop
      - 0.132%
+     - 0.131%
      - 0.131%
    * - wire length (um)
      - 561,378
      - 574,431
+     - 578,598
    * - nets rerouted
      -
      - 315
+     - 337
    * - DRC, LVS, antennas
+     - clean
      - clean
      - clean
 
@@ -354,29 +389,36 @@ Our own reports on the ECO's build
 
 ``make eco1-flat-timing eco1-clock-tree-report eco1-gray-table eco1-utilization
 eco1-fourstate eco1-scan-shift-mahogany_ffc`` ran on the netlists and extraction of
-that sign-off run and all six passed:
+the sign-off runs of the first patch (eco1) and of release 1.1 (in run clean-1.1,
+``runs/release11.rst``), and all six passed each time:
 
 .. list-table::
    :header-rows: 1
 
    * - report
      - release 1.0 (top-release)
-     - release 1.1 (eco1)
+     - first patch (eco1)
+     - release 1.1 (clean-1.1)
    * - flat timing, setup and hold (ns)
+     - +0.056 / +0.031
      - +0.056 / +0.031
      - +0.056 / +0.031
    * - lane reset bound in flat timing (ns of slack, slow)
      - +2.905 (on release 1.0's netlists, at this commit)
      - +2.914
+     - +2.928
    * - core clock insertion and skew at slow (ns)
      - 3.565, 0.607
      - 3.590, 0.614
+     - 3.584, 0.606
    * - Gray buses
      - 8 pass
+     - 8 pass, worst spread 0.089 ns at slow
      - 8 pass, worst spread 0.089 ns at slow
    * - four-state, scan shift through every chain
      - pass
      - pass
+     - pass, 17,187 flops in 14 chains
 
 Timing
 ------

@@ -277,6 +277,11 @@ On the patched RTL with the bench of this commit (Verilator, ``-O1``):
 The old expectation of ``test=reset_cycles_report`` fails on both RTLs, as recorded
 above. The run now checks the interface as it stands.
 
+In the ECO's sign-off (runs eco1-resets and clean-1.1) all twelve grouped runs, the
+five reset runs among them, pass on the RTL (bench, 20 of 20 items) and on
+``1_synth.v`` and ``final.v`` from three random starts and from all ones (gatesim,
+24 of 24). The reset rows of ``signoff/pending`` were removed.
+
 Not checked
 -----------
 

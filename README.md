@@ -19,19 +19,30 @@ passed at the partition, 32 at the top), and all seven of our own reports passed
 (runs stripe-release and top-release, `runs/release.rst`). Every figure in the
 table below comes from that run unless its row names another.
 
+Release 1.1 is the design of commit `13247e4`: release 1.0 with a functional ECO on
+its routed top. One `make signoff` in a new clone with an empty build folder gave
+SIGNOFF PASS for `ffc_stripe`, `mahogany_ffc` and `mahogany_ffc_eco1`, and every
+own report passed on both builds (run clean-1.1, `runs/release11.rst`). The clone
+was moved from commit `1535b51` to `13247e4` between release 1.0's steps and the
+ECO's (see Open items).
+`signoff run --release` on the ECO's configuration gave SIGNOFF PASS with 33 checks
+passed, on the working build whose ECO files are those of clean-1.1.
+
 RTL freeze is declared at commit `60138bd`, the last commit that changed `rtl/`.
 Release 1.0 is built from `rtl/` as it stands. Release 1.1 changes the top's RTL
 only as a patch in `eco/`, carried into release 1.0's routed top as a functional
-ECO (below), and is not declared yet.
+ECO (below).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 keeps every line on the column-driver bus whole after every error and
-lane reset (`doc/interface.rst`, Lines on the bus). Release 1.0 sent the rows still
-in the pixel path after an error inside a field, among them the row that the error
-cut short, and ended the read of the current line in every partition. The column
-drivers load a whole line before they show it, so such a line is a broken row on
-the panel.
+lane reset (`doc/interface.rst`, Lines on the bus), and mends two faults of release
+1.0 after a core reset. Release 1.0 sent the rows still in the pixel path after an
+error inside a field, among them the row that the error cut short, and ended the
+read of the current line in every partition. The column drivers load a whole line
+before they show it, so such a line is a broken row on the panel.
+
+Release notes:
 
 - The change is `eco/rtl.patch`, in the deskew and the formatter of the top, so the
   partitions' databases and sign-off stay those of release 1.0. The deskew holds a
@@ -39,48 +50,51 @@ the panel.
   partition whose own buffer or lane failed, and the formatter sends no line that
   starts after an error found from a field's first release until its first flush
   line (`doc/specification.rst`, Errors inside a field). Its plan was reviewed
-  before the layout ECO (`doc/design_review.rst`, R3-1 to R3-11).
+  before the layout ECO (`doc/design_review.rst`, R3-1 to R3-13).
+- A field start that the deskew first sees within 64 core cycles of the core
+  leaving reset is dropped at the end of the skew window unless every lane shows
+  it. A lane can still be finishing the flush that follows the reset then, and
+  release 1.0 held such a start and set `OVERFLOW` (review R3-13).
+- The interface now states that a core reset clears an error event that has not
+  reached `ERROR` yet. Whether an event inside the report lag (40 core cycles plus
+  8 fabric cycles) before a core reset is reported is free, and `CORE_RESET`
+  stands for it (review R3-12). The logic is unchanged there.
 - `eco/bench.patch` adds a bus monitor that is on in every run and eleven tests
   (`runs/eco1_tests.rst`, `runs/eco1_resets.rst`). The six cut-field tests and the
   two error runs of release 1.0 fail on release 1.0's RTL and pass on the patch.
+  All twelve grouped runs pass on the patched RTL and on both netlists.
 - `make eco-final` copies the changed registers' cones from the synthesis of the
-  patched RTL into release 1.0's `build/mahogany_ffc/11_round.odb`, places the new
-  cells with the old ones held, routes only the changed nets, repairs on the
-  extraction and writes the views into `build/mahogany_ffc_eco1` (`runs/eco1.rst`).
+  patched RTL into release 1.0's `build/mahogany_ffc/11_round.odb`, clocks the new
+  flops from three new leaf buffers, places the new cells with the old ones held,
+  routes only the changed nets, repairs on the extraction and writes the views into
+  `build/mahogany_ffc_eco1` (`runs/eco1.rst`).
 - `signoff/mahogany_ffc_eco1.toml` judges it, with release 1.0's routed top as its
-  frozen start, and `make signoff` runs it and our own reports on the ECO's build
-  after release 1.0's. `make handoff TOP_BUILD=mahogany_ffc_eco1 HANDOFF=DIR` writes
-  its views.
-- Two reset tests find faults that release 1.0 has as well and that the patch keeps.
-  They stand in `signoff/pending`, so the ECO's sign-off reads OPEN until they are
-  mended (see Open items).
+  frozen start. `make signoff` runs it and our own reports on the ECO's build after
+  release 1.0's. `make handoff TOP_BUILD=mahogany_ffc_eco1 HANDOFF=build/handoff-1.1`
+  writes release 1.1's views and checks their pins.
+- To build release 1.0, run `make signoff`, `make gds-mahogany_ffc` or `make
+  handoff` as before: every rule of release 1.0 reads `rtl/`, `tb/` and `flow/` as
+  they are, and the ECO's rules only read its build.
 
-Figures of the ECO's build (run eco1 on the working build, `runs/eco1.rst`; not yet
-from a clean `make signoff`):
+Figures of the ECO's build (sign-off of run clean-1.1, which repeats the working
+build's run eco1-resets):
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
-| cells at synthesis (top) | 2,289 | 2,328 |
-| ECO | | 116 cells added, 25 removed, 3 resized, 315 nets rerouted, no cell of release 1.0 moved but the 2 resized |
-| setup, sign-off slow | +0.208 ns | +0.242 ns |
+| cells at synthesis (top) | 2,289 | 2,362 |
+| ECO | | 153 cells added (11 flops, 3 clock leaf buffers), 25 removed, 4 resized, 337 nets rerouted; no cell of release 1.0 moved but the 2 resized |
+| setup, sign-off slow | +0.208 ns | +0.219 ns |
 | hold, sign-off fast | +0.055 ns | +0.055 ns |
 | flat timing across both levels | +0.056 / +0.031 ns | +0.056 / +0.031 ns |
-| core insertion and skew (slow) | 3.565 ns, 0.607 ns | 3.590 ns, 0.614 ns |
-| power with the partitions | 280.70 mW | 280.73 mW |
-| standard-cell area at the top | 73,721 um2 | 74,819 um2 |
+| core insertion and skew (slow) | 3.565 ns, 0.607 ns | 3.584 ns, 0.606 ns |
+| worst clock slew at the top (typical) | 109 ps | 118 ps (at most 150) |
+| power with the partitions | 280.70 mW | 280.80 mW |
+| standard-cell area at the top | 73,721 um2 | 75,479 um2 |
 | DRC, LVS, antennas, IR drop | clean, 0.132% | clean, 0.131% |
+| coverage, lines and branches | 99.4%, 98.5% | 99.5%, 98.6% |
+| mutants, all and control | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | hand-off pin check | 11 views, 264 ports, 0 differences | 11 views, 264 ports, 0 differences |
-| new tests | 8 of 8 cut-field and error runs fail | all pass; 2 of 5 reset runs fail as on 1.0 |
-
-A `make signoff` from a clean checkout of commit `8653ac4`, with an empty build
-folder and 8 threads, passed release 1.0 again: SIGNOFF PASS at both levels (30 and
-32 checks), and all eight of our own steps for release 1.0, the new flat-timing
-lane bound and its fault step among them, in 1 h 55 min. That checkout still listed
-the ECO bench in 22 runs, over sign-off's twelve, so its ECO steps are not the ones
-recorded here.
-
-Release 1.0 still builds from the same checkout: every rule of release 1.0 reads
-`rtl/`, `tb/` and `flow/` as they are, and the ECO's rules only read its build.
+| new tests | 8 of 8 cut-field and error runs fail | all 12 grouped runs pass |
 
 ## Release 1.0
 
@@ -129,25 +143,26 @@ documents and records of the commit that declares it.
 
 ## Open items
 
-- Release 1.1 is not signed off. Its sign-off configuration and the ECO's build
-  were run on a working build (runs/eco1.rst), but one `make signoff` from a clean
-  checkout over both releases has not passed yet.
-- A core reset 6 to 14 core cycles after a lane reset loses `ERROR.LANE_RESET`,
-  because the event is still in the core side of the report handshake, which the
-  core reset clears (`test=reset_cycles_report`, 9 errors). Release 1.0 does the
-  same.
-- A field that starts 100 or 200 ns after a core reset ends sets `OVERFLOW` on two
-  or three lanes. Its start is dropped on the lanes seen before the settings copy
-  arrives and held on the others (`test=reset_minimum`, 2 errors). Release 1.0 does
-  the same.
+- Release 1.1's clean `make signoff` ran as one `make` in one new clone, but the
+  clone was moved from commit `1535b51` to `13247e4` while the loop was held between
+  release 1.0's last step and the ECO's first (`runs/release11.rst`). The two
+  commits differ only in files that release 1.0's rules do not read. No single run
+  has gone from an empty build to the end at one commit.
+- A lane reset inside the report lag before a core reset may show only as
+  `CORE_RESET`, as the interface now allows. `test=reset_cycles_report` counts 17
+  of 64 steps that lost `LANE_RESET` at seed 1 (steps 0 to 18) and 14 at seed 2
+  (0 to 17). Carrying the event past a core reset would need a lane reset
+  synchronizer per lane in the fabric domain.
 - No run places a lane reset in the read of a field's last line (review R3-1) or an
   overrun inside the cut window (R3-7), and the exact column-0 cycle of the cut is
   not probed from the ports.
 - A line in which the stripes disagree is completed before `MISMATCH` cuts the
   field. No port can make the stripes disagree, so this rests on the RTL.
-- The top's six surviving mutants of release 1.0 (0, 10, 13, 32, 96 and 97) have
-  no test of their own. `runs/mutants.rst` gives for each why no functional port
-  shows it.
+- The top's six surviving mutants of release 1.0 (0, 10, 13, 32, 96 and 97) and five
+  of release 1.1 (0, 10, 13, 97 and 98, the same changes but 32) have no test of
+  their own. `runs/mutants.rst` gives for each why no functional port shows it. The
+  new cut-field runs were expected to catch the flush-line mutant (96, 97 in 1.1)
+  and do not.
 - The partition synthesizes to 35,065 cells against the plan's 17,000, because every
   clamp term of a correction step is computed in parallel to keep each loop to one
   cycle. The specification's ceiling is now 70,000.

@@ -102,7 +102,7 @@
    "+test=boundary",
    "+test=ahb",
    "+test=lane_errors,reset_lane,reset_core,reset_fabric,reset_all",
-   "+test=cut_skew,cut_overrun,cut_lane_reset,cut_marker,cut_overflow,cut_underflow",
+   "+test=cut_skew,cut_overrun,cut_lane_reset,cut_marker,cut_overflow,cut_underflow,cut_last_read",
    "+test=reset_minimum",
    "+test=reset_cycles_settings",
    "+test=reset_cycles_report",

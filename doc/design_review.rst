@@ -242,7 +242,7 @@ field of N lines is N-1.
      - serious
      - The cut window runs from the field's first release until its first flush
        line is released (s = 504 at the earliest), not to the end of the read.
-     - not covered: no run places a lane reset in the read of a field's last line
+     - cut_last_read (added after release 1.1 was signed off), lanes 0 and 2
    * - R3-2
      - The stripes disagree in column 0 of a line. ``MISMATCH`` is flagged a cycle
        later, after the line's send decision, so the mismatched line and, in the

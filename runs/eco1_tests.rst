@@ -269,9 +269,36 @@ whose top was wrapped to corrupt the bus in the third line of ``test=workload``:
    * - ``col_data`` high during a core reset (``test=reset_core``)
      - ``col_valid 0, col_line 0, col_field 0, col_data ffffffffff while core_rst_n is low``
 
+A lane reset in the read of a field's last line
+-----------------------------------------------
+
+Design review R3-1 had no run until ``test=cut_last_read`` was added after release
+1.1 was signed off. Its disturbed field (``cut_last``) has six lines, so the input
+line that the partitions read while bus line 2 is on the bus is the field's last.
+A lane reset on lane 0 and then on lane 2 is placed at column 474.5 and found at the
+last column, after the read has ended but before the first flush line is released.
+It runs in the cut group of the ECO's bench. ``signoff run --only bench`` on each
+RTL (the release 1.0 run from a copy outside the project with ``rtl/`` of release
+1.0 and this one test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - release 1.0
+     - fail: ``lane 0 reset, aimed at the last column of bus line 2 (column 479),
+       placed at column 474.5: 6 lines sent, 3 expected``, the same on lane 2. The
+       flush lines send the rows that the reset damaged.
+   * - release 1.1
+     - pass: ``disturbed field cut_last: 3 of 6 lines sent, ended early``, with
+       ``ERROR`` 0x01000 and 0x04000
+
 Not checked
 -----------
 
+- An overrun found inside the cut window (review R3-7) is not placed. cut_overrun
+  sees the extra line during the flush lines.
 - The cycle in which an error is found is not visible at the ports. The placed runs
   check the number of lines sent against the aim. The exact column-0 boundary is not
   probed, and the leads of the marker and overflow faults are estimates.

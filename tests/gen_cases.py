@@ -263,6 +263,7 @@ def cases():
     table["cut_mixed"] = (mixed_field(31, 7, 100), 0x190, 0x190)
     table["cut_checker"] = (checker_starts(32, 7, 100), 0x190, 0x140)
     table["cut_far"] = (far_field(33, 7, 160), 0x020, 0x010)
+    table["cut_last"] = (mixed_field(35, 6, 100), 0x190, 0x190)
     long_rows = mixed_field(34, 8, 100)
     table["cut_long"] = (long_rows[:7], 0x190, 0x190, long_rows[7:])
     return table

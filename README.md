@@ -153,9 +153,11 @@ documents and records of the commit that declares it.
   of 64 steps that lost `LANE_RESET` at seed 1 (steps 0 to 18) and 14 at seed 2
   (0 to 17). Carrying the event past a core reset would need a lane reset
   synchronizer per lane in the fabric domain.
-- No run places a lane reset in the read of a field's last line (review R3-1) or an
-  overrun inside the cut window (R3-7), and the exact column-0 cycle of the cut is
-  not probed from the ports.
+- No run places an overrun inside the cut window (review R3-7), and the exact
+  column-0 cycle of the cut is not probed from the ports. A lane reset in the read of
+  a field's last line (R3-1) is now placed by `test=cut_last_read`, which was added
+  to the ECO's bench after `13247e4`: it fails on release 1.0 (6 lines sent, 3
+  expected) and passes on release 1.1 (`runs/eco1_tests.rst`).
 - A line in which the stripes disagree is completed before `MISMATCH` cuts the
   field. No port can make the stripes disagree, so this rests on the RTL.
 - The top's six surviving mutants of release 1.0 (0, 10, 13, 32, 96 and 97) and five

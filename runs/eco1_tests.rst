@@ -294,6 +294,12 @@ RTL (the release 1.0 run from a copy outside the project with ``rtl/`` of releas
      - pass: ``disturbed field cut_last: 3 of 6 lines sent, ended early``, with
        ``ERROR`` 0x01000 and 0x04000
 
+``signoff run --only lock,design,bench,gatesim,coverage,mutants,faults`` with the new
+run on the ECO's working build (layout of run eco1-resets) passed all seven: bench 20
+of 20, gatesim 24 of 24 on both netlists, coverage 99.5% of lines and 98.6% of
+branches, mutants 27 of 30 and 18 of 20 with the same five survivors, and faults 2 of
+2. The rest of the ECO's sign-off was not run again, since the layout is unchanged.
+
 Not checked
 -----------
 

@@ -798,13 +798,13 @@ follows.
      - budget
      - what it holds
    * - partition's own span, l - e
-     - 0.62 ns
-     - the partition tree's skew and the useful skew into stage 2 (about 0.3 ns)
+     - 0.70 ns
+     - the partition tree's skew and the useful skew into stage 2 (about 0.4 ns)
    * - trunk, T
-     - 0.10 ns
+     - 0.07 ns
      - the spread of the clock's arrival inside the four partitions' clock pins
    * - top's registers
-     - 0.08 ns
+     - 0.03 ns
      - how far the top's registers reach before or after the partitions' window
 
 Release 1.1 took 0.55, 0.10 and 0.15 ns. The smaller trees of release 2.0 widen
@@ -983,9 +983,14 @@ trees (Core skew budget). With ``sg13g2_buf_8`` in the tree and smaller leaves
 each level is slower, so the same useful skew into stage 2 and the same SRAM tap
 two levels up stand further from the middle of the tree: the partition's span at
 the clock tree, SRAM taps included, is 0.578 ns with ``sg13g2_buf_4`` leaves
-(run stripe-j) against 0.545 ns with ``sg13g2_buf_16`` (release 1.1). The useful
-skew itself is set again for the new tree (``runs/power.rst``). The top's registers stay
-inside the partitions' window, as before. Lane insertion and skew keep their own
+(run stripe-j) against 0.545 ns with ``sg13g2_buf_16`` (release 1.1). The ECO's
+useful skew adds its buffers on top of that. The flat clock-tree report of stripe-n
+under top-n, on sign-off's extractions, read a partition span of 0.628 ns at slow,
+a trunk spread of 0.054 ns and no top register outside the partitions' window, and
+0.701 ns in all. With the 170 um north band (run stripe-p) the partition's span
+is 0.682 ns. The shares were set again from these runs to 0.70, 0.07 and 0.03 ns,
+which leave about 0.02 ns over the partition's span and over the trunk's spread. The top's registers
+stay inside the partitions' window, as before. Lane insertion and skew keep their own
 limits of 4.6 and 0.5 ns.
 
 Outline after the recovery

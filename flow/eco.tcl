@@ -286,6 +286,54 @@ foreach pass {1 2} {
   puts "pass $pass: [dict size $drivers] drivers over the slew or capacitance limit, $sized_up sized up"
 }
 
+# LONG REGISTER OUTPUTS
+# A flip-flop that drives a long net on a path short of the margin takes a sg13g2_buf_8 beside it,
+# because repair here only sizes and the largest scan flop is a _2. In run stripe-n stage 1's
+# out_value[0] drove 0.19 pF over 384 um, which cost 0.82 ns to its Q and 0.41 ns more in the
+# buffer at the far end, and stage 2's p_base[0] missed setup by 0.147 ns at slow.
+set long_output_span [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
+set long_outputs {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Q]
+  if { $output == "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [$output getNet]
+  if { $net == "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $span > $long_output_span && [get_property [get_pins [$inst getName]/Q] slack_max] < 0.25 } {
+    lappend long_outputs $inst
+  }
+}
+set driver [[$block getDataBase] findMaster sg13g2_buf_8]
+set long_output_buffers 0
+foreach inst $long_outputs {
+  set net [[$inst findITerm Q] getNet]
+  set buffer [odb::dbInst_create $block $driver long_output_[incr long_output_buffers]_buffer]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block long_output_$long_output_buffers]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+puts "[llength $long_outputs] long register outputs buffered"
+
 # Repair only sizes cells and swaps pins here. The SPEF covers no net that repair makes, so in run
 # stripe-rc repair_design built fan-out trees of buf_1 at 0.9 ns a stage that repair took for
 # unloaded, and setup went from -0.406 to -1.109 ns. Repair on global-route estimates instead

@@ -660,6 +660,28 @@ are after synthesis, and area is the placed standard-cell area.
      - 607,233 placed (49.9%)
      - 35,063 at synthesis
      - ``power.rst``
+   * - stripe-n-long
+     - partition, stripe-n's route, ECO with long register outputs buffered
+     - ``11_round``
+     - -0.040 (kit)
+     - -0.10 (kit)
+     - +0.065 (kit)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 35,063 at synthesis
+     - ``power.rst``
+   * - stripe-p
+     - partition, committed sources at a1c7044 (north band 170 um), eight threads
+     - ``11_round``, sign-off parasitics, slack and clocks alone
+     - +0.034 (kit), +0.183 at sign-off
+     - 0.00 (kit)
+     - +0.060 (kit), +0.069 at sign-off
+     - 0
+     - 0
+     - 631,159 (51.9%)
+     - 35,063 at synthesis
+     - ``power.rst``
    * - top-n
      - top, folded RTL, stripe-n's views, release 2.0's outline (4097.28 x 1863.54 um)
      - ``11_round``, hand-off views

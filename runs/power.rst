@@ -432,3 +432,75 @@ power check alone. Four stripe-n partitions (57.459 mW each) and top-n's own cel
 come to 234.66 mW against 238.7 mW. Flat timing across both levels
 was not run on top-n, since it reads sign-off's extractions, which only a sign-off
 run writes.
+
+Flat reports on stripe-n under top-n
+------------------------------------
+
+Sign-off's parasitics, slack and clock checks were run alone on stripe-n and on
+top-n, and ``make flat-timing clock-tree-report`` then read their netlists and
+extractions. Sign-off's slack check passes the partition at +0.094 ns of setup
+and +0.072 ns of hold, with the cell Liberty that it reads. Flat timing, on the kit's
+Liberty, fails on the partition's own path::
+
+    FAIL  setup slack -0.147 ns in core_clk at u_stripe1/g_stage[2].u_stage.p_base[0][4]_reg/D
+
+The clock-tree report passes the core clock at 0.701 ns of skew and 3.469 ns of
+insertion at slow, but the partition's span is over its share::
+
+    core_clk   slow   partition      0.628     0.620  over     largest span of one partition's flops
+    core_clk   slow   trunk          0.054     0.100  within   spread of the partitions' clock entries
+    core_clk   slow   registers      0.000     0.080  within   top registers 3.094 to 3.346 against ...
+
+The failing path starts at stage 1's ``out_value[0]`` (``sg13g2_sdfrbpq_2``),
+whose output runs 384 um north with 0.19 pF of wire. The flip-flop takes 0.82 ns
+to its Q at a slew of 0.626 ns, and the ``sg13g2_buf_8`` at the far end another
+0.41 ns. The ECO only sizes cells, and no larger scan flip-flop exists, so the
+wire stays undriven. The capture leaf also stands 0.36 ns before the launch leaf in
+the tree, ahead of the three useful-skew buffers.
+
+Long register outputs at the ECO (runs stripe-n-long and stripe-p)
+------------------------------------------------------------------
+
+The ECO now gives each flip-flop whose output net spans more than 150 um, on a
+path with less than its 0.25 ns margin, a ``sg13g2_buf_8`` beside it. Run
+stripe-n-long repeats stripe-n's ECO and round on its route (four threads) with
+that step. Run stripe-p builds the committed sources, with the 170 um north band,
+from synthesis through the round at eight threads, as ``make signoff`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffered outputs
+     - after the ECO (kit)
+     - after the round (kit)
+     - hold after the round
+     - sign-off slack check
+   * - stripe-n
+     - none
+     - -0.198 ns
+     - -0.147 ns
+     - +0.061 ns
+     - +0.094 / +0.072 ns
+   * - stripe-n-long
+     - 31
+     - -0.125 ns
+     - -0.040 ns
+     - +0.065 ns
+     - not run
+   * - stripe-p
+     - 21
+     - -0.027 ns
+     - +0.034 ns
+     - +0.060 ns
+     - +0.183 / +0.069 ns
+
+Stripe-p stands at 51.9% (631,159 um\ :sup:`2` of standard cells), inside the
+floorplan check's band. Its span under top-n's top is 0.682 ns at slow and the
+core clock's skew 0.754 ns, against the 0.8 ns limit, so the shares of the core
+skew were set to 0.70, 0.07 and 0.03 ns (``doc/specification.rst``, Core skew
+budget). After stripe-n-long's round the worst paths are stage 2's own loop
+(``loop_move[1]`` to ``moved[0][48]``, -0.040 ns) and stage 1's ``out_value[2]``
+into stage 2's ``p_base[0]`` (-0.037 ns). A second round on stripe-n-long's
+database stopped in detailed routing (``DRT-0352``, input route guides are
+congested), so the flow keeps one round.

@@ -801,11 +801,11 @@ follows.
      - 0.70 ns
      - the partition tree's skew and the useful skew into stage 2 (about 0.4 ns)
    * - trunk, T
-     - 0.07 ns
+     - 0.10 ns
      - the spread of the clock's arrival inside the four partitions' clock pins
    * - top's registers
-     - 0.03 ns
-     - how far the top's registers reach before or after the partitions' window
+     - none
+     - the top's registers must stay inside the partitions' window
 
 Release 1.1 took 0.55, 0.10 and 0.15 ns. The smaller trees of release 2.0 widen
 the partition's span (Clock skew after the recovery), and the top's registers
@@ -988,8 +988,12 @@ useful skew adds its buffers on top of that. The flat clock-tree report of strip
 under top-n, on sign-off's extractions, read a partition span of 0.628 ns at slow,
 a trunk spread of 0.054 ns and no top register outside the partitions' window, and
 0.701 ns in all. With the 170 um north band (run stripe-p) the partition's span
-is 0.682 ns. The shares were set again from these runs to 0.70, 0.07 and 0.03 ns,
-which leave about 0.02 ns over the partition's span and over the trunk's spread. The top's registers
+is 0.682 ns, and under its own top (run top-p) the trunk spreads 0.095 ns, since the
+ECO brings the partition pins together in steps of one buffer. The core clock's
+skew is then 0.795 ns. The shares were set again from these runs: 0.70 ns for the
+partition, 0.10 ns for the trunk, and none for the top's registers, which the ECO
+balances to the middle of the partitions' window and which stayed inside it in
+every run. The top's registers
 stay inside the partitions' window, as before. Lane insertion and skew keep their own
 limits of 4.6 and 0.5 ns.
 

@@ -106,6 +106,17 @@ utilization:
 	FLOW_DIR=$(FLOW_DIR) LIMITS=$(REPORT_LIMITS) $(OPENROAD) -python -exit -no_splash \
 	  scripts/utilization.py $(UTILIZATION_ODB) $(REPORTS)/utilization.txt
 
+# CLOCK CELLS
+# Buffers, inverters and gates that drive each level's clock nets, and the tree builder's dummy loads
+.PHONY: clock-cells
+clock-cells: $(foreach level,$(LEVELS),$(REPORTS)/clock_cells_$(level).txt)
+
+$(REPORTS)/clock_cells_%.txt: build/%/final.odb scripts/clock_cells.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -python -exit -no_splash scripts/clock_cells.py $< > $@.new
+	mv $@.new $@
+	@cat $@
+
 # BAD INPUTS
 # Each fault is built from the placed partition and timed alone with placement parasitics.
 # A fault passes only when its check fails with the message that names it.

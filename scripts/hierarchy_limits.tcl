@@ -8,7 +8,7 @@ set clock_limits {
 # Shares of the core clock's 0.8 ns of flip-flop skew, derived in the specification
 set core_clock core_clk
 set partition_clock core_clk
-set skew_shares {partition 0.70 trunk 0.07 registers 0.03}
+set skew_shares {partition 0.70 trunk 0.10 registers 0.00}
 
 # GRAY POINTERS
 set gray_delay_limit 6.0

@@ -165,7 +165,7 @@ build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp
 
 # ECO ROUND ON THE EXTRACTED ECO
 build/$(1)/11_round.stamp: build/$(1)/10_eco.odb $$(BLOCK_VIEWS_$(1)) flow/round.tcl flow/routed.tcl flow/extract.tcl \
-    $$(STAGE_INPUTS_$(1)) FORCE
+    $$(wildcard flow/$(1)/reroute.tcl) $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/11_round.odb: build/$(1)/11_round.stamp

@@ -404,8 +404,9 @@ trial runs of the trees and gates (``runs/power.rst``) existed at that point.
      - The new skew shares rest on a run without gates and before routing, and the
        Core skew budget table still read 0.55, 0.10 and 0.15 ns.
      - moderate
-     - One table of shares, set from a routed run with gates at both corners.
-     - ``make clock-tree-report`` on release 2.0 (not run yet)
+     - One table of shares (0.70, 0.10 and none), set from the routed runs
+       stripe-p and top-p. Gates stay off in release 2.0.
+     - ``make clock-tree-report`` in release 2.0's ``make signoff``
    * - R4-6
      - Hold gets worse from ungated into gated flip-flops and between leaves of
        unlike load without dummy loads. The partition repaired hold on extraction

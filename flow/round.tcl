@@ -93,6 +93,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# NETS ROUTED AGAIN BY NAME
+# The level's reroute.tcl names nets whose detailed route broke a rule of the kit that the router
+# does not check. They lose their wires here and are routed again with the rest.
+if { [file exists $::env(FLOW_DIR)/$design/reroute.tcl] } {
+  source $::env(FLOW_DIR)/$design/reroute.tcl
+  foreach name $reroute_nets {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if { $net == "NULL" } {
+      error "reroute.tcl names net $name, which does not exist"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
 puts "$changed nets routed again"
 global_route -end_incremental -allow_congestion
 

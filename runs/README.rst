@@ -682,6 +682,28 @@ are after synthesis, and area is the placed standard-cell area.
      - 631,159 (51.9%)
      - 35,063 at synthesis
      - ``power.rst``
+   * - top-p
+     - top on stripe-p's views, eight threads
+     - ``11_round``, sign-off's checks in preview
+     - +0.218 (kit), +0.388 at sign-off
+     - not recorded
+     - +0.063 (kit), +0.065 at sign-off
+     - 0
+     - 0
+     - not recorded
+     - 2,362 at synthesis
+     - ``power.rst``
+   * - stripe-p2
+     - stripe-p's ECO database, round with ``reroute.tcl``, eight threads
+     - ``11_round``, sign-off
+     - +0.034 (kit), +0.183 at sign-off
+     - 0.00 (kit)
+     - +0.060 (kit), +0.069 at sign-off
+     - 0
+     - 0 (sign-off DRC clean)
+     - 631,159 (51.9%)
+     - 35,063 at synthesis
+     - ``power.rst``
    * - top-n
      - top, folded RTL, stripe-n's views, release 2.0's outline (4097.28 x 1863.54 um)
      - ``11_round``, hand-off views

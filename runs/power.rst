@@ -504,3 +504,35 @@ budget). After stripe-n-long's round the worst paths are stage 2's own loop
 into stage 2's ``p_base[0]`` (-0.037 ns). A second round on stripe-n-long's
 database stopped in detailed routing (``DRT-0352``, input route guides are
 congested), so the flow keeps one round.
+
+Sign-off previews of stripe-p and top-p
+---------------------------------------
+
+Before the release build, the whole of sign-off ran on stripe-p (four threads) and
+then on top-p, the top built on stripe-p's views by the same commands at eight
+threads. The partition passed 27 checks and failed two::
+
+    FAIL  drc          3 of 4 items passed, 1281 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (226.56, 1164.91) in ffc_stripe
+    FAIL  record       9 of 15 items passed, 0 s
+            fail power_mw: 57.516, recorded as 68.488 (within 1.37)
+
+The record holds release 1.1's figures, which release 2.0 moves on purpose (power,
+areas, wire length and excepted endpoints), so both levels were recorded again from
+these previews (``signoff run --record``). The DRC marker sits on net
+``g_stage[2].u_stage._9463_``. Its detailed route joined an off-track pin access at
+x = 226.555 um to its via on the track at 226.56 um with a 5 nm jog, which left
+two corners of the same net 0.2099 um apart. The router's own check does not see
+it. The round now routes the nets that ``flow/LEVEL/reroute.tcl`` names again
+with the nets that it changed. Rerouted so on stripe-p's ECO database (eight
+threads, as the release build runs), the net lies on the track at 226.56 um with
+no jog, the round's timing is unchanged (+0.034 ns, +0.060 ns, kit), and
+sign-off's routing and LVS checks pass.
+
+The rerouted partition (run stripe-p2) then passed the whole of sign-off, 29
+checks, with 57.516 mW, +0.183 ns of setup and +0.069 ns of hold. The top built on
+its views at eight threads (run top-p2) passed the whole of sign-off too, 30 checks,
+with the four partitions: 234.857 mW against 238.7 mW, +0.395 ns of setup and
++0.065 ns of hold, bench 20 of 20 and faults 2 of 2. Both were run outside the
+repository's own folder, so ``lock`` read N/A, and both wrote the figures that
+``runs/signoff.csv`` now records. These are previews of the release build, not it.

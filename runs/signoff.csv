@@ -1,34 +1,34 @@
 name,figure,value
-ffc_stripe,cell_area_um2,657156
-ffc_stripe,core_area_um2,1.71933e+06
-ffc_stripe,die_area_um2,1.76788e+06
-ffc_stripe,excepted_endpoints,1090
+ffc_stripe,cell_area_um2,631159
+ffc_stripe,core_area_um2,1.6685e+06
+ffc_stripe,die_area_um2,1.71632e+06
+ffc_stripe,excepted_endpoints,1084
 ffc_stripe,exceptions,25
-ffc_stripe,hold_slack_ns,0.03487
+ffc_stripe,hold_slack_ns,0.068732
 ffc_stripe,max_delays_ns,109.721
 ffc_stripe,period_ns,8.695
-ffc_stripe,power_mw,68.4877
-ffc_stripe,setup_slack_ns,0.197608
+ffc_stripe,power_mw,57.5162
+ffc_stripe,setup_slack_ns,0.183207
 ffc_stripe,synth_cells,35065
-ffc_stripe,timed_endpoints,17745
-ffc_stripe,wire_length_um,2.43558e+06
+ffc_stripe,timed_endpoints,17731
+ffc_stripe,wire_length_um,2.38387e+06
 mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
-mahogany_ffc,bench_skew_words,8
-mahogany_ffc,bench_widest_skew_words,8.93
-mahogany_ffc,cell_area_um2,73720.9
-mahogany_ffc,core_area_um2,7.7539e+06
-mahogany_ffc,die_area_um2,7.85272e+06
-mahogany_ffc,excepted_endpoints,1104
+mahogany_ffc,bench_skew_words,8.02
+mahogany_ffc,bench_widest_skew_words,8.94
+mahogany_ffc,cell_area_um2,69077.8
+mahogany_ffc,core_area_um2,7.538e+06
+mahogany_ffc,die_area_um2,7.63545e+06
+mahogany_ffc,excepted_endpoints,1126
 mahogany_ffc,exceptions,39
-mahogany_ffc,hold_slack_ns,0.055133
+mahogany_ffc,hold_slack_ns,0.064837
 mahogany_ffc,max_delays_ns,146.39
 mahogany_ffc,period_ns,8.695
-mahogany_ffc,power_mw,280.699
-mahogany_ffc,setup_slack_ns,0.207737
-mahogany_ffc,synth_cells,2289
-mahogany_ffc,timed_endpoints,3754
-mahogany_ffc,wire_length_um,561378
+mahogany_ffc,power_mw,234.857
+mahogany_ffc,setup_slack_ns,0.395322
+mahogany_ffc,synth_cells,2362
+mahogany_ffc,timed_endpoints,3819
+mahogany_ffc,wire_length_um,545656
 mahogany_ffc_eco1,bench_latency_cycles,1575.6
 mahogany_ffc_eco1,bench_mpixel_per_s,460
 mahogany_ffc_eco1,bench_skew_words,8.02

@@ -903,7 +903,9 @@ A ``buf_16`` has an input of 17.0 fF and spends about 19 uW at 115 MHz, against
   another 1.0 mW a partition, but it gives every clock pin 0.16 ns of slew at slow,
   which slows every flip-flop's clock to output: the routed partition reached
   -0.281 ns of setup with ``buf_2`` leaves and -0.086 ns with ``buf_4`` (runs
-  stripe-f and stripe-j, kit Liberty). The leaves take ``sg13g2_buf_4``.
+  stripe-f and stripe-j, kit Liberty). The leaves take ``sg13g2_buf_4``, and the
+  ECO wins the rest back by driving long register outputs with a ``sg13g2_buf_8``
+  (+0.034 ns, run stripe-p).
 - Tree: ``sg13g2_buf_8`` on segments of at most 100 um, each driving two branches.
   With ``sg13g2_buf_4`` in the tree (runs cts-b and cts-d) the lane buffer's gated
   entry clocks reached 154 ps at typical, and the core flip-flop span grew by

@@ -14,67 +14,56 @@ an AHB-Lite register port on the 50 MHz fabric clock.
 ![Routed top: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run top-round, rebuilt as top-release)](runs/top_round.png)
 
 Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power and area with
-the clock trees sized to their loads, is in progress: no layout of it is closed or
-signed off yet, and the table below holds release 1.0's and 1.1's figures.
+the clock trees sized to their loads, has a candidate at commit `a4e550f` whose
+builds pass the whole of sign-off at both levels (runs stripe-p2 and top-p2). It is
+not declared yet, because no `make signoff` of it has run from an empty build to its
+end. The table of targets below still holds release 1.1's figures.
 
-## Release 2.0 in progress
+## Release 2.0 candidate
 
-Release 1.1's partition spends 20.32 of its 68.49 mW in the clock network, because
+Release 1.1's partition spent 20.32 of its 68.49 mW in the clock network, because
 the tree builder took `sg13g2_buf_16` for every tree and leaf buffer. The block's
 target is at most 238.7 mW, 15% below release 1.1's 280.80 mW. The plan is in
 `doc/specification.rst` (Power), and its review in `doc/design_review.rst` (R4-1
-to R4-10). What stands in the sources now:
+to R4-10). The candidate's figures against release 1.1 are in `runs/release20.rst`.
 
-- `make power-LEVEL` reports macros, clock network, flip-flops and logic at the
-  typical corner after the clock tree and after routing (`flow/power.tcl`), with the
-  activity of the level's synthesized netlist running the workload test of its own
-  bench (`scripts/activity.py`). On release 1.1's partition after routing it reads
-  within 1.5% (clock network), 6% (flip-flops) and 9.5% (logic) of sign-off's
-  figures. Its SRAM figure comes from the kit's Liberty, 9.5 mW below sign-off's.
+| figure | release 1.1 | release 2.0 candidate |
+|---|---|---|
+| block power, sign-off (typical, workload) | 280.80 mW | 234.86 mW (at most 238.7) |
+| partition power: macros, clock network, flip-flops, logic | 68.49 mW: 21.91, 20.32, 18.57, 7.69 | 57.52 mW: 21.91, 9.54, 18.42, 7.65 |
+| partition clock cells | 1,334 cells, 50,451 um2 | 1,090 cells, 24,293 um2 |
+| partition standard cells, utilization | 657,156 um2, 51.9% | 631,159 um2, 51.9% |
+| outline, top | 4154.88 x 1890.00 um | 4097.28 x 1863.54 um (2.199:1) |
+| setup, sign-off slow: partition, top | +0.198 ns, +0.219 ns | +0.183 ns, +0.395 ns |
+| hold, sign-off fast: partition, top | +0.035 ns, +0.055 ns | +0.069 ns, +0.065 ns |
+| flat timing, setup and hold (kit Liberty) | +0.056 ns, +0.031 ns | +0.034 ns, +0.043 ns |
+| core insertion and skew, slow | 3.584 ns, 0.606 ns | 3.475 ns, 0.785 ns |
+| `col_*` hand-off setup at slow, hold at fast | +0.026 ns, +0.091 ns | +0.839 ns, +0.078 ns |
+
+What changed:
+
 - Each level names its clock buffers (`flow/cts.tcl`): `sg13g2_buf_16` at the root,
-  `sg13g2_buf_8` in the tree, `sg13g2_buf_4` leaves, and no dummy loads. On the
-  partition the clock network falls from 20.62 to 9.76 mW after routing (run
-  stripe-j, `runs/power.rst`). Sign-off's power check alone on that routed
-  partition gives 57.637 mW against its goal of 58.2 mW (68.49 mW at release 1.1),
-  and four such partitions with top-f's own cells (4.938 mW) come to about
-  235.5 mW against the block's 238.7 mW. The top's trunk keeps `sg13g2_buf_16`,
-  which brings the partition pins 0.1 ns earlier (R4-1).
-- On stripe-f's partition the folded top (run top-f) reads +0.135 ns of setup and
-  +0.067 ns of hold after its round, its own cells take 4.31 mW in the flow's
-  report (6.84 mW at release 1.1's sign-off), and the hand-off view leaves the
-  `col_*` outputs +1.085 ns of setup at slow (+0.026 ns at release 1.1). Neither
-  level is signed off.
+  `sg13g2_buf_8` in the tree, `sg13g2_buf_4` leaves, and no dummy loads. The top's
+  trunk keeps `sg13g2_buf_16` (R4-1).
+- The outline is derived again from the smaller cell area: partitions of
+  997.92 x 1719.90 um and a top of 4097.28 x 1863.54 um, with a north band at least
+  170 um deep. The top takes its die, its partitions' pitch and its pin positions
+  from the partition's die by query.
 - The partition takes the same second ECO round on its extraction as the top
-  (`11_round`), so no net that repair changes is timed without its wires.
-- Synthesis can gate every load-enabled set of at least `clock_gate_min` flip-flops
-  with an `ffc_clock_gate`, scan replacement joins the gates to `scan_en`, and the
-  clock tree taps each gate from the core tree. Routed (run stripe-k) the gates
-  save another 6.3 mW a partition in the flow's report, but the partition misses
-  0.549 ns of setup on the registers that take the useful skew into stage 2, so
-  gating is off in the settings. Its first trials (stripe-g to stripe-i) met
-  congestion in the north band, which a band of 170 um removed.
-- The outline is derived again from stripe-j's growth of 1.333: partitions of
-  997.92 x 1719.90 um and a top of 4097.28 x 1863.54 um (2.199:1), with the north
-  band at least 170 um deep. The top takes its die, its partitions' pitch and its
-  pin positions from the partition's die by query, and `signoff/mahogany_ffc.power.toml`
-  was written again from the new top's grid. Routed on the new outline (run
-  stripe-n, north band 155 um) the partition stands at 51.8%, within the band,
-  with -0.147 ns of setup (kit Liberty) and 57.459 mW at sign-off's power check
-  alone. With the committed 170 um band it passes the floorplan check after
-  placement (run stripe-n3). The folded top on stripe-n (run top-n) routes on the
-  derived die with no overflow and no router violation, reads +0.093 ns of setup
-  and +0.044 ns of hold after its round, and its hand-off view leaves the `col_*`
-  outputs +0.705 ns of setup at slow and +0.140 ns of hold at fast. Four stripe-n
-  partitions and top-n's own cells come to 234.66 mW at sign-off's power check
-  alone (57.459 and 4.826 mW), against 238.7 mW.
-
-Open in release 2.0, with figures: the partition's setup with the new trees
-(-0.086 ns at slow with the kit's Liberty in run stripe-j, against +0.056 ns at
-release 1.1, on the paths that the useful skew into stage 2 serves, and -0.147 ns
-on the new outline), clock gating (6.3 mW a partition more, but -0.549 ns of setup
-in run stripe-k), the flat timing across both levels, and every sign-off of release
-2.0. The power figures marked as sign-off's come from its power check run alone,
-without the rest of sign-off; the others are the flow's own.
+  (`11_round`). The ECO gives each flip-flop whose output runs more than 150 um on
+  a path short of its margin a `sg13g2_buf_8` beside it, which took stage 1's
+  `out_value` into stage 2 from -0.147 to +0.034 ns on the kit's Liberty. The round
+  routes again the nets that `flow/LEVEL/reroute.tcl` names, here one net whose
+  route left a Metal2 notch that only sign-off's DRC sees.
+- The shares of the core clock's 0.8 ns of skew are 0.70 ns for the partition,
+  0.10 ns for the trunk, and none for the top's registers (Core skew budget).
+- `make power-LEVEL` reports macros, clock network, flip-flops and logic at the
+  typical corner after the clock tree and after routing (`flow/power.tcl`), with
+  the workload activity of the level's synthesized netlist (`scripts/activity.py`).
+  `make clock-cells` counts each level's clock cells by size.
+- Synthesis can gate load-enabled registers with `ffc_clock_gate`, but gating is off:
+  it saved 6.3 mW a partition in the flow's report and cost 0.549 ns of setup on the
+  registers that take the useful skew into stage 2 (run stripe-k).
 
 The sources now hold release 1.1's function. Its RTL change, reference model change
 and testbench, kept until then as patches in `eco/` and carried into release 1.0's
@@ -198,10 +187,16 @@ functional ECO; `mk/eco.mk` says what such an ECO needs.
 - Sign-off times with revision 0.1.3 of the standard-cell Liberty from its platform
   folder, while the flow, flat timing and the hand-off Liberty read revision 0.1.4
   from the kit in `$PDK_ROOT`, which is up to 6% slower on the stages' logic.
-- The partition's ECO repairs setup and hold after a global route that drops the
-  extraction, so it times new and changed nets without wires (`runs/top_round.rst`).
-  The top takes an ECO round on its extraction for that reason. The partition
-  passes sign-off without one and was left as it is.
+- The partition took release 1.1's ECO without a round on its extraction. Release
+  2.0 gives it one (`11_round`).
+- Release 2.0: no `make signoff` of the candidate has run to its end yet (run
+  clean-2.0, `runs/release20.rst`), so `signoff run --release` and `make handoff`
+  have not run on a release build either.
+- Release 2.0 leaves little margin on the clock: the core skew is 0.785 ns of 0.8 ns
+  and the partition's clock slew 146 ps of 150 ps (top-p2, stripe-p2).
+- Of the partition's clock cells, 140 `sg13g2_buf_16` still drive the elastic
+  buffer's gated entry clocks on the lane clock.
+- Clock gating of the pixel path is built but off (run stripe-k).
 
 ## Layout of the repository
 

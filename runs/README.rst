@@ -704,6 +704,18 @@ are after synthesis, and area is the placed standard-cell area.
      - 631,159 (51.9%)
      - 35,063 at synthesis
      - ``power.rst``
+   * - clean-2.0
+     - both levels, ``make signoff`` of ``a4e550f`` from an empty build, eight threads
+     - both levels signed off, own reports up to the top's scan shift; stopped
+       before its last three steps
+     - +0.183 / +0.395 at sign-off, flat +0.034 (kit)
+     - 0.00 (kit)
+     - +0.069 / +0.065 at sign-off, flat +0.043 (kit)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 631,159 (51.9%) / 69,078
+     - 35,065 / 2,362 at synthesis
+     - ``release20.rst``
    * - top-n
      - top, folded RTL, stripe-n's views, release 2.0's outline (4097.28 x 1863.54 um)
      - ``11_round``, hand-off views

@@ -112,4 +112,75 @@ Run clean-2.0
 -------------
 
 Run clean-2.0 is one ``make signoff THREADS=8`` of ``a4e550f`` in a new clone with
-an empty build folder and an empty HOME, started at 09:36 UTC.
+an empty build folder and an empty HOME, started at 09:36 UTC. Its partition's
+``final.def`` is byte-identical to stripe-p2's, and every sign-off figure of both
+levels equals the previews'.
+
+.. list-table:: Steps (UTC)
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - partition, synthesis to GDS
+     - 10:27
+     -
+   * - ``signoff-ffc_stripe``
+     - 10:43
+     - SIGNOFF PASS ffc_stripe, 29 passed (lock N/A outside the repository's folder)
+   * - top, synthesis to GDS
+     - 10:54
+     -
+   * - ``signoff-mahogany_ffc``
+     - 11:28
+     - SIGNOFF PASS mahogany_ffc, 31 passed: 234.86 mW, +0.395 / +0.065 ns
+   * - ``flat-timing``, ``flat-timing-lane-fault``, ``clock-tree-report``,
+       ``gray-table``, ``utilization``, ``fourstate``, ``scan-shift-ffc_stripe``
+     - 11:35
+     - passed
+   * - ``scan-shift-mahogany_ffc``, ``power-ffc_stripe``, ``power-mahogany_ffc``
+     - not reached
+     - the run was stopped at the end of the working session, so these three steps
+       did not finish and the run did not end
+
+With the run's build linked as ``build/``, ``signoff run --release`` of the
+partition from the repository's folder gave SIGNOFF PASS ffc_stripe, 30 passed,
+lock included. It notes that the kit's extra DRC rules were not run (a release of
+over 10,000 cells). ``make handoff`` in the run's clone, run while the top was
+being signed off, wrote every view, and its pin check passed (11 views, 264 ports,
+0 differences). The top's ``--release`` run was started and had not ended.
+
+The flow's power reports (``make power-LEVEL``) ran on the previews' build, which
+is the same layout, four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, flow report at typical
+     - partition after the tree
+     - partition routed
+     - top's own cells, routed
+   * - SRAM macros (kit Liberty)
+     - 12.40 mW
+     - 12.40 mW
+     -
+   * - clock network
+     - 9.48 mW
+     - 9.70 mW
+     - 2.13 mW
+   * - flip-flops
+     - 17.33 mW
+     - 17.32 mW
+     - 1.81 mW
+   * - logic
+     - 7.71 mW
+     - 8.38 mW
+     - 0.24 mW
+   * - total
+     - 46.92 mW
+     - 47.80 mW
+     - 4.17 mW
+
+Release 2.0 is not declared: its ``make signoff`` must run to its end at one commit
+first. The sources to build are unchanged since ``a4e550f`` (later commits change
+documents and run records only).

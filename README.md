@@ -14,10 +14,12 @@ an AHB-Lite register port on the 50 MHz fabric clock.
 ![Routed top: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run top-round, rebuilt as top-release)](runs/top_round.png)
 
 Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power and area with
-the clock trees sized to their loads, has a candidate at commit `a4e550f` whose
-builds pass the whole of sign-off at both levels (runs stripe-p2 and top-p2). It is
-not declared yet, because no `make signoff` of it has run from an empty build to its
-end. The table of targets below still holds release 1.1's figures.
+the clock trees sized to their loads, has a candidate at commit `a4e550f`. One
+`make signoff` of it from an empty build (run clean-2.0) gave SIGNOFF PASS at both
+levels and passed every own report up to the scan shift of the top, and
+`signoff run --release` of the partition and `make handoff` passed on its build.
+That run was stopped before its last three steps ended, so release 2.0 is not
+declared yet. The table of targets below still holds release 1.1's figures.
 
 ## Release 2.0 candidate
 

@@ -12,6 +12,12 @@ builds from the same files (compared on run clean-2.0's partition, and earlier o
 stripe-p against the first attempt at a clean run). They are previews, and release
 2.0 is not signed off until run clean-2.0 ends.
 
+.. figure:: top_p2.png
+
+   Routed top of run top-p2, the four partitions under the north strip on the
+   derived die (``make build/mahogany_ffc/final.png``). Run clean-2.0 built the
+   same layout.
+
 Release 2.0 against release 1.1
 -------------------------------
 

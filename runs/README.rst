@@ -706,8 +706,8 @@ are after synthesis, and area is the placed standard-cell area.
      - ``power.rst``
    * - clean-2.0
      - both levels, ``make signoff`` of ``a4e550f`` from an empty build, eight threads
-     - both levels signed off, own reports up to the top's scan shift; stopped
-       before its last three steps
+     - both levels signed off, 11 of 12 steps passed; stopped in the top's power
+       report
      - +0.183 / +0.395 at sign-off, flat +0.034 (kit)
      - 0.00 (kit)
      - +0.069 / +0.065 at sign-off, flat +0.043 (kit)

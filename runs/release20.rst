@@ -141,20 +141,24 @@ levels equals the previews'.
      - 11:28
      - SIGNOFF PASS mahogany_ffc, 31 passed: 234.86 mW, +0.395 / +0.065 ns
    * - ``flat-timing``, ``flat-timing-lane-fault``, ``clock-tree-report``,
-       ``gray-table``, ``utilization``, ``fourstate``, ``scan-shift-ffc_stripe``
-     - 11:35
+       ``gray-table``, ``utilization``, ``fourstate``, ``scan-shift-ffc_stripe``,
+       ``scan-shift-mahogany_ffc`` (14 chains, 17,187 flip-flops)
+     - 11:38
      - passed
-   * - ``scan-shift-mahogany_ffc``, ``power-ffc_stripe``, ``power-mahogany_ffc``
+   * - ``power-ffc_stripe``
+     - 11:42
+     - passed
+   * - ``power-mahogany_ffc``
      - not reached
-     - the run was stopped at the end of the working session, so these three steps
-       did not finish and the run did not end
+     - the top's activity bench was still building when the run was stopped at the
+       end of the working session, so the run did not end (11 of 12 steps passed)
 
 With the run's build linked as ``build/``, ``signoff run --release`` of the
 partition from the repository's folder gave SIGNOFF PASS ffc_stripe, 30 passed,
 lock included. It notes that the kit's extra DRC rules were not run (a release of
 over 10,000 cells). ``make handoff`` in the run's clone, run while the top was
 being signed off, wrote every view, and its pin check passed (11 views, 264 ports,
-0 differences). The top's ``--release`` run was started and had not ended.
+0 differences). The top's ``--release`` run had passed every check that had ended (lock, timing, LVS, DRC, power among them) when it was stopped with the session.
 
 The flow's power reports (``make power-LEVEL``) ran on the previews' build, which
 is the same layout, four threads:

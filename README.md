@@ -16,9 +16,9 @@ an AHB-Lite register port on the 50 MHz fabric clock.
 Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power and area with
 the clock trees sized to their loads, has a candidate at commit `a4e550f`. One
 `make signoff` of it from an empty build (run clean-2.0) gave SIGNOFF PASS at both
-levels and passed every own report up to the scan shift of the top, and
-`signoff run --release` of the partition and `make handoff` passed on its build.
-That run was stopped before its last three steps ended, so release 2.0 is not
+levels and passed 11 of its 12 steps, and `signoff run --release` of the partition
+and `make handoff` passed on its build. That run was stopped while its last step,
+the top's power report, was building its activity bench, so release 2.0 is not
 declared yet. The table of targets below still holds release 1.1's figures.
 
 ## Release 2.0 candidate
@@ -191,9 +191,9 @@ functional ECO; `mk/eco.mk` says what such an ECO needs.
   from the kit in `$PDK_ROOT`, which is up to 6% slower on the stages' logic.
 - The partition took release 1.1's ECO without a round on its extraction. Release
   2.0 gives it one (`11_round`).
-- Release 2.0: no `make signoff` of the candidate has run to its end yet (run
-  clean-2.0, `runs/release20.rst`), so `signoff run --release` and `make handoff`
-  have not run on a release build either.
+- Release 2.0: no `make signoff` of the candidate has run to its end yet. Run
+  clean-2.0 (`runs/release20.rst`) was stopped in its last step, and the top's
+  `signoff run --release` did not end.
 - Release 2.0 leaves little margin on the clock: the core skew is 0.785 ns of 0.8 ns
   and the partition's clock slew 146 ps of 150 ps (top-p2, stripe-p2).
 - Of the partition's clock cells, 140 `sg13g2_buf_16` still drive the elastic

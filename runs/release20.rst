@@ -158,7 +158,10 @@ partition from the repository's folder gave SIGNOFF PASS ffc_stripe, 30 passed,
 lock included. It notes that the kit's extra DRC rules were not run (a release of
 over 10,000 cells). ``make handoff`` in the run's clone, run while the top was
 being signed off, wrote every view, and its pin check passed (11 views, 264 ports,
-0 differences). The top's ``--release`` run had passed every check that had ended (lock, timing, LVS, DRC, power among them) when it was stopped with the session.
+0 differences). The top's ``--release`` run had passed every check that had ended (lock, slack,
+LVS, DRC, power, IR drop, coverage and the bench's 20 items among them) when it was
+stopped with the session, before its mutants, gate-level simulation and faults
+ended.
 
 The flow's power reports (``make power-LEVEL``) ran on the previews' build, which
 is the same layout, four threads:

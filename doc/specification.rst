@@ -763,6 +763,28 @@ points, which sign-off takes as the supply sources. The 3% static drop per rail 
 shared as 1.5% for the partition from its pins and 1.5% for the top, since the
 drops of the two levels add.
 
+Antennas
+~~~~~~~~
+
+Sign-off judges antennas on each level's own layout, where a partition's pin
+stands in for its driver. In the merged GDS a partition's output driver joins its
+net only at Metal5, so the top's Metal3 and Metal4 wires on the net are etched with
+no diffusion on it. The kit's antenna deck counts that driver all the same, since
+it asks only whether a net has diffusion anywhere. A copy of the deck that counts a
+diffusion only from the metal that joins it found ten such nets in run top-p2, all
+from ``out_row`` and ``out_pixel`` into the formatter, at ratios of 315 to 562
+against the kit's 200.
+
+- Every input port of a level has a diode beside its first load, which covers the
+  wire outside the level.
+- At the top, every gate that a partition drives has a diode beside it. The flow
+  places them after repair at global route, in the ECO and in its round, wherever
+  no diode stands within 20 um of the gate.
+- ``make antenna-gds`` reads the top's GDS with the stricter copy of the deck. A
+  net up to a ratio of 220 stands in that reading. One partition net (a
+  flip-flop's output that the ECO buffers) reads 200.4 there and passes the kit's
+  deck.
+
 Clock trees
 -----------
 

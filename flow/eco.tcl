@@ -342,6 +342,7 @@ puts "[llength $long_outputs] long register outputs buffered"
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
+partition_output_diodes
 detailed_placement -max_displacement {800 400}
 
 global_route -end_incremental -allow_congestion

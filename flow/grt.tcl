@@ -82,6 +82,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 if { ![info exists block_clock] } {
   repair_timing -hold -hold_margin 0.05
 }
+partition_output_diodes
 join_groups 1
 join_over_macros
 detailed_placement -max_displacement {800 400}

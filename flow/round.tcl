@@ -76,6 +76,7 @@ foreach pass {1 2} {
 # the first global route, which would drop it.
 repair_timing -hold -hold_margin 0.06
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+partition_output_diodes
 remove_fillers
 detailed_placement -max_displacement {200 100}
 

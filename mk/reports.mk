@@ -117,6 +117,24 @@ $(REPORTS)/clock_cells_%.txt: build/%/final.odb scripts/clock_cells.py
 	mv $@.new $@
 	@cat $@
 
+# ANTENNAS ACROSS THE PARTITIONS' EDGES
+# Sign-off judges each level on its own, where a partition's pin stands in for its driver. This reads
+# the top's merged GDS with a stricter copy of the kit's antenna deck.
+ANTENNA_GDS ?= build/mahogany_ffc/final.gds
+.PHONY: antenna-gds antenna-gds-fault
+antenna-gds:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) -B scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top mahogany_ffc --out $(REPORTS)/antenna \
+	  --threads $(THREADS) > $(REPORTS)/antenna_gds.txt || { cat $(REPORTS)/antenna_gds.txt; exit 1; }
+	@cat $(REPORTS)/antenna_gds.txt
+
+# A gate under a Metal1 plate with no diffusion on its net
+antenna-gds-fault:
+	@mkdir -p $(REPORT_FAULTS)/antenna_plate
+	$(KLAYOUT_PYTHON) scripts/faults/antenna_plate.py $(REPORT_FAULTS)/antenna_plate/plate.gds
+	$(call expect_rejection,antenna_plate,$(PYTHON) -B scripts/antenna_gds.py --gds $(REPORT_FAULTS)/antenna_plate/plate.gds \
+	  --top plate --out $(REPORT_FAULTS)/antenna_plate --threads 1,FAIL  antenna-gds: 1 nets over a ratio of 220 in plate)
+
 # BAD INPUTS
 # Each fault is built from the placed partition and timed alone with placement parasitics.
 # A fault passes only when its check fails with the message that names it.

@@ -2,7 +2,8 @@
 # make signoff rebuilds every level to GDS from the committed files, runs the sign-off command on the
 # partition and then on the top, which reads the partition's verdict, and then our own scripts. Every
 # step runs even after a failure, and the count is printed at the end.
-OWN_CHECKS := flat-timing flat-timing-lane-fault clock-tree-report gray-table utilization fourstate scan-shift-ffc_stripe scan-shift-mahogany_ffc
+OWN_CHECKS := flat-timing flat-timing-lane-fault clock-tree-report gray-table utilization fourstate scan-shift-ffc_stripe scan-shift-mahogany_ffc \
+  antenna-gds antenna-gds-fault
 # The flow's power reports follow; the top's activity bench takes about 40 minutes to build.
 SIGNOFF_STEPS := signoff-ffc_stripe signoff-mahogany_ffc $(OWN_CHECKS) power-ffc_stripe power-mahogany_ffc
 

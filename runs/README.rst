@@ -716,6 +716,29 @@ are after synthesis, and area is the placed standard-cell area.
      - 631,159 (51.9%) / 69,078
      - 35,065 / 2,362 at synthesis
      - ``release20.rst``
+   * - top-d4
+     - top on clean-2.0's partition, diodes beside the gates that partitions drive,
+       four threads
+     - ``final.gds``, ``make antenna-gds``
+     - +0.125 (kit)
+     - not recorded
+     - +0.064 (kit)
+     - 0
+     - 0
+     - not recorded
+     - 2,362 at synthesis
+     - ``antenna.rst``
+   * - top-d8
+     - as top-d4, eight threads
+     - ``final.gds``, sign-off, ``make antenna-gds``
+     - +0.325 at sign-off
+     - not recorded
+     - +0.063 at sign-off
+     - 0
+     - 0 (sign-off DRC clean)
+     - 70,157
+     - 2,362 at synthesis
+     - ``antenna.rst``
    * - top-n
      - top, folded RTL, stripe-n's views, release 2.0's outline (4097.28 x 1863.54 um)
      - ``11_round``, hand-off views

@@ -17,9 +17,11 @@ parser.add_argument("--timeout", type=int, default=5400)
 parser.add_argument("--limit", type=float, default=220.0)
 args = parser.parse_args()
 
-out = Path(args.out)
+# KLayout takes a relative report path from the GDS's folder, so every path is made absolute.
+out = Path(args.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
-if not Path(args.gds).is_file():
+gds = Path(args.gds).resolve()
+if not gds.is_file():
     sys.exit(f"ERROR no GDS at {args.gds}")
 deck_dir = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 kit_deck = deck_dir / "antenna.drc"
@@ -49,7 +51,7 @@ deck.write_text(text)
 report = out / "antenna.lyrdb"
 log = out / "antenna.log"
 report.unlink(missing_ok=True)
-command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
            "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
 try:
     with open(log, "w") as stream:

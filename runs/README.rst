@@ -716,6 +716,18 @@ are after synthesis, and area is the placed standard-cell area.
      - 631,159 (51.9%) / 69,078
      - 35,065 / 2,362 at synthesis
      - ``release20.rst``
+   * - clean-2.0d
+     - both levels, ``make signoff`` of ``80eae51`` from an empty build, eight threads
+     - both levels signed off, 12 of 14 steps passed; ``antenna-gds`` and its fault
+       failed on a path fault of their script, mended at ``72ad317``
+     - +0.183 / +0.325 at sign-off, flat +0.034 (kit)
+     - 0.00 (kit)
+     - +0.069 / +0.063 at sign-off, flat +0.052 (kit)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 631,159 (51.9%) / 70,157
+     - 35,065 / 2,362 at synthesis
+     - ``release20.rst``
    * - top-d4
      - top on clean-2.0's partition, diodes beside the gates that partitions drive,
        four threads

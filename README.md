@@ -11,39 +11,78 @@ stripes on one line start, the boundary-column exchange between stripes, field t
 the output formatter that interleaves the stripes onto the 40-bit column-driver bus, and
 an AHB-Lite register port on the 50 MHz fabric clock.
 
-![Routed top: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run top-round, rebuilt as top-release)](runs/top_round.png)
+![Routed top of release 2.0's candidate: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.0d)](runs/top_release20.png)
 
-Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power and area with
-the clock trees sized to their loads, has a candidate at commit `a4e550f`. One
-`make signoff` of it from an empty build (run clean-2.0) gave SIGNOFF PASS at both
-levels and passed 11 of its 12 steps, and `signoff run --release` of the partition
-and `make handoff` passed on its build. That run was stopped while its last step,
-the top's power report, was building its activity bench, so release 2.0 is not
-declared yet. The table of targets below still holds release 1.1's figures.
+Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power with the clock
+trees sized to their loads, has its sources at commit `72ad317`. One `make signoff` of
+commit `80eae51` in a new clone with an empty build folder (run clean-2.0d) gave
+SIGNOFF PASS at both levels, and `signoff run --release` passed at both levels on its
+build. Every own step of that run passed except `antenna-gds` and its fault test,
+new in `80eae51`, which stopped because KLayout took their relative report path from
+the GDS's folder. The script is mended at `72ad317` and passes on the same build.
+Release 2.0 is declared once one `make signoff` of the mended commit has passed
+every step. The candidate spends 234.85 mW against release 1.1's 280.80 mW, with the
+function of release 1.1 unchanged.
+
+## Targets and results
+
+Figures are from run clean-2.0d (`runs/release20.rst`), release 2.0's candidate,
+unless a row names another run.
+Sign-off times at its own corners with 5% OCV. Flat timing and the clock-tree report
+read the kit's cell Liberty on sign-off's extractions.
+
+| target | specification | measured | run or report |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) | setup +0.183 ns in the partition, +0.325 ns at the top (sign-off, slow); flat across both levels +0.034 ns | sign-off; `make flat-timing` |
+| hold | checked at fast | +0.069 ns in the partition, +0.063 ns at the top (sign-off); flat +0.052 ns | sign-off; `make flat-timing` |
+| block power (typical, workload activity) | at most 238.7 mW, partition at most 58.2 mW | 234.85 mW; partition 57.52 mW | sign-off |
+| throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
+| latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
+| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0, with lanes at -300 and +300 ppm 8.00 to 9.00 words apart, slow lane last and first; the early lane's buffer peaks at 28 of 32 words in its writer's view (limit 29) | testbench `test=skew`, `test=skew_mirrored`; `make buffer-occupancy` |
+| correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
+| cells | about 78,000 placed | 172,299 placed without fill (partition 42,069, top 4,023); 142,622 at synthesis (partition 35,065, top 2,362) | sign-off |
+| outline | about 2.2:1 | 4097.28 x 1863.54 um (2.199:1), partitions 997.92 x 1719.90 um | `doc/specification.rst` |
+| utilization in partitions | 52% (standard cells over core less SRAMs) | 51.9% routed (631,159 um2), within the floorplan check's 51.5% to 52.5% | `make utilization` |
+| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 3.479 ns; skew 0.789 ns at slow (partition span 0.682, trunk 0.089, top registers inside the partitions' window), 0.326 ns at fast | `make clock-tree-report` |
+| lane insertion delay and skew | 4.6 ns, 0.5 ns | worst 2.156 ns and 0.139 ns at slow | `make clock-tree-report` |
+| clock slew (typical) | 150 ps | partition 146.4 ps, top 119.7 ps | sign-off |
+| Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | all 8 buses pass: worst spread 0.094 ns and delay 0.453 ns at slow, 0.040 ns and 0.190 ns at fast | `make gray-table`, `doc/gray_table.rst` |
+| column-driver outputs in the hand-off Liberty | output delay 4.3 ns, hold 0.5 ns | setup +0.869 ns at slow, hold +0.077 ns at fast | `make handoff` |
+| global-route overflow | none before detailed routing | 0 at both levels | flow logs |
+| scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,163 flops; top 14 chains, 17,187 flops | `make scan-shift-LEVEL` |
+| coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.5% of lines, 98.6% of branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 at each level (the partition with its own bench alone) | sign-off; `runs/mutants.rst` |
+| static IR drop | 1.5% a level (3% a rail in all) | partition 0.082%, top 0.060% | sign-off |
+| DRC, LVS, antennas | clean | clean at both levels; across the partitions' edges no net over a ratio of 220 in the stricter reading, one at 200.4 | sign-off; `make antenna-gds` |
 
 ## Release 2.0 candidate
 
 Release 1.1's partition spent 20.32 of its 68.49 mW in the clock network, because
-the tree builder took `sg13g2_buf_16` for every tree and leaf buffer. The block's
-target is at most 238.7 mW, 15% below release 1.1's 280.80 mW. The plan is in
-`doc/specification.rst` (Power), and its review in `doc/design_review.rst` (R4-1
-to R4-10). The candidate's figures against release 1.1 are in `runs/release20.rst`.
+the tree builder took `sg13g2_buf_16` for every tree and leaf buffer. Release 2.0
+sizes the trees to their loads. The plan is in `doc/specification.rst` (Power), and
+its review in `doc/design_review.rst` (R4-1 to R4-10). The full comparison with
+release 1.1 is in `runs/release20.rst`.
 
 | figure | release 1.1 | release 2.0 candidate |
 |---|---|---|
-| block power, sign-off (typical, workload) | 280.80 mW | 234.86 mW (at most 238.7) |
+| block power, sign-off (typical, workload) | 280.80 mW | 234.85 mW (at most 238.7) |
 | partition power: macros, clock network, flip-flops, logic | 68.49 mW: 21.91, 20.32, 18.57, 7.69 | 57.52 mW: 21.91, 9.54, 18.42, 7.65 |
 | partition clock cells | 1,334 cells, 50,451 um2 | 1,090 cells, 24,293 um2 |
 | partition standard cells, utilization | 657,156 um2, 51.9% | 631,159 um2, 51.9% |
 | outline, top | 4154.88 x 1890.00 um | 4097.28 x 1863.54 um (2.199:1) |
-| setup, sign-off slow: partition, top | +0.198 ns, +0.219 ns | +0.183 ns, +0.395 ns |
-| hold, sign-off fast: partition, top | +0.035 ns, +0.055 ns | +0.069 ns, +0.065 ns |
-| flat timing, setup and hold (kit Liberty) | +0.056 ns, +0.031 ns | +0.034 ns, +0.043 ns |
-| core insertion and skew, slow | 3.584 ns, 0.606 ns | 3.475 ns, 0.785 ns |
-| `col_*` hand-off setup at slow, hold at fast | +0.026 ns, +0.091 ns | +0.839 ns, +0.078 ns |
+| setup, sign-off slow: partition, top | +0.198 ns, +0.219 ns | +0.183 ns, +0.325 ns |
+| hold, sign-off fast: partition, top | +0.035 ns, +0.055 ns | +0.069 ns, +0.063 ns |
+| flat timing, setup and hold (kit Liberty) | +0.056 ns, +0.031 ns | +0.034 ns, +0.052 ns |
+| core insertion and skew, slow | 3.584 ns, 0.606 ns | 3.479 ns, 0.789 ns |
+| `col_*` hand-off setup at slow, hold at fast | +0.026 ns, +0.091 ns | +0.869 ns, +0.077 ns |
 
-What changed:
+Release notes:
 
+- The sources hold release 1.1's function. Its RTL, reference model and testbench
+  changes, kept until then as patches in `eco/` for a functional ECO on release 1.0's
+  routed top, are folded into `rtl/`, `model/` and `tb/`. `tb/ffc_tb.sv` and
+  `tb/ffc_stripe_tb.sv` are the locked testbench, and `tb/pending` is the one list of
+  open items.
 - Each level names its clock buffers (`flow/cts.tcl`): `sg13g2_buf_16` at the root,
   `sg13g2_buf_8` in the tree, `sg13g2_buf_4` leaves, and no dummy loads. The top's
   trunk keeps `sg13g2_buf_16` (R4-1).
@@ -57,6 +96,9 @@ What changed:
   `out_value` into stage 2 from -0.147 to +0.034 ns on the kit's Liberty. The round
   routes again the nets that `flow/LEVEL/reroute.tcl` names, here one net whose
   route left a Metal2 notch that only sign-off's DRC sees.
+- At the top, every gate that a partition drives has a diode beside it, since the
+  partition's driver joins the net only at Metal5. `make antenna-gds` reads the
+  merged GDS with a stricter copy of the kit's antenna deck (`runs/antenna.rst`).
 - The shares of the core clock's 0.8 ns of skew are 0.70 ns for the partition,
   0.10 ns for the trunk, and none for the top's registers (Core skew budget).
 - `make power-LEVEL` reports macros, clock network, flip-flops and logic at the
@@ -67,15 +109,6 @@ What changed:
   it saved 6.3 mW a partition in the flow's report and cost 0.549 ns of setup on the
   registers that take the useful skew into stage 2 (run stripe-k).
 
-The sources now hold release 1.1's function. Its RTL change, reference model change
-and testbench, kept until then as patches in `eco/` and carried into release 1.0's
-routed top as a functional ECO, are folded into `rtl/`, `model/` and `tb/`. The
-testbench `tb/ffc_tb.sv` and the partition's bench `tb/ffc_stripe_tb.sv` are now the
-locked testbench of release 1.1, and `tb/pending` is the one list of open items. A
-full build of these sources (`make signoff`) places and routes the top from the
-folded RTL: that layout has not been built or signed off yet, so the folded sources
-have no signed-off layout of their own.
-
 ## Earlier releases
 
 | release | sources | declared | how to build it |
@@ -83,122 +116,55 @@ have no signed-off layout of their own.
 | 1.0 | commit `c9d1131` (signed off at `7fa6414`) | `c9d1131` | `git checkout c9d1131`, then `make signoff` (runs stripe-release and top-release, `runs/release.rst`) |
 | 1.1 | commit `13247e4` | `6b19ab1` | `git checkout 13247e4`, then `make signoff`: it builds release 1.0, then the ECO on its routed top (`make eco-final`), and judges both (run clean-1.1, `runs/release11.rst`) |
 
-Release 1.0 was signed off by one `make signoff` from a clean checkout of
-`7fa6414` with an empty build folder: SIGNOFF PASS at both levels (30 checks
-passed at the partition, 32 at the top), and all seven of our own reports passed
-(runs stripe-release and top-release). `signoff run --release` passed at both
-levels.
+Release 1.0 was signed off by one `make signoff` of `7fa6414` from an empty build
+folder, with SIGNOFF PASS at both levels and all seven own reports passing.
 
-Release 1.1 is release 1.0 with a functional ECO on its routed top. One `make
-signoff` in a new clone with an empty build folder gave SIGNOFF PASS for
-`ffc_stripe`, `mahogany_ffc` and `mahogany_ffc_eco1`, and every own report passed
-on both builds (run clean-1.1). That clone was moved from commit `1535b51` to
-`13247e4` between release 1.0's steps and the ECO's. `signoff run
---release` on the ECO's configuration gave SIGNOFF PASS with 33 checks passed.
-
-Release 1.1 keeps every line on the column-driver bus whole after every error and
-lane reset (`doc/interface.rst`, Lines on the bus), and mends two faults of release
-1.0 after a core reset:
-
-- The deskew holds a buffer flush until the partitions have read the released
-  line, except for a partition whose own buffer or lane failed, and the formatter
-  sends no line that starts after an error found from a field's first release
-  until its first flush line (`doc/specification.rst`, Errors inside a field;
-  `doc/design_review.rst`, R3-1 to R3-13).
-- A field start that the deskew first sees within 64 core cycles of the core
-  leaving reset is dropped at the end of the skew window unless every lane shows
-  it (review R3-13).
-- A core reset clears an error event that has not reached `ERROR` yet; whether an
-  event inside the report lag (40 core cycles plus 8 fabric cycles) before a core
-  reset is reported is free, and `CORE_RESET` stands for it (review R3-12).
-- The bench gained a bus monitor that is on in every run and twelve tests
-  (`runs/eco1_tests.rst`, `runs/eco1_resets.rst`); the top's configuration now
-  takes its twelve grouped runs.
-
-Figures of release 1.1's ECO build (run clean-1.1):
-
-| figure | release 1.0 | release 1.1 |
-|---|---|---|
-| cells at synthesis (top) | 2,289 | 2,362 |
-| ECO | | 153 cells added (11 flops, 3 clock leaf buffers), 25 removed, 4 resized, 337 nets rerouted |
-| setup, sign-off slow | +0.208 ns | +0.219 ns |
-| hold, sign-off fast | +0.055 ns | +0.055 ns |
-| flat timing across both levels | +0.056 / +0.031 ns | +0.056 / +0.031 ns |
-| core insertion and skew (slow) | 3.565 ns, 0.607 ns | 3.584 ns, 0.606 ns |
-| worst clock slew at the top (typical) | 109 ps | 118 ps (at most 150) |
-| power with the partitions | 280.70 mW | 280.80 mW |
-| standard-cell area at the top | 73,721 um2 | 75,479 um2 |
-| DRC, LVS, antennas, IR drop | clean, 0.132% | clean, 0.131% |
-| coverage, lines and branches | 99.4%, 98.5% | 99.5%, 98.6% |
-| mutants, all and control | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| hand-off pin check | 11 views, 264 ports, 0 differences | 11 views, 264 ports, 0 differences |
-
-The ECO scripts (`mk/eco.mk`, `flow/eco_*.py`, `flow/eco_*.tcl`) stay for the next
-functional ECO; `mk/eco.mk` says what such an ECO needs.
-
-## Targets and results
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup +0.198 ns in the partition, +0.208 ns at the top (sign-off, slow); flat across both levels +0.056 ns | stripe-release, top-release; `make flat-timing` |
-| hold | checked at fast | +0.035 ns in the partition, +0.055 ns at the top (sign-off); flat +0.031 ns | stripe-release, top-release; `make flat-timing` |
-| throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
-| latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9) | testbench `test=latency`; `test=reset_core` |
-| 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0, with lanes at -300 and +300 ppm 8.00 to 9.00 words apart, slow lane last and first; the early lane's buffer peaks at 28 of 32 words in its writer's view (limit 29) | testbench `test=skew`, `test=skew_mirrored`; `make buffer-occupancy` |
-| correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
-| cells | about 78,000 | about 142,500 at synthesis (partition 35,065, top 2,289) | stripe-release, top-release |
-| outline | about 2.2:1 | 4154.88 x 1890.00 um (2.198:1), partitions 1012.32 x 1746.36 um | `doc/specification.rst` |
-| utilization in partitions | 52% (standard cells over core less SRAMs) | 51.9% routed (657,156 um2), within the floorplan check's 51.5% to 52.5% | stripe-release, `make utilization` |
-| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 3.565 ns; skew 0.607 ns at slow (partition span 0.523, trunk 0.084, top registers inside the partitions' window), 0.294 ns at fast | top-release, `make clock-tree-report` |
-| lane insertion delay and skew | 4.6 ns, 0.5 ns | worst 2.159 ns and 0.109 ns at slow | top-release, `make clock-tree-report` |
-| Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | all 8 buses pass: worst spread 0.089 ns and delay 0.437 ns at slow, 0.038 ns and 0.185 ns at fast | top-release, `make gray-table`, `doc/gray_table.rst` |
-| global-route overflow | none before detailed routing | 0 at both levels | stripe-release, top-release |
-| scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,163 flops; top 14 chains, 17,176 flops | stripe-release, top-release netlists (`scripts/scan_shift.py`) |
-| coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.4% of lines, 98.5% of branches | stripe-release, top-release sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 27 of 30 and 18 of 20 with its own bench alone; top 26 of 30 and 18 of 20 | stripe-release, top-release sign-off; `runs/mutants.rst` |
-| static IR drop | 1.5% a level (3% a rail in all) | partition 0.087%, top 0.132% | stripe-release, top-release sign-off |
-| DRC, LVS, antennas | clean | clean at both levels | stripe-release, top-release sign-off |
+Release 1.1 is release 1.0 with a functional ECO on its routed top. It keeps every
+line on the column-driver bus whole after every error and lane reset
+(`doc/interface.rst`, Lines on the bus), and mends two faults of release 1.0 after
+a core reset (`doc/design_review.rst`, R3-1 to R3-13). Its clean `make signoff` gave
+SIGNOFF PASS for `ffc_stripe`, `mahogany_ffc` and `mahogany_ffc_eco1`, but the clone
+was moved from commit `1535b51` to `13247e4` while the run was held between release
+1.0's last step and the ECO's first. The two commits differ only in files that
+release 1.0's rules do not read.
 
 ## Open items
 
-- Release 1.1's clean `make signoff` ran as one `make` in one new clone, but the
-  clone was moved from commit `1535b51` to `13247e4` while the loop was held between
-  release 1.0's last step and the ECO's first (`runs/release11.rst`). The two
-  commits differ only in files that release 1.0's rules do not read. No single run
-  has gone from an empty build to the end at one commit.
+- Release 2.0 is not declared. Run clean-2.0d of `80eae51` passed both sign-offs,
+  both `--release` runs and every own step but `antenna-gds` and its fault test,
+  whose script fault is mended at `72ad317`. One `make signoff` of the mended commit
+  (about three hours at eight threads) declares it.
+- Little margin on the clock: the core skew is 0.789 ns of 0.8 ns across the
+  hierarchy, and the partition's clock slew 146.4 ps of 150 ps.
+- Clock gating of the pixel path is built but off (run stripe-k, above).
+- Of the partition's clock cells, 140 `sg13g2_buf_16` still drive the elastic
+  buffer's 32 gated entry clocks on the lane clock.
+- Sign-off times with revision 0.1.3 of the standard-cell Liberty from its platform
+  folder, while the flow, flat timing and the hand-off Liberty read revision 0.1.4
+  from the kit in `$PDK_ROOT`, which is up to 6% slower on the stages' logic. Flat
+  setup on the kit's Liberty is +0.034 ns, against +0.183 ns at sign-off.
+- The partition synthesizes to 35,065 cells against the plan's 17,000, because every
+  clamp term of a correction step is computed in parallel to keep each loop to one
+  cycle. The specification's ceiling is 70,000.
 - A lane reset inside the report lag before a core reset may show only as
-  `CORE_RESET`, as the interface now allows. `test=reset_cycles_report` counts 17
+  `CORE_RESET`, as the interface allows. `test=reset_cycles_report` counts 17
   of 64 steps that lost `LANE_RESET` at seed 1 (steps 0 to 18) and 14 at seed 2
   (0 to 17). Carrying the event past a core reset would need a lane reset
   synchronizer per lane in the fabric domain.
 - No run places an overrun inside the cut window (review R3-7), and the exact
-  column-0 cycle of the cut is not probed from the ports. A lane reset in the read of
-  a field's last line (R3-1) is now placed by `test=cut_last_read`, which was added
-  to the ECO's bench after `13247e4`: it fails on release 1.0 (6 lines sent, 3
-  expected) and passes on release 1.1 (`runs/eco1_tests.rst`).
+  column-0 cycle of the cut is not probed from the ports.
 - A line in which the stripes disagree is completed before `MISMATCH` cuts the
   field. No port can make the stripes disagree, so this rests on the RTL.
-- The top's six surviving mutants of release 1.0 (0, 10, 13, 32, 96 and 97) and five
-  of release 1.1 (0, 10, 13, 97 and 98, the same changes but 32) have no test of
-  their own. `runs/mutants.rst` gives for each why no functional port shows it. The
-  new cut-field runs were expected to catch the flush-line mutant (96, 97 in 1.1)
-  and do not.
-- The partition synthesizes to 35,065 cells against the plan's 17,000, because every
-  clamp term of a correction step is computed in parallel to keep each loop to one
-  cycle. The specification's ceiling is now 70,000.
-- Sign-off times with revision 0.1.3 of the standard-cell Liberty from its platform
-  folder, while the flow, flat timing and the hand-off Liberty read revision 0.1.4
-  from the kit in `$PDK_ROOT`, which is up to 6% slower on the stages' logic.
-- The partition took release 1.1's ECO without a round on its extraction. Release
-  2.0 gives it one (`11_round`).
-- Release 2.0: no `make signoff` of the candidate has run to its end yet. Run
-  clean-2.0 (`runs/release20.rst`) was stopped in its last step, and the top's
-  `signoff run --release` did not end.
-- Release 2.0 leaves little margin on the clock: the core skew is 0.785 ns of 0.8 ns
-  and the partition's clock slew 146 ps of 150 ps (top-p2, stripe-p2).
-- Of the partition's clock cells, 140 `sg13g2_buf_16` still drive the elastic
-  buffer's gated entry clocks on the lane clock.
-- Clock gating of the pixel path is built but off (run stripe-k).
+- Five mutants survive at the top (0, 10, 13, 97 and 98) and five in the partition
+  (4, 8, 21, 98 and 105). None has a test of its own, and `runs/mutants.rst` gives
+  for each why no functional port shows it.
+- Sign-off judges antennas on each level's own layout, where a partition's pin
+  stands in for its driver, so it cannot see a net that crosses a partition's edge.
+  In run top-p2 ten such nets read ratios of 315 to 562 against the kit's 200. The
+  top now puts a diode beside every gate that a partition drives, and `make
+  antenna-gds` reads the merged GDS in its place (`tb/pending`, row `antenna-gds`;
+  `runs/antenna.rst`). One partition net reads 200.4 in that reading, within the
+  220 that it allows.
 
 ## Layout of the repository
 
@@ -223,7 +189,8 @@ functional ECO; `mk/eco.mk` says what such an ECO needs.
 The project needs the machine's EDA tools: Yosys with `read_slang`, OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
 installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` at every
-level is signed off.
+level is signed off. Sign-off cannot see antennas on nets that cross a partition's edge, so
+that item stays open in `tb/pending` and our own `make antenna-gds` stands in for it.
 
 ## Test command
 
@@ -251,8 +218,8 @@ stage to `build/LEVEL/final.gds`, saving a database after each stage under `buil
 `make signoff` rebuilds every level from the committed files, runs `signoff run` on
 the partition and then the top, and then our own reports (`flat-timing`,
 `clock-tree-report`, `flat-timing-lane-fault`, `gray-table`, `utilization`,
-`fourstate`, `scan-shift-LEVEL`), and the flow's power reports of both levels
-(`power-LEVEL`). It takes hours and runs outside CI.
+`fourstate`, `scan-shift-LEVEL`, `antenna-gds` with its fault), and the flow's
+power reports of both levels (`power-LEVEL`). It takes hours and runs outside CI.
 `make handoff` writes the views of the top for the chip (GDS, LEF, Liberty, netlist,
 SPEF and SDC) into `build/handoff` from the signed-off build and checks their pins.
 They are described in `doc/integration.rst`.

@@ -178,7 +178,8 @@ release 1.0's rules do not read.
 - `constraints/`: SDC by level and mode (`func`, `shift`).
 - `flow/`, `Makefile`: our own OpenROAD Tcl stages and OpenDB scripts, run by make.
 - `scripts/`: our own checks and reports (floorplan, flat timing, clock trees, Gray
-  buses, utilization, scan chains, four-state simulation, supply feed points).
+  buses, utilization, scan chains, four-state simulation, supply feed points, antennas
+  across the partitions' edges).
 - `signoff/`: sign-off configurations and the specification's locked limits.
   The list of open items is `tb/pending`.
 - `doc/`: specification, interface, integration notes, design review.

@@ -88,3 +88,38 @@ passed with the diodes::
 
 Sign-off's antenna check cannot see these nets, so they stay listed in
 ``tb/pending`` under ``antenna-gds``, with our own check standing in.
+
+Sign-off's antenna check, run again
+-----------------------------------
+
+``signoff run signoff/mahogany_ffc.toml --only antenna`` (signoff 1.6d) was run
+again on two tops, each with its partitions' views from the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - sign-off's antenna check
+     - stricter reading of the merged GDS
+   * - top-p2, before the diodes
+     - pass, 0 nets break an antenna rule
+     - 10 nets over 220 (314.7 to 561.8)
+   * - run clean-2.0d's top (top-d8's layout) with its 270 partition output diodes
+       removed from the database
+     - fail, 35 nets, up to a ratio of 561.71 (``err_marker[0]`` on Metal5 into
+       ``u_deskew``)
+     - not run
+
+On top-p2 the flow's own antenna repair had already protected what the top's
+database shows, so sign-off again passed the ten nets that the merged GDS fails.
+Removing the diodes shows that the check reads the top's wires into
+the gates that a partition drives. What it cannot read is the partition's side of
+those nets, and it says so for the other direction::
+
+   note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of ffc_stripe
+
+The abstract LEF that ``write_abstract_lef`` gives the partition has no gate area
+on its input pins, so the top's wires into the partitions' inputs are not judged
+at the top. The stricter reading of the merged GDS covers both directions, since
+it sees the partitions' gates and drivers, and the row ``antenna-gds`` in
+``tb/pending`` stays.

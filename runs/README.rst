@@ -728,6 +728,18 @@ are after synthesis, and area is the placed standard-cell area.
      - 631,159 (51.9%) / 70,157
      - 35,065 / 2,362 at synthesis
      - ``release20.rst``
+   * - clean-2.0e
+     - both levels, ``make signoff`` of ``a5b3cbb`` (sources of ``72ad317``) from an
+       empty build, eight threads
+     - release 2.0: both levels signed off, every step passed
+     - +0.183 / +0.325 at sign-off, flat +0.034 (kit)
+     - 0.00 (kit)
+     - +0.069 / +0.063 at sign-off, flat +0.052 (kit)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 631,159 (51.9%) / 70,157
+     - 35,065 / 2,362 at synthesis
+     - ``release20.rst``
    * - top-d4
      - top on clean-2.0's partition, diodes beside the gates that partitions drive,
        four threads

@@ -1,32 +1,33 @@
-Release 2.0 candidate (runs stripe-p2, top-p2, clean-2.0, top-d8 and clean-2.0d)
-=================================================================================
+Release 2.0 (runs stripe-p2, top-p2, clean-2.0, top-d8, clean-2.0d and clean-2.0e)
+===================================================================================
 
-Commit ``80eae51`` holds release 2.0's design: release 1.1's function, clock trees
-sized to their loads, the derived outline, the ECO's buffers on long register
-outputs, the round's reroute of one net, and a diode beside every gate that a
-partition drives at the top. Run clean-2.0d is one ``make signoff`` of that commit
-from an empty build folder. Both levels passed sign-off and ``--release`` in it,
-but the new ``antenna-gds`` step and its fault test failed on a fault of their
-script, so the release is not declared yet.
+Release 2.0 is release 1.1's function with clock trees sized to their loads, the
+derived outline, the ECO's buffers on long register outputs, the round's reroute of
+one net, and a diode beside every gate that a partition drives at the top. Its
+design is at commit ``80eae51`` and its sources at ``72ad317``, which mends the path
+handling of the antenna script. Run clean-2.0e is one ``make signoff`` of
+``a5b3cbb``, whose sources equal ``72ad317``'s, from an empty build folder. Both
+levels passed sign-off and ``--release``, and every own step passed.
 
 The partition was first built by hand at eight threads (runs stripe-p and
 stripe-p2), and the top on its views by ``make`` (run top-p2). Run clean-2.0 then
 built commit ``a4e550f`` from an empty folder and passed both sign-offs, but it was
 stopped in its last step. A stricter reading of the top's GDS then found ten nets
 over the kit's antenna ratio, which sign-off cannot see (``runs/antenna.rst``). The
-top was built again with the diodes (run top-d8) and signed off in preview, and
-run clean-2.0d followed at the fixed commit.
+top was built again with the diodes (run top-d8) and signed off in preview. Run
+clean-2.0d built the fixed commit, and only the new antenna step failed, on a fault
+of its script. Run clean-2.0e built the mended sources.
 
 .. figure:: top_release20.png
 
-   Routed top of run clean-2.0d, the four partitions under the north strip on the
+   Routed top of run clean-2.0e, the four partitions under the north strip on the
    derived die (``build/mahogany_ffc/final.png``).
 
 Release 2.0 against release 1.1
 -------------------------------
 
 Release 1.1's figures are run clean-1.1's (``runs/release11.rst``), its top being
-the ECO's build, and release 2.0's are run clean-2.0d's. Sign-off's figures are at
+the ECO's build, and release 2.0's are run clean-2.0e's. Sign-off's figures are at
 its own corners and Liberty, flat timing and the clock-tree report read the kit's
 Liberty on sign-off's extractions, and the hand-off slacks come from ``make
 handoff`` on the run's build.
@@ -36,7 +37,7 @@ handoff`` on the run's build.
 
    * - figure
      - release 1.1
-     - release 2.0 candidate
+     - release 2.0
    * - block power, sign-off, typical, workload
      - 280.80 mW
      - 234.85 mW (goal at most 238.7)
@@ -119,6 +120,78 @@ buffer's 32 gated entry clocks on the lane clock, where the tree builder took th
 largest size, and were left as they are. The lane clock toggles each entry's tree
 only when that entry is written.
 
+Run clean-2.0e
+--------------
+
+Run clean-2.0e is one ``make signoff THREADS=8`` of ``a5b3cbb`` in a new clone with
+an empty build folder and an empty HOME, started at 18:28 UTC and not held or moved
+between commits. The commits after ``72ad317`` change documents only. Its
+partition's and top's ``final.def`` are byte-identical to run clean-2.0d's, and so
+are the flat timing, clock-tree, Gray, utilization and antenna reports.
+
+.. list-table:: Steps (UTC)
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - partition, synthesis to GDS
+     - 19:16
+     -
+   * - ``signoff-ffc_stripe``
+     - 19:33
+     - SIGNOFF PASS ffc_stripe, 29 passed (lock N/A outside the repository's folder)
+   * - top, synthesis to GDS
+     - 19:44
+     - 270 partition output diodes (267 at global route, 3 in the ECO), as in run clean-2.0d
+   * - ``signoff-mahogany_ffc``
+     - 20:16
+     - SIGNOFF PASS mahogany_ffc, 31 passed: 234.85 mW, +0.325 / +0.063 ns, ``record`` 19 of 19
+   * - ``flat-timing``, ``flat-timing-lane-fault``, ``clock-tree-report``,
+       ``gray-table``, ``utilization``, ``fourstate``, ``scan-shift-ffc_stripe``,
+       ``scan-shift-mahogany_ffc``
+     - 20:23
+     - passed: flat +0.034 / +0.052 ns, core skew 0.789 ns, 14 chains and 17,187 flip-flops at the top
+   * - ``antenna-gds``, ``antenna-gds-fault``
+     - 20:34
+     - passed: no net over 220, one partition net at 200.4 stands; the Metal1 plate is rejected
+   * - ``power-ffc_stripe``
+     - 20:39
+     - passed: 46.92 mW after the tree, 47.80 mW routed
+   * - ``power-mahogany_ffc``
+     - 21:18
+     - passed: the top's own cells 4.01 mW after the tree, 4.17 mW routed
+
+The run ended with ``14 passed, 0 failed`` and exit status 0, 2 h 50 min after it started.
+
+.. code-block:: text
+
+   PASS  antenna-gds: no net over a ratio of 220 in mahogany_ffc, 1 over the kit's 200
+   fault antenna_plate rejected: FAIL  antenna-gds: 1 nets over a ratio of 220 in plate
+
+With the run's build linked as ``build/``, ``signoff run --release -j 4`` ran at
+both levels from the repository's folder, each into its own ``--out``, while the
+run went on:
+
+.. code-block:: text
+
+   SIGNOFF PASS ffc_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mahogany_ffc: 32 passed; not applicable: frozen, rebuilt
+
+Both ``report.json`` files have ``release`` set and nothing in ``not_run``, and both
+ran signoff 1.6d. Their notes say that DRC did not check density, that the kit's
+extra DRC rules were not run in the partition, as for any release of over 10,000
+cells, and that the top's antenna check could not judge the partitions' inputs for
+want of ``ANTENNAGATEAREA`` in their LEF (``runs/antenna.rst``). ``make handoff``
+in the run's clone then wrote every view and checked their pins::
+
+   pin check of mahogany_ffc: 11 views, 264 ports, 0 differences
+
+The column-driver outputs keep +0.869 ns of setup at slow and +0.077 ns of hold at
+fast in the hand-off Liberty (+0.999 ns and +0.178 ns in the source timing), as in
+run clean-2.0d. ``build/mahogany_ffc/final.png`` of the run is byte-identical to
+``top_release20.png``.
+
 Run clean-2.0d
 --------------
 
@@ -189,8 +262,7 @@ Commit ``72ad317`` makes the script's paths absolute. On run clean-2.0d's build,
    PASS  antenna-gds: no net over a ratio of 220 in mahogany_ffc, 1 over the kit's 200
    fault antenna_plate rejected: FAIL  antenna-gds: 1 nets over a ratio of 220 in plate
 
-These two steps have not yet passed inside one ``make signoff``, so release 2.0 waits
-for a clean run of ``72ad317``. Its design and its sign-off figures are those above.
+Both steps then passed inside run clean-2.0e.
 
 Run clean-2.0
 -------------

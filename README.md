@@ -11,23 +11,20 @@ stripes on one line start, the boundary-column exchange between stripes, field t
 the output formatter that interleaves the stripes onto the 40-bit column-driver bus, and
 an AHB-Lite register port on the 50 MHz fabric clock.
 
-![Routed top of release 2.0's candidate: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.0d)](runs/top_release20.png)
+![Routed top of release 2.0: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.0e)](runs/top_release20.png)
 
-Releases 1.0 and 1.1 are signed off. Release 2.0, which recovers power with the clock
-trees sized to their loads, has its sources at commit `72ad317`. One `make signoff` of
-commit `80eae51` in a new clone with an empty build folder (run clean-2.0d) gave
-SIGNOFF PASS at both levels, and `signoff run --release` passed at both levels on its
-build. Every own step of that run passed except `antenna-gds` and its fault test,
-new in `80eae51`, which stopped because KLayout took their relative report path from
-the GDS's folder. The script is mended at `72ad317` and passes on the same build.
-Release 2.0 is declared once one `make signoff` of the mended commit has passed
-every step. The candidate spends 234.85 mW against release 1.1's 280.80 mW, with the
-function of release 1.1 unchanged.
+Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 recovers power with the clock
+trees sized to their loads, and keeps the function of release 1.1. Its sources are
+commit `72ad317`. One `make signoff` of commit `a5b3cbb`, whose sources equal
+`72ad317`'s, in a new clone with an empty build folder (run clean-2.0e) gave
+SIGNOFF PASS at both levels, and every own step passed. `signoff run --release`
+passed at both levels on its build. The block spends 234.85 mW against release
+1.1's 280.80 mW.
 
 ## Targets and results
 
-Figures are from run clean-2.0d (`runs/release20.rst`), release 2.0's candidate,
-unless a row names another run.
+Figures are from run clean-2.0e (`runs/release20.rst`), release 2.0, unless a row
+names another run.
 Sign-off times at its own corners with 5% OCV. Flat timing and the clock-tree report
 read the kit's cell Liberty on sign-off's extractions.
 
@@ -55,7 +52,7 @@ read the kit's cell Liberty on sign-off's extractions.
 | static IR drop | 1.5% a level (3% a rail in all) | partition 0.082%, top 0.060% | sign-off |
 | DRC, LVS, antennas | clean | clean at both levels; across the partitions' edges no net over a ratio of 220 in the stricter reading, one at 200.4 | sign-off; `make antenna-gds` |
 
-## Release 2.0 candidate
+## Release 2.0
 
 Release 1.1's partition spent 20.32 of its 68.49 mW in the clock network, because
 the tree builder took `sg13g2_buf_16` for every tree and leaf buffer. Release 2.0
@@ -63,7 +60,7 @@ sizes the trees to their loads. The plan is in `doc/specification.rst` (Power), 
 its review in `doc/design_review.rst` (R4-1 to R4-10). The full comparison with
 release 1.1 is in `runs/release20.rst`.
 
-| figure | release 1.1 | release 2.0 candidate |
+| figure | release 1.1 | release 2.0 |
 |---|---|---|
 | block power, sign-off (typical, workload) | 280.80 mW | 234.85 mW (at most 238.7) |
 | partition power: macros, clock network, flip-flops, logic | 68.49 mW: 21.91, 20.32, 18.57, 7.69 | 57.52 mW: 21.91, 9.54, 18.42, 7.65 |
@@ -109,12 +106,13 @@ Release notes:
   it saved 6.3 mW a partition in the flow's report and cost 0.549 ns of setup on the
   registers that take the useful skew into stage 2 (run stripe-k).
 
-## Earlier releases
+## Releases
 
 | release | sources | declared | how to build it |
 |---|---|---|---|
 | 1.0 | commit `c9d1131` (signed off at `7fa6414`) | `c9d1131` | `git checkout c9d1131`, then `make signoff` (runs stripe-release and top-release, `runs/release.rst`) |
 | 1.1 | commit `13247e4` | `6b19ab1` | `git checkout 13247e4`, then `make signoff`: it builds release 1.0, then the ECO on its routed top (`make eco-final`), and judges both (run clean-1.1, `runs/release11.rst`) |
+| 2.0 | commit `72ad317` | DECLARED | `git checkout 72ad317`, then `make signoff` (run clean-2.0e, `runs/release20.rst`) |
 
 Release 1.0 was signed off by one `make signoff` of `7fa6414` from an empty build
 folder, with SIGNOFF PASS at both levels and all seven own reports passing.
@@ -128,12 +126,12 @@ was moved from commit `1535b51` to `13247e4` while the run was held between rele
 1.0's last step and the ECO's first. The two commits differ only in files that
 release 1.0's rules do not read.
 
+Release 2.0's clean `make signoff` (run clean-2.0e) built `a5b3cbb` at that one
+commit from an empty build folder in 2 h 50 min at eight threads, without a hold or
+a move between commits, and all 14 of its steps passed.
+
 ## Open items
 
-- Release 2.0 is not declared. Run clean-2.0d of `80eae51` passed both sign-offs,
-  both `--release` runs and every own step but `antenna-gds` and its fault test,
-  whose script fault is mended at `72ad317`. One `make signoff` of the mended commit
-  (about three hours at eight threads) declares it.
 - Little margin on the clock: the core skew is 0.789 ns of 0.8 ns across the
   hierarchy, and the partition's clock slew 146.4 ps of 150 ps.
 - Clock gating of the pixel path is built but off (run stripe-k, above).
@@ -164,7 +162,9 @@ release 1.0's rules do not read.
   top now puts a diode beside every gate that a partition drives, and `make
   antenna-gds` reads the merged GDS in its place (`tb/pending`, row `antenna-gds`;
   `runs/antenna.rst`). One partition net reads 200.4 in that reading, within the
-  220 that it allows.
+  220 that it allows. Run again at signoff 1.6d, the check still passes run top-p2.
+  It also notes that the partitions' inputs are not checked at the top, because
+  the abstract LEF gives their pins no `ANTENNAGATEAREA`.
 
 ## Layout of the repository
 

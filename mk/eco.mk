@@ -3,7 +3,7 @@
 # the routed top of the last release in ECO_BASE. The base's sources, scripts and build stay as they
 # are: its files are read as they stand and are hashed into the stamps without being prerequisites,
 # so that no ECO target can rebuild the base. Release 1.1 was made this way as ECO eco1 on release
-# 1.0 (README, Earlier releases). For the next one: write eco/*.patch, a design file
+# 1.0 (README, Releases). For the next one: write eco/*.patch, a design file
 # designs/mahogany_ffc_ECO.json that names the copy under build/ECO/src, and a configuration
 # signoff/mahogany_ffc_ECO.toml with the base's routed database as its frozen start; then
 # make eco-final ECO=NAME and signoff run on it. ECO_CHAIN is the top's scan chain that takes the new flops.

@@ -84,11 +84,11 @@ set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[2]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[2]}]
 
 # LANE RESET
-# Asynchronous at the pin. Assertion must reach the reset synchronizers of both
-# sides and the core's lane-running synchronizer, which release it on their own
-# clocks, so one period of each receiving clock is enough.
+# Asynchronous at the pin. Assertion must reach the lane side's reset synchronizer
+# and the core's lane-running synchronizer, which release it on their own clocks,
+# so one period of each receiving clock is enough.
 set_max_delay 18.513 -ignore_clock_latency -from [get_ports lane_rst_n] -to [get_pins u_buffer.u_lane_reset_lane.u_*/RESET_B]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports lane_rst_n] -to [get_pins {u_buffer.u_lane_reset_core.u_*/RESET_B u_buffer.u_lane_running.g_stage[0].u_flop/D}]
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports lane_rst_n] -to [get_pins {u_buffer.u_lane_running.g_stage[0].u_flop/D}]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # CORE RESET INTO THE LANE DOMAIN
@@ -101,8 +101,8 @@ set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks lane_clk]
 # GRAY POINTERS
 # 1.0 ns into each pointer's first synchronizer flop bounds both the launch-to-
 # synchronizer delay (6.0 ns) and the spread across the six bits (1.0 ns). The
-# exceptions name the synchronizers only, because synthesis merges the top Gray bit
-# with the top bit of the binary pointer.
+# exceptions name the synchronizers only, because the top read Gray bit is also the
+# top bit of the binary read pointer, which feeds the core's own logic.
 set gray [get_pins {u_buffer.g_write_gray*.u_sync.g_stage[0].u_flop/D u_buffer.g_read_gray*.u_sync.g_stage[0].u_flop/D}]
 set_max_delay 1.0 -ignore_clock_latency -to $gray
 set_false_path -hold -to $gray

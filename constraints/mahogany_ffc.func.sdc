@@ -89,10 +89,10 @@ idle_budget [at_mean_arrival core_clk] $inputs $outputs
 idle_budget [at_mean_arrival ahb_hclk] [get_ports {scan_in[13]}] [get_ports {scan_out[13]}]
 
 # CORE RESET
-# Asynchronous at the pin. Assertion must reach the two reset synchronizers, which
-# release it on their own clocks, so one period of each receiving clock is enough.
+# Asynchronous at the pin. Assertion must reach the core's reset synchronizer and the
+# fabric's synchronizer of the core reset within one period of their clocks.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.u_*/RESET_B]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_fabric_sync.u_*/RESET_B]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_fabric_sync.g_stage[0].u_flop/D}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # PARTITION CORE RESET INTO THE LANE SIDE

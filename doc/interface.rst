@@ -263,13 +263,12 @@ resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` 
 
 A field start seen on only some lanes is held while the core can take a field,
 until the late lanes present it or the early lanes overflow. When the core cannot
-take a field, the start is dropped without an error. The same holds for a start
-that the deskew first sees within 64 core cycles of the core leaving reset, even
-when the core can take a field by the end of the window. A lane can still be
-completing the buffer flush that follows the reset then, so it may miss a start
-that the other lanes take, and holding the start would overflow their buffers. The deskew then flushes all
-four buffers in the 25th core cycle after it first sees a line start on any lane,
-unless the other lanes have presented it by then. It sees a line start in the cycle
+take a field, the start is dropped without an error. A start that the deskew first
+sees within 64 core cycles of the core leaving reset is dropped the same way unless
+every lane has presented it by the end of its skew window, because each lane leaves
+the core reset on its own clock and may miss a start that the other lanes take. The
+deskew drops a start by flushing all four buffers in the 25th core cycle after it
+first sees a line start on any lane. It sees a line start in the cycle
 after the fourth rising edge of ``core_clk`` that follows the lane clock edge that
 writes word 0 into the buffer.
 
@@ -309,7 +308,7 @@ depends on the state of the field:
      - none
 
 The window of the second row runs past the read of the field's last line. A lane
-reset damages the read at once but is found four cycles later, and an overrun can
+reset stops the lane's writes at once but is found four cycles later, and an overrun can
 come from a line start seen after the last read.
 
 An error found before the cycle in which a line's ``col_line`` is high on the bus
@@ -350,8 +349,12 @@ input line. No line after it is sent.
 
 The bus rests (``col_valid``, ``col_line`` and ``col_field`` low) from the end of the
 last line until the first line of the next field that the core takes. ``col_data``
-is not held while ``col_valid`` is low. A field that an error ends is not counted in
-``FIELD_COUNT``, and ``STATUS.FLUSHING`` is 1 while its flush lines run.
+is not held while ``col_valid`` is low. ``STATUS.FLUSHING`` is 1 while a field's flush
+lines run, also after an error.
+
+A field is counted in ``FIELD_COUNT`` when its first flush line is released. A field that
+an error ends before then is not counted. A field whose rows are all sent is counted,
+also when an error is found during its flush lines.
 
 Release 1.0 sent the rows still in the pixel path after an error inside a field,
 among them the row that the error cut short, whose columns after the error repeat
@@ -375,7 +378,8 @@ Resets
        ``ERROR.CORE_RESET`` is set
    * - ``laneK_rst_n``
      - 100 ns
-     - lane K capture and both sides of lane K's buffer
+     - lane K capture at once, and the words in lane K's buffer from the fifth ``core_clk``
+       edge after the fall
      - all four buffers are emptied as under Error recovery; ``ERROR.LANE_RESET[K]`` is set
    * - ``ahb_hresetn``
      - 3 fabric cycles
@@ -406,17 +410,22 @@ recovery time (otherwise every count starts one edge later):
      - on the second ``core_clk`` edge after ``laneK_rst_n`` rises, but not before the core
    * - lane K capture and write side
      - on the second ``laneK_clk`` edge after both ``laneK_rst_n`` and the core's release
-       (its third ``core_clk`` edge) have risen
+       (its third ``core_clk`` edge) have risen, taking a field start on the next edge
    * - registers
      - when ``ahb_hresetn`` rises, taking a transfer on the first ``ahb_hclk`` edge
    * - core side of the handshakes, after a fabric reset
      - on the second ``core_clk`` edge after ``ahb_hresetn`` rises
 
-The fabric sees a release of ``core_rst_n`` through a two-flop synchronizer.
-``ERROR.CORE_RESET`` is set on every rising edge of ``ahb_hclk`` up to and including
-the second edge after ``core_rst_n`` rises, so a clear that lands on that edge leaves
-the bit set, and a clear on the third edge removes it.
+Each of the core and the fabric sees the other's reset through a two-flop synchronizer
+on its own clock, when the reset falls as when it rises. The fabric side of the
+handshakes is cleared from the second ``ahb_hclk`` edge after ``core_rst_n`` falls, and
+the core side from the second ``core_clk`` edge after ``ahb_hresetn`` falls.
+``ERROR.CORE_RESET`` is set on every rising edge of ``ahb_hclk`` from the third after
+``core_rst_n`` falls (the fourth when the synchronizer resolves late) up to and including
+the second edge after ``core_rst_n`` rises, so a clear that lands on that edge leaves the
+bit set, and a clear on the third edge removes it.
 
-No lane word is written into a buffer while either side of that buffer is in reset.
+No lane word is written into a buffer from the fall of ``laneK_rst_n`` or ``core_rst_n``
+until lane K's capture has left reset.
 An AHB-Lite transfer presented in the first cycle after ``ahb_hresetn`` rises is
 accepted.

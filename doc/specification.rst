@@ -133,11 +133,22 @@ partition leaves reset on the same cycle. Lane K's reset is synchronized inside
 partition K. ``ahb_hresetn`` is used directly, because the bus releases it on a
 clock edge and a transfer in the first cycle after it rises must be accepted.
 
-The elastic buffer is reset from both sides. Each side's reset is also
-synchronized into the other domain and holds the other side's pointer and the
-lane capture in reset until both sides are out, so each Gray pointer only ever
-moves one step at a time, and no lane word is written while either side is in
-reset. A reset of one domain alone then has these effects:
+The core reset clears both sides of every elastic buffer at once, and each lane
+side leaves it on its own clock after the read side, so both Gray pointers restart
+from zero together. A lane reset clears only lane K's capture, which stops writing
+in the cycle that the reset is asserted and leaves reset ready for a field start.
+Neither pointer is reset by it, so neither Gray pointer ever jumps. The read side
+learns of the lane reset through a two-flop synchronizer (``u_lane_running``), so
+no core register samples logic that the lane reset clears. It keeps the buffer's
+words, ``line_ready`` and ``line_first`` up to the fifth ``core_clk`` edge after the
+fall, so that a release which the deskew decided before it found the reset still
+loads its row from them. From that edge until the second edge after the reset
+rises, the read pointer follows the synchronized write pointer, which empties the
+buffer with no flush handshake. Every handshake that a lane reset clears therefore
+ends under the reset. The fabric and the core see each other's reset the same way,
+through a two-flop synchronizer on their own clock, so neither domain's reset
+clears a register that the other domain samples. A reset of one domain alone then
+has these effects:
 
 - Core reset. The deskew, field timing, pixel path and every buffer's read side
   restart. The lanes discard words until the next field start, and the core takes
@@ -152,18 +163,22 @@ reset. A reset of one domain alone then has these effects:
   core stops taking fields from then on until software sets it again.
 
 The minimum low time of a reset must cover at least three cycles of every clock
-that it clears, including the other domain's synchronizer. For the core and lane
-resets this is three slow lane cycles (55.6 ns), so 100 ns is specified. The
-fabric reset clears only the ``ahb_hclk`` domain and the fabric side of the
-handshakes, so three ``ahb_hclk`` cycles are enough.
+that it clears, including the other domain's synchronizer. For the core reset this
+is three slow lane cycles (55.6 ns). A lane reset must also outlast the read side's
+emptying of the buffer, which ends by the sixth ``core_clk`` edge after the fall
+(52.2 ns), so that the read pointer has settled before the lane side's synchronizer
+samples it again. 100 ns is specified for both. The fabric reset clears only the
+``ahb_hclk`` domain and the fabric side of the handshakes, so three ``ahb_hclk``
+cycles are enough.
 
-At the partition's ports every control output rests at 0 while its reset is low
-and in the first core cycle after it rises. Under ``core_rst_n`` these are
-``line_ready``, ``line_first``, the four error flags, ``out_valid``, ``out_line``,
-``out_field``, both exchange valid bits and both exchange words. Under
-``lane_rst_n`` they are ``line_ready``, ``line_first``, ``err_overflow``,
-``err_underflow`` and ``err_marker``, and ``err_lane_reset`` reports the reset.
-The partition's bench checks both in its reset runs.
+At the partition's ports every control output rests at 0 while ``core_rst_n`` is
+low and in the first core cycle after it rises: ``line_ready``, ``line_first``, the
+four error flags, ``out_valid``, ``out_line``, ``out_field``, both exchange valid bits
+and both exchange words. Under ``lane_rst_n``, ``err_overflow``, ``err_underflow`` and
+``err_marker`` rest at 0, and ``err_lane_reset`` pulses on the third ``core_clk`` edge
+after the fall. ``line_ready`` and ``line_first`` keep their values up to the fifth
+edge after the fall and rest at 0 from then until the first core cycle after the
+reset rises. The partition's bench checks these in its reset runs.
 
 Modes
 ~~~~~
@@ -585,8 +600,8 @@ Release 1.1 changes two units of the top and leaves the partitions as they are:
   to last from the release until the spacing counter reaches 480 (line cycle 481
   in the partitions, two cycles after the last pop). The flush then goes out, so a
   partition whose own buffer did not fail reads the whole row. A partition whose
-  buffer failed or whose lane was reset stops at once, as before, because its own
-  buffer empties itself. The settle counter restarts on the delayed flush too.
+  buffer failed stops at once, because its own buffer empties itself, and one whose
+  lane was reset stops on ``err_lane_reset``, before its buffer is emptied. The settle counter restarts on the delayed flush too.
 - The deskew marks the field as cut when an error is found from the field's first
   release until its first flush line is released, and at any time on ``MISMATCH``.
   From the next cycle the formatter sends no line whose column 0 comes later, until
@@ -616,17 +631,14 @@ reset those words are gone. For ``MARKER`` the words before the fault may still 
 in the buffer, but the partition stops at once all the same, which keeps one rule
 for every error of its own buffer.
 
-Release 1.1 also mends a fault after a core reset. Each buffer's read side leaves
-the reset in its flush, and the lane side acknowledges the flush only after its
-own release, so by our count of the synchronizers a lane can still discard words
-about 280 ns after ``core_rst_n`` rises. The settings copy can arrive after about
-100 ns. A field start in between reaches some lanes and not others, and once the
-copy has arrived the deskew would hold it until the early lanes overflow. A
-six-bit counter in the deskew (``recovery_count``) runs for 64 core cycles after
-the reset, and a register (``start_recovered``) notes whether the skew window of a
-start opened after it. A start whose window opened earlier is dropped at the end of
-the window unless every lane has presented it. The seven flip-flops and their
-gates add no register to the pixel path.
+After a core reset each lane side leaves the reset on its own clock, so a field
+start that arrives then can reach some lanes and not others, and once the settings
+copy has arrived the deskew would hold it until the early lanes overflow. A six-bit
+counter in the deskew (``recovery_count``) runs for 64 core cycles after the reset,
+and a register (``start_recovered``) notes whether the skew window of a start opened
+after it. A start whose window opened earlier is dropped at the end of the window
+unless every lane has presented it. The seven flip-flops and their gates add no
+register to the pixel path.
 
 Floorplan
 ---------

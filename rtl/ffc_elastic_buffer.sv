@@ -35,9 +35,7 @@ module ffc_elastic_buffer
 
   logic        lane_reset_lane_n;          // lane reset, lane domain
   logic        core_reset_lane_n;          // core reset, lane domain
-  logic        lane_reset_core_n;          // lane reset, core domain
   logic        lane_side_rst_n;
-  logic        core_side_rst_n;
 
   logic [5:0]  read_gray_lane;
   logic        flush_request_lane;
@@ -56,6 +54,8 @@ module ffc_elastic_buffer
   logic        overflow_toggle_last;
   logic        lane_running;               // lane_rst_n high, seen on the core clock
   logic        lane_running_last;
+  logic        lane_running_late;
+  logic        lane_held;                  // the lane is in reset and its words are dropped
 
   state_t      state;
   state_t      state_next;
@@ -64,6 +64,7 @@ module ffc_elastic_buffer
   logic [5:0]  write_seen;                 // write pointer as the core sees it
   logic [5:0]  write_seen_next;
   logic [5:0]  read_pointer;
+  logic [4:0]  read_index;
   logic [5:0]  read_pointer_next;
   logic [5:0]  read_gray;
   logic [7:0]  remaining;                  // words of the open line still to pop
@@ -97,24 +98,16 @@ module ffc_elastic_buffer
     .rst_sync_n(core_reset_lane_n)
   );
 
-  ffc_reset_sync u_lane_reset_core (
-    .clk       (core_clk),
-    .rst_n     (lane_rst_n),
-    .test_mode (test_mode),
-    .rst_sync_n(lane_reset_core_n)
-  );
-
-  // Either reset clears both sides at once, and each side leaves reset only after
-  // both resets have been released, so neither pointer jumps under the other's
-  // synchronizer.
+  // The core reset clears both sides at once. A lane reset clears only the capture, and
+  // the core learns of it through u_lane_running, so no core register ever samples a
+  // signal that the lane reset has just cleared. Neither pointer is reset by it.
   assign lane_side_rst_n = lane_reset_lane_n & core_reset_lane_n;
-  assign core_side_rst_n = core_rst_n & lane_reset_core_n;
 
   // LANE SIDE CROSSINGS
   for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_read_gray
     ffc_sync u_sync (
       .clk  (lane_clk),
-      .rst_n(lane_side_rst_n),
+      .rst_n(core_reset_lane_n),
       .d    (read_gray[bit_index]),
       .q    (read_gray_lane[bit_index])
     );
@@ -122,7 +115,7 @@ module ffc_elastic_buffer
 
   ffc_sync u_flush_request (
     .clk  (lane_clk),
-    .rst_n(lane_side_rst_n),
+    .rst_n(core_reset_lane_n),
     .d    (flush_request),
     .q    (flush_request_lane)
   );
@@ -131,6 +124,7 @@ module ffc_elastic_buffer
   ffc_lane_capture u_capture (
     .lane_clk       (lane_clk),
     .rst_n          (lane_side_rst_n),
+    .link_rst_n     (core_reset_lane_n),
     .lane_valid     (lane_valid),
     .lane_line      (lane_line),
     .lane_field     (lane_field),
@@ -166,7 +160,7 @@ module ffc_elastic_buffer
   for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_write_gray
     ffc_sync u_sync (
       .clk  (core_clk),
-      .rst_n(core_side_rst_n),
+      .rst_n(core_rst_n),
       .d    (write_gray[bit_index]),
       .q    (write_gray_core[bit_index])
     );
@@ -174,21 +168,21 @@ module ffc_elastic_buffer
 
   ffc_sync u_flush_ack (
     .clk  (core_clk),
-    .rst_n(core_side_rst_n),
+    .rst_n(core_rst_n),
     .d    (flush_ack),
     .q    (flush_ack_core)
   );
 
   ffc_sync u_marker_toggle (
     .clk  (core_clk),
-    .rst_n(core_side_rst_n),
+    .rst_n(core_rst_n),
     .d    (marker_toggle),
     .q    (marker_toggle_core)
   );
 
   ffc_sync u_overflow_toggle (
     .clk  (core_clk),
-    .rst_n(core_side_rst_n),
+    .rst_n(core_rst_n),
     .d    (overflow_toggle),
     .q    (overflow_toggle_core)
   );
@@ -206,6 +200,10 @@ module ffc_elastic_buffer
       write_seen_next[bit_index] = ^(write_gray_core >> bit_index);
   end
 
+  // The top bit of a Gray code is the top bit of its binary value, so the pointer keeps
+  // only its low bits in a register of its own.
+  assign read_pointer = {read_gray[5], read_index};
+
   assign count = write_seen - read_pointer;
   assign empty = count == 6'd0;
   assign head = entry[read_pointer[4:0]];
@@ -214,16 +212,25 @@ module ffc_elastic_buffer
   assign head_line = head[20] & !empty;
   assign head_field = head[21] & !empty;
 
+  // LANE RESET
+  // The words already in the buffer stay readable up to the fifth core edge after the
+  // reset falls, so a release that the deskew decided before it saw the reset still loads
+  // its row from them. The read pointer then follows the write pointer until the reset
+  // ends, which empties the buffer with no handshake, since the capture is held meanwhile.
+  assign lane_held = !(lane_running | lane_running_last | lane_running_late);
+
   // FLUSH SEQUENCE
   // A flush raises the request and pops every visible word until the lane has
   // acknowledged and the buffer is empty. A flush that arrives while the
   // acknowledge is still high waits for it to fall, because the lane may already
   // be writing the next field.
-  assign trigger = buffer_flush | err_overflow | err_underflow | err_marker | err_lane_reset;
+  assign trigger = buffer_flush | err_overflow | err_underflow | err_marker;
 
   always_comb begin
     state_next = state;
-    unique case (state)
+    if (lane_held)
+      state_next = RELEASING;
+    else unique case (state)
       READING:   if (trigger) state_next = DRAINING;
       DRAINING:  if (flush_ack_core && empty) state_next = RELEASING;
       RELEASING: begin
@@ -237,21 +244,21 @@ module ffc_elastic_buffer
   end
 
   assign take = !empty & ((state == DRAINING) | (state == READING & pop));
-  assign read_pointer_next = read_pointer + 6'(take);
+  assign read_pointer_next = lane_held ? write_seen : read_pointer + 6'(take);
 
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
-      state <= DRAINING;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state <= READING;
       flush_pending <= 1'b0;
-      flush_request <= 1'b1;
-      read_pointer <= '0;
+      flush_request <= 1'b0;
+      read_index <= '0;
       read_gray <= '0;
       write_seen <= '0;
     end else begin
       state <= state_next;
-      flush_pending <= (state == RELEASING) & flush_ack_core & (flush_pending | trigger);
+      flush_pending <= !lane_held & (state == RELEASING) & flush_ack_core & (flush_pending | trigger);
       flush_request <= state_next == DRAINING;
-      read_pointer <= read_pointer_next;
+      read_index <= read_pointer_next[4:0];
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       write_seen <= write_seen_next;
     end
@@ -297,8 +304,8 @@ module ffc_elastic_buffer
   end
 
   // line_ready and line_first come from the next state so that they never lag a pop
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       remaining <= '0;
       line_ready <= 1'b0;
       line_first <= 1'b0;
@@ -310,8 +317,10 @@ module ffc_elastic_buffer
   end
 
   // ERROR PULSES
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  // An empty read is not reported while the lane is in reset. The last words that the
+  // lane could not write would have reached write_seen after lane_running falls.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       marker_toggle_last <= 1'b0;
       overflow_toggle_last <= 1'b0;
       err_marker <= 1'b0;
@@ -322,16 +331,18 @@ module ffc_elastic_buffer
       overflow_toggle_last <= overflow_toggle_core;
       err_marker <= marker_toggle_core ^ marker_toggle_last;
       err_overflow <= overflow_toggle_core ^ overflow_toggle_last;
-      err_underflow <= (state == READING) & pop & empty;
+      err_underflow <= (state == READING) & pop & empty & lane_running;
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_running_last <= 1'b0;
+      lane_running_late <= 1'b0;
       err_lane_reset <= 1'b0;
     end else begin
       lane_running_last <= lane_running;
+      lane_running_late <= lane_running_last;
       err_lane_reset <= lane_running_last & !lane_running;
     end
   end

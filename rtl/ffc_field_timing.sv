@@ -108,10 +108,13 @@ module ffc_field_timing
         flushing <= 1'b1;
         error_flush <= 1'b0;
         flush_left <= FLUSH_BITS'(FLUSH_LINES);
-        field_count <= field_count + 1'b1;
       end
     end else if (flush_released) begin
       flush_left <= flush_left - 1'b1;
+      // An error before the first flush line drops the field's last rows, so the field
+      // is counted only once that line is released.
+      if (!error_flush && flush_left == FLUSH_BITS'(FLUSH_LINES))
+        field_count <= field_count + 1'b1;
     end else if (flushing && flush_left == '0 && spacing_clear) begin
       flushing <= 1'b0;
       error_flush <= 1'b0;

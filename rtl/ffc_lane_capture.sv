@@ -3,7 +3,10 @@ module ffc_lane_capture
   import ffc_pkg::*;
 (
   input  logic        lane_clk,
-  input  logic        rst_n,               // held while either side of the buffer is in reset
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,               // lane or core reset, also gating the writes
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        link_rst_n,          // core reset only
   input  logic        lane_valid,
   input  logic        lane_line,
   input  logic        lane_field,
@@ -27,6 +30,7 @@ module ffc_lane_capture
   logic [7:0] word_index;                  // next word of the open line
   logic [5:0] write_pointer;
   logic [5:0] write_next;
+  logic [5:0] write_gray_next;
   logic [5:0] read_pointer;
   logic [1:0] ack_delay;
   logic       protocol_error;
@@ -69,12 +73,16 @@ module ffc_lane_capture
   // They must settle at the clock gates before that edge, which leaves about 9 ns
   // after the latest lane input.
   always_comb begin
-    for (int bit_index = 0; bit_index < 6; bit_index++)
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
       read_pointer[bit_index] = ^(read_gray >> bit_index);
+      write_pointer[bit_index] = ^(write_gray >> bit_index);
+    end
   end
 
+  // A lane reset leaves the write pointer where it was, so the core never sees it jump. The
+  // reset therefore stops the writes through the logic, in the cycle it is asserted.
   assign full = (write_pointer ^ read_pointer) == 6'b100000;
-  assign accept = !flush_request
+  assign accept = rst_n & !flush_request
                 & ((state == WRITING & lane_valid & !protocol_error) | (state == SEEKING & field_start));
   assign write = accept & !full;
   assign overflow = accept & full;
@@ -84,22 +92,22 @@ module ffc_lane_capture
   end
 
   // WRITE POINTER
+  // Only the Gray register holds the pointer. A write cut short by a lane reset can then
+  // leave just the one changing bit in doubt, and either value is a valid pointer.
   assign write_next = write_pointer + 1'b1;
+  assign write_gray_next = write_next ^ (write_next >> 1);
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
+  always_ff @(posedge lane_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
       write_gray <= '0;
-    end else if (write) begin
-      write_pointer <= write_next;
-      write_gray <= write_next ^ (write_next >> 1);
-    end
+    else if (write)
+      write_gray <= write_gray_next;
   end
 
   // STATE
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STOPPED;
+      state <= SEEKING;
     end else if (flush_request) begin
       state <= STOPPED;
     end else begin
@@ -120,8 +128,8 @@ module ffc_lane_capture
   // FLUSH ACKNOWLEDGE
   // The acknowledge leaves two lane cycles after the last possible write, so the
   // core sees the final write pointer before it sees the acknowledge.
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge lane_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
       ack_delay <= '0;
     else
       ack_delay <= {ack_delay[0], flush_request};
@@ -130,8 +138,8 @@ module ffc_lane_capture
   assign flush_ack = ack_delay[1];
 
   // ERROR EVENTS
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge lane_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       marker_toggle <= 1'b0;
       overflow_toggle <= 1'b0;
     end else begin

@@ -168,19 +168,29 @@ module mahogany_ffc (
   assign core_rst_top_n = test_mode ? core_rst_n : top_reset_fanout;
 
   // RESETS ACROSS THE HANDSHAKES
-  ffc_reset_sync u_fabric_reset_core_sync (
-    .clk        (core_clk),
-    .rst_n      (ahb_hresetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_rst_core_n)
+  // Each side sees the other side's reset through a plain synchronizer, asserted and
+  // released on its own clock, so no register of one domain samples a link that the
+  // other domain's reset is clearing. The flops have no reset of their own, because a
+  // fabric reset must not read as a core reset, nor a core reset as a fabric reset.
+  logic fabric_running_core;
+  logic core_running_fabric;
+
+  ffc_sync u_fabric_reset_core_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ahb_hresetn),
+    .q     (fabric_running_core)
   );
 
-  ffc_reset_sync u_core_reset_fabric_sync (
-    .clk        (ahb_hclk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_fabric_n)
+  ffc_sync u_core_reset_fabric_sync (
+    .clk   (ahb_hclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_running_fabric)
   );
+
+  assign fabric_rst_core_n = test_mode ? ahb_hresetn : fabric_running_core;
+  assign core_rst_fabric_n = test_mode ? core_rst_n : core_running_fabric;
 
   // PARTITIONS, WEST TO EAST
   ffc_stripe u_stripe0 (

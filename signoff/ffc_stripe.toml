@@ -73,7 +73,7 @@ output_ns = [0.0, 20.0]
 scheme = "synchroniser"
 from = ["u_buffer.u_capture.write_*", "u_buffer.read_gray[*]_reg"]
 to = ["u_buffer.g_write_gray[*].u_sync.g_stage[0].u_flop", "u_buffer.g_read_gray[*].u_sync.g_stage[0].u_flop"]
-reason = "Gray write and read pointers of the elastic buffer, a two-flop synchronizer on every bit; synthesis shares the top write bit with the binary pointer"
+reason = "Gray write and read pointers of the elastic buffer, a two-flop synchronizer on every bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,8 +90,8 @@ reason = "the lane reset pin sampled as a level, so the core can flag a lane res
 scheme = "reset"
 modes = ["func"]
 from = ["lane_rst_n"]
-to = ["u_buffer.u_lane_reset_lane.u_first", "u_buffer.u_lane_reset_lane.u_second", "u_buffer.u_lane_reset_core.u_first", "u_buffer.u_lane_reset_core.u_second"]
-reason = "lane reset pin, released through a reset synchronizer on each side of the buffer"
+to = ["u_buffer.u_lane_reset_lane.u_first", "u_buffer.u_lane_reset_lane.u_second"]
+reason = "lane reset pin, released into the lane capture through a reset synchronizer; the core side sees it only through u_lane_running"
 
 [[crossing]]
 scheme = "reset"

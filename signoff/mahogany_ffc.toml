@@ -38,15 +38,15 @@ output_ns = [0.0, 2.0]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_core_reset_fabric_sync.u_first", "u_core_reset_fabric_sync.u_second"]
-reason = "core reset pin, released through a reset synchronizer in the core and in the fabric domain"
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+reason = "core reset pin, released through the core's reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
-from = ["ahb_hresetn"]
-to = ["u_fabric_reset_core_sync.u_first", "u_fabric_reset_core_sync.u_second"]
-reason = "fabric reset, released into the core domain through a reset synchronizer"
+from = ["core_rst_n", "ahb_hresetn"]
+to = ["u_core_reset_fabric_sync.g_stage[0].u_flop", "u_fabric_reset_core_sync.g_stage[0].u_flop"]
+reason = "each reset pin sampled as a level in the other domain, where it clears that side of the handshakes on its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,12 +86,12 @@ reason = "data_hit is set only for word addresses 0 to 6, so the read multiplexe
 [[coverage.exclude]]
 module = "ffc_elastic_buffer"
 text = ["default: state_next = DRAINING"]
-reason = "state is reset to DRAINING and loaded only with its three named codes, so the fourth code never occurs"
+reason = "state is reset to READING and loaded only with its three named codes, so the fourth code never occurs"
 
 [[coverage.exclude]]
 module = "ffc_lane_capture"
 text = ["default: state <= STOPPED"]
-reason = "state is reset to STOPPED and loaded only with its three named codes, so the fourth code never occurs"
+reason = "state is reset to SEEKING and loaded only with its three named codes, so the fourth code never occurs"
 
 # FAULTS
 # Registers that ignore ahb_hready take the held transfer early and write another slave's data.

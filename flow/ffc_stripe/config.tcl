@@ -18,8 +18,9 @@ set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set units {u_detector g_stage[1].u_stage g_stage[2].u_stage}
 set sram_facing {north south south}
 # The north band is at least this deep. At 155 um on release 2.0's outline its logic stood at 65.1%
-# after placement, over the fences' 65% (run stripe-n).
-set north_band 170.0
+# after placement, over the fences' 65% (run stripe-n). 170 um left the interface bands 1.0 um of
+# spare height, less than synthesis moves from one netlist to the next, so the band is 44 rows.
+set north_band 166.32
 set minimum_band 40.0
 set sram_keepout 6.0
 set unit_density_limit 0.65

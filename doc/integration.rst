@@ -21,8 +21,12 @@ Picture timing
 The source must leave at least three blank line periods between the last line of
 a field and the first line of the next (S+1 with S = 2). The four lanes must keep
 within eight words of each other. A row reaches the column drivers at most three
-line periods of the slowest lane plus 48 core cycles after the last lane presents
-its word 0. The testbench measures the values below.
+line periods plus 48 core cycles after the lane clock edge that samples word 0 of its
+line on the last lane, counted to the end of its first ``col_valid`` cycle. The three
+line periods run to the last lane's word 0 three lines later (Mahogany-FFC
+interface, Output protocol), which is three 240-word line times of the slowest lane
+when lines follow each other without gaps at constant skew. The testbench measures
+the values below, to the start of the first ``col_valid`` cycle.
 
 .. list-table::
    :header-rows: 1

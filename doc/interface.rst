@@ -130,15 +130,18 @@ high for all of them and ``laneK_line`` with word 0. Word w carries columns 2w a
 2w+1 of the lane's stripe. A field is a number of lines given by ``FIELD_LINES``,
 the first with ``laneK_field``. The source is expected to meet these rules:
 
-- all four lanes send the same line within eight words of each other;
+- all four lanes send the same line within eight words (148 ns) of each other,
+  measured between the lane clock edges that sample word 0;
 - lines may follow each other with no gap;
-- at least S+1 blank line periods (no valid words) lie between the last line of a field and the
-  first line of the next, S being the number of correction stages (three for S = 2).
+- at least S+1 blank line periods lie between the last line of a field and the first
+  line of the next, S being the number of correction stages (three for S = 2, which
+  is 720 cycles of each lane's own clock with no valid word).
 
-A lane that breaks the protocol (``laneK_line`` away from word 0, a line shorter
-or longer than 240 words, ``laneK_valid`` low inside a line, ``laneK_field``
-without ``laneK_line``) sets its bit in ``ERROR.MARKER``. Any error or reset stops
-all four lanes as described under Error recovery.
+A lane that breaks the protocol sets its bit in ``ERROR.MARKER`` while it writes
+words into its buffer, from a field start that it took until the next flush or
+error. A break is ``laneK_line`` away from word 0, a line shorter or longer than 240
+words, ``laneK_valid`` low inside a line or ``laneK_field`` without ``laneK_line``.
+Any error or reset stops all four lanes as described under Error recovery.
 
 Output protocol
 ---------------
@@ -149,11 +152,15 @@ leave in order, one line for every input line, and the lines of a field are
 separated by whatever the input spacing and the flush allow. The pixel is the
 corrected 12-bit value rounded to 10 bits, half to even.
 
-Latency, measured from the cycle in which the last of the four lanes presents word 0
-of a line to the first cycle of that line on ``col_valid``, is at most (S+1) line
-periods plus 48 core cycles for S correction stages, where a line period is the
-240-word line time of the slowest lane. Throughput within a line is one pixel per core cycle
-in every stripe.
+Latency is measured from the lane clock edge that samples word 0 of a line on the
+last of the four lanes to the end of the first cycle of that line on ``col_valid``.
+It is at most S+1 line periods plus 48 core cycles for S correction stages. For row
+n the S+1 line periods run from the last lane's word 0 of line n to the last lane's
+word 0 of line n+S+1, and flush lines count as following the field's last line at
+the 240-word line time of the slowest lane. When lines follow each other without
+gaps at constant skew, the S+1 line periods are therefore S+1 line times of 240
+words of the slowest lane. Throughput within a line is one pixel per core cycle in
+every stripe.
 
 Registers
 ---------
@@ -194,7 +201,8 @@ bytes. Unused addresses read as zero and ignore writes. Bits not listed read as 
      - 0 ``RUNNING``, 1 ``FLUSHING``
      - RO
      - 0
-     - the core is passing a field; the core is draining the rows of a field
+     - ``RUNNING`` is 1 from a field start until the field's last line is released, and
+       ``FLUSHING`` from then until its flush lines end, so the two are never 1 together
    * - 0x010
      - ``ERROR``
      - 3:0 ``OVERFLOW``, 7:4 ``UNDERFLOW``, 11:8 ``MARKER``, 15:12 ``LANE_RESET``, 16 ``MISMATCH``, 17 ``OVERRUN``, 18 ``CORE_RESET``
@@ -224,7 +232,7 @@ bytes. Unused addresses read as zero and ignore writes. Bits not listed read as 
   a core reset follows within the report lag (Status and errors).
 - ``MISMATCH``: the four stripes leaving the core disagreed in their row numbers or markers.
 - ``OVERRUN``: a field started before the previous field's flush lines ended, or a field
-  had more lines than ``FIELD_LINES``.
+  had more lines than ``FIELD_LINES``. The field start that causes it is dropped.
 - ``CORE_RESET``: the core was reset since the bit was last cleared.
 
 Settings
@@ -235,8 +243,9 @@ request and acknowledge handshake that starts after every write and after every
 reset of either side. The core uses a copy from the first field start after the
 copy has arrived, and never changes the settings inside a field. A write that
 completes at least 40 core cycles plus 8 fabric cycles before a field start on the
-core side takes effect at that field. A write closer to the field start takes effect
-at that field or the next one; which one is free. After a core reset the core takes
+core side (the cycle in which the deskew first sees the start on any lane) takes
+effect at that field. A write closer to the field start takes effect at that field
+or the next one; which one is free. After a core reset the core takes
 no field until a copy of the settings has arrived.
 
 Status and errors
@@ -260,6 +269,7 @@ After any lane buffer overflow or underflow, marker error, ``MISMATCH``, ``OVERR
 lane reset or core reset, the core empties all four lane buffers, drops the field
 in progress, and every lane discards words until its next field start. Processing
 resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` is 1.
+A line that arrives outside a field, after the flush lines, is dropped without an error.
 
 A field start seen on only some lanes is held while the core can take a field,
 until the late lanes present it or the early lanes overflow. When the core cannot
@@ -284,9 +294,13 @@ whole. A core reset is the one exception (see Resets).
 An error is found in the core cycle in which it reaches the deskew. For an error of
 a lane's own buffer (``OVERFLOW``, ``UNDERFLOW``, ``MARKER``) this is the core cycle
 after the buffer flags it, and for a lane reset the cycle after the fourth rising edge
-of ``core_clk`` that follows the fall of ``laneK_rst_n``. ``OVERRUN`` is found in the
-cycle in which the deskew sees the early line start. What the bus carries then
-depends on the state of the field:
+of ``core_clk`` that follows the fall of ``laneK_rst_n``. The buffer flags ``OVERFLOW``
+and ``MARKER`` on the third rising edge of ``core_clk`` after the lane clock edge that
+samples the offending word, one edge later when its synchronizer resolves late, and
+``UNDERFLOW`` on the edge that ends the empty read. An empty read is not reported while
+the core sees the lane's reset. ``OVERRUN`` is found in the cycle in which the deskew
+sees the early line start. What the bus carries then depends on the state of the
+field:
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +320,10 @@ depends on the state of the field:
    * - between fields
      - none
      - none
+
+A line is released 7 core cycles before the cycle in which ``col_line`` carries the
+row that leaves with it (row n-S-1 for line n, or the row that a flush line carries
+out). An error found in the release cycle or later is found after the release.
 
 The window of the second row runs past the read of the field's last line. A lane
 reset stops the lane's writes at once but is found four cycles later, and an overrun can

@@ -79,8 +79,8 @@ A stage costs about 56,000 cells across the block, so S = 2 comes nearest the
 target. The RTL of run stripe-s2 synthesizes to 40,227 cells a partition at
 S = 2, which with the top's 2,275 cells gives about 163,000 for the block.
 
-This is still about twice the plan, and above the partition's sign-off ceiling
-of 34,000 cells. Most of it is in the stages, because every vertical and
+This is still about twice the plan, but within the partition's sign-off ceiling
+of 70,000 cells. Most of it is in the stages, because every vertical and
 horizontal step computes all of its clamp terms in parallel to keep each loop
 to one cycle (see `Order of operations in a stage`_). With two stages the
 latency limit also has more room (see `Latency`_).
@@ -442,9 +442,12 @@ Latency
 
 A row leaves the last stage in the (S+1)th line after its own release. Every
 release is timed from the last lane's ``line_ready``, so the S+1 release intervals
-add up to S+1 source line periods, and the remaining cycles must fit in 48. Flush
-lines come at 504 cycles, shorter than a source line (511.0 to 511.3 cycles), so
-the last rows of a field leave earlier than that.
+add up to the time from the last lane's word 0 of the row's own line to the last
+lane's word 0 of the line S+1 later. When lines come without gaps at constant skew,
+that is S+1 source line periods. The remaining cycles, up to the end of the first
+``col_valid`` cycle, must fit in 48. Flush lines come at 504 cycles, shorter than a
+source line (511.0 to 511.3 cycles), so the last rows of a field leave earlier than
+that.
 
 The parts below are planned where the RTL does not fix them.
 
@@ -468,20 +471,25 @@ The parts below are planned where the RTL does not fix them.
    * - rounding and the formatter register at the pins
      - 1
      - RTL
+   * - the first ``col_valid`` cycle, to its end
+     - 1
+     - RTL
    * - total
-     - 45
+     - 46
      - planned
    * - measured, worst line of each of the eleven testbench runs
-     - 42.4 to 44.8
-     - testbench
+     - 43.4 to 45.8
+     - testbench, with the first cycle added
 
-The same parts come to 47 cycles at S = 3, so two stages also leave room in the
+The same parts come to 48 cycles at S = 3, so two stages also leave room in the
 latency. No register may be added on this path, and the last stage's register
 drives the formatter register through the rounding alone.
 
 The testbench checks every line of every field against the limit for the
 slowest lane of its run (``signoff run signoff/mahogany_ffc.toml --only bench``).
-The latency run, with its lanes at +250 to +300 ppm, gives ``FIGURE
+It reads the latency at the clock edge that starts the first ``col_valid`` cycle,
+one cycle short of the end point above, so each margin below is one cycle less than
+the testbench's. The latency run, with its lanes at +250 to +300 ppm, gives ``FIGURE
 latency_cycles``. The reset runs have a lane at -300 ppm and the smallest margin.
 
 .. list-table:: Measured latency
@@ -490,18 +498,18 @@ latency_cycles``. The reset runs have a lane at -300 ppm and the smallest margin
    * - run
      - slowest lane period (ns)
      - limit (core cycles)
-     - worst latency (core cycles)
+     - worst latency in the testbench (core cycles)
      - margin (core cycles)
    * - latency
      - 18.514
      - 1581.1
      - 1575.6
-     - 5.5
+     - 4.5
    * - reset_core, reset_all
      - 18.524
      - 1581.9
      - 1578.7
-     - 3.2
+     - 2.2
 
 Buffer depth
 ~~~~~~~~~~~~

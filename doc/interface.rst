@@ -255,7 +255,9 @@ Error events in the core and lane domains reach ``ERROR`` through a handshake of
 the same kind. An event and a write that clears the same bit may meet in one fabric
 cycle: the event wins, and the bit stays set. ``STATUS`` and ``FIELD_COUNT`` are
 copies that lag the core by at most 40 core cycles plus 8 fabric cycles, and an event
-reaches ``ERROR`` within the same lag.
+reaches ``ERROR`` within the same lag. After a fabric reset they read 0 until the
+first copy arrives, and while the core is in reset they read 0 from the second
+``ahb_hclk`` edge after ``core_rst_n`` falls.
 
 A core reset clears the core side of the handshake, so an event that has not reached
 ``ERROR`` when ``core_rst_n`` falls is lost, and ``CORE_RESET`` stands for it. Whether
@@ -272,7 +274,9 @@ resumes at the next field start seen on all four lanes while ``CONTROL.ENABLE`` 
 A line that arrives outside a field, after the flush lines, is dropped without an error.
 
 A field start seen on only some lanes is held while the core can take a field,
-until the late lanes present it or the early lanes overflow. When the core cannot
+until the late lanes present it or the early lanes overflow. This includes a start
+that a lane misses because its capture has not yet left a lane reset, and such a
+start ends in ``OVERFLOW`` of the other lanes. When the core cannot
 take a field, the start is dropped without an error. A start that the deskew first
 sees within 64 core cycles of the core leaving reset is dropped the same way unless
 every lane has presented it by the end of its skew window, because each lane leaves
@@ -433,6 +437,8 @@ recovery time (otherwise every count starts one edge later):
      - when ``ahb_hresetn`` rises, taking a transfer on the first ``ahb_hclk`` edge
    * - core side of the handshakes, after a fabric reset
      - on the second ``core_clk`` edge after ``ahb_hresetn`` rises
+   * - fabric side of the handshakes, after a core reset
+     - on the second ``ahb_hclk`` edge after ``core_rst_n`` rises
 
 Each of the core and the fabric sees the other's reset through a two-flop synchronizer
 on its own clock, when the reset falls as when it rises. The fabric side of the

@@ -137,18 +137,28 @@ The core reset clears both sides of every elastic buffer at once, and each lane
 side leaves it on its own clock after the read side, so both Gray pointers restart
 from zero together. A lane reset clears only lane K's capture, which stops writing
 in the cycle that the reset is asserted and leaves reset ready for a field start.
-Neither pointer is reset by it, so neither Gray pointer ever jumps. The read side
-learns of the lane reset through a two-flop synchronizer (``u_lane_running``), so
-no core register samples logic that the lane reset clears. It keeps the buffer's
-words, ``line_ready`` and ``line_first`` up to the fifth ``core_clk`` edge after the
-fall, so that a release which the deskew decided before it found the reset still
-loads its row from them. From that edge until the second edge after the reset
-rises, the read pointer follows the synchronized write pointer, which empties the
-buffer with no flush handshake. Every handshake that a lane reset clears therefore
-ends under the reset. The fabric and the core see each other's reset the same way,
-through a two-flop synchronizer on their own clock, so neither domain's reset
-clears a register that the other domain samples. A reset of one domain alone then
-has these effects:
+Neither pointer is reset by it, so the write pointer, which the core samples, only
+ever moves one step at a time. The read side learns of the lane reset through a
+two-flop synchronizer (``u_lane_running``), so no core register samples logic that
+the lane reset clears. It keeps the buffer's words, ``line_ready`` and ``line_first``
+up to the fifth ``core_clk`` edge after the fall, so that a release which the deskew
+decided before it found the reset still loads its row from them. From that edge
+until the second edge after the reset rises, the read pointer follows the
+synchronized write pointer, which empties the buffer with no flush handshake. The
+read pointer can move several steps at once there. The lane side's synchronizer of
+the read pointer is cleared only by the core reset and may catch a torn value
+during the move, but the capture is held in reset and does not use it. The move
+ends at least 39 ns before the reset can end, so the synchronizer holds the settled
+value from the first lane edge after the reset rises, which is two edges before the
+capture's first write. The same holds when the lane clock stops during the reset,
+because both synchronizers then take their first two edges together. Every
+handshake that a lane reset clears therefore ends under the reset.
+
+The fabric and the core see each other's reset the same way, through a two-flop
+synchronizer on their own clock, so neither domain's reset clears a register that
+the other domain samples. The word in flight in a handshake is held in a register
+that no reset clears, so a reset never changes it while the other side may be
+loading it. A reset of one domain alone then has these effects:
 
 - Core reset. The deskew, field timing, pixel path and every buffer's read side
   restart. The lanes discard words until the next field start, and the core takes
@@ -164,21 +174,27 @@ has these effects:
 
 The minimum low time of a reset must cover at least three cycles of every clock
 that it clears, including the other domain's synchronizer. For the core reset this
-is three slow lane cycles (55.6 ns). A lane reset must also outlast the read side's
-emptying of the buffer, which ends by the sixth ``core_clk`` edge after the fall
-(52.2 ns), so that the read pointer has settled before the lane side's synchronizer
-samples it again. 100 ns is specified for both. The fabric reset clears only the
-``ahb_hclk`` domain and the fabric side of the handshakes, so three ``ahb_hclk``
-cycles are enough.
+is three fabric cycles (60 ns). A lane reset must also outlast the read side's
+emptying of the buffer, which ends by the sixth ``core_clk`` edge after the fall,
+the seventh when ``u_lane_running`` resolves late (60.9 ns), so that the read
+pointer has settled before the lane side's synchronizer samples it for the capture.
+100 ns is specified for both. The fabric reset clears the ``ahb_hclk`` domain and
+both sides of the handshakes, the core side through a two-flop synchronizer, so
+three ``ahb_hclk`` cycles are enough. Every count of edges through a two-flop
+synchronizer in this section and in the interface is one edge longer when the
+synchronizer resolves late.
 
 At the partition's ports every control output rests at 0 while ``core_rst_n`` is
 low and in the first core cycle after it rises: ``line_ready``, ``line_first``, the
 four error flags, ``out_valid``, ``out_line``, ``out_field``, both exchange valid bits
 and both exchange words. Under ``lane_rst_n``, ``err_overflow``, ``err_underflow`` and
-``err_marker`` rest at 0, and ``err_lane_reset`` pulses on the third ``core_clk`` edge
-after the fall. ``line_ready`` and ``line_first`` keep their values up to the fifth
-edge after the fall and rest at 0 from then until the first core cycle after the
-reset rises. The partition's bench checks these in its reset runs.
+``err_marker`` report no event that the lane samples after the fall (an overflow or
+marker error sampled before it can still show up to three core edges later), and
+``err_lane_reset`` pulses on the third ``core_clk`` edge after the fall when the core
+is out of reset. A lane reset that falls while ``core_rst_n`` is low gives no pulse.
+``line_ready`` and ``line_first`` keep their values up to the fifth edge after the
+fall and rest at 0 from then until the lane writes again. The partition's bench
+checks these in its reset runs.
 
 Modes
 ~~~~~
@@ -674,8 +690,9 @@ edge (release 1.1: 4154.88 x 1890.00 um, Outline after the recovery).
 
 Each partition is 997.92 x 1719.90 um (release 1.1: 1012.32 x 1746.36 um) and has:
 
-- a north band at least 170 um deep (150 um until release 1.1, where it came out
-  162.5 um) with lane capture, the elastic
+- a north band at least 166.32 um deep (44 rows; 150 um until release 1.1, where it
+  came out 162.5 um, and 170 um in release 2.0, which left the interface bands 1.0 um
+  of spare height) with lane capture, the elastic
   buffer and the line control, next to its north-edge pins (the lane clock tree
   stays in it),
 - on the west, a column of three SRAMs, each beside an interface band across the

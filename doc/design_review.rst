@@ -451,12 +451,124 @@ trial runs of the trees and gates (``runs/power.rst``) existed at that point.
        flip-flops in either domain. The top is not gated.
      - the synthesis report of each level
 
+Review of the lane-reset mends
+------------------------------
+
+Three defects of release 2.0 on legal input (D-1 to D-3 below) led to a new reset
+scheme for the elastic buffer and the handshakes (specification, Resets). The reset
+text of the specification and the interface was then reviewed against the
+requirements alone, without the RTL or the benches, by working each reset through
+every point of a line and a field, overlapping resets, minimum lengths, a stopped
+lane clock and the first access after each reset (R5-1 to R5-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - Lane 0 is reset for 392 ns between fields and presents a field start on the
+       third lane edge after the reset rises, the first on which its capture can
+       write. The read side leaves the reset in a flush whose handshake takes about
+       ten lane cycles after the release, the capture drops the start, and the other
+       lanes overflow (``ERROR`` 0x0100A).
+     - serious
+     - A lane reset clears the capture alone, which leaves reset waiting for a field
+       start. The read side empties the buffer under the reset by moving its read
+       pointer, and no reset leaves a flush to run.
+     - reset_lane_field_start; the partition's reset_lane_start
+   * - D-2
+     - An error found after a field's last data line is released and before its
+       first flush line cuts the field's last rows, but ``FIELD_COUNT`` had already
+       counted the field.
+     - moderate
+     - A field is counted when its first flush line is released.
+     - cut_field_count
+   * - D-3
+     - A lane reset that falls within a few ns of the core edge at which line 0's
+       release reaches the partitions cleared that buffer's read side at once, and
+       the release loaded row 12 without its field marker in that stripe, so
+       ``MISMATCH`` was set. The same asynchronous clear reached core registers that
+       sample the read side.
+     - serious
+     - The core sees a lane reset only through ``u_lane_running``, and the read side
+       keeps its words up to the fifth core edge after the fall. The core and the
+       fabric see each other's reset through plain synchronizers.
+     - cut_first_release; the partition's reset_lane_release
+   * - R5-1
+     - A reset that clears the word in flight of a handshake while the other side
+       loads it would hand over a torn copy of the settings or the report.
+     - none
+     - None in the logic: the word is held in a register that no reset clears. The
+       specification now says so.
+     - reset_cycles_settings, reset_cycles_report
+   * - R5-2
+     - Lane 2's reset ends after the other lanes have taken a field start, so lane 2
+       misses it, the deskew holds it, and lanes 0, 1 and 3 overflow.
+     - moderate
+     - None in the logic: a start seen on only some lanes is held until the early
+       lanes overflow, as for a late lane. The interface now names this case.
+     - lane_errors (a start held back until overflow)
+   * - R5-3
+     - A lane reset in mid-line leaves the rest of that stripe's row without input,
+       and empty reads after the reset ends would set ``UNDERFLOW``.
+     - none
+     - None: the stripe's columns may differ from the model after its own lane fails,
+       and the partition stops its read on ``err_lane_reset``, before the reset can
+       end. The specification now says when it stops.
+     - cut_lane_reset, reset_lane
+   * - R5-4
+     - The text said that neither Gray pointer ever jumps, but the read pointer moves
+       several steps at once under a lane reset, and what the lane side's read
+       synchronizer does then was not stated.
+     - moderate
+     - The specification states the move, that only the core reset clears that
+       synchronizer, and why the capture's first write sees the settled value, with
+       a running or a stopped lane clock.
+     - reset_lane_field_start at 100 ns; reset_cycles_lane
+   * - R5-5
+     - A lane reset that falls while the core is in reset has no ``err_lane_reset``
+       pulse, against the rule of a pulse on the third edge.
+     - minor
+     - The pulse is stated for a core out of reset.
+     - reset_minimum (a lane reset that outlasts a core reset)
+   * - R5-6
+     - An overflow sampled just before a lane reset is flagged after the fall, against
+       the rule that the error flags rest at 0 under the lane reset.
+     - minor
+     - The rule now covers only events that the lane samples after the fall.
+     - not run
+   * - R5-7
+     - The core reset's minimum was derived from the lane clock (55.6 ns) where the
+       fabric synchronizer needs 60 ns, and the read side's emptying ignored a late
+       synchronizer (60.9 ns, not 52.2 ns).
+     - minor
+     - Corrected. 100 ns covers both.
+     - reset_minimum
+   * - R5-8
+     - Edge counts through two-flop synchronizers were exact in some rules and
+       allowed a late edge in others.
+     - minor
+     - One sentence now adds a late edge to every such count.
+     - none
+   * - R5-9
+     - After a fabric reset ``STATUS`` and ``FIELD_COUNT`` read 0 against the lag rule,
+       and the release of the fabric side after a core reset was not in the table.
+     - minor
+     - Both are stated.
+     - the fabric reset runs of reset_cycles_settings
+
 Open points
 -----------
 
-- The smallest latency margin is 3.2 cycles (1578.7 against 1581.9 in reset_core
-  and reset_all). The latency run gives 1575.6 against 1581.1. The planned parts
-  for S = 2 come to 45 of the 48 cycles.
+- The smallest latency margin is 2.2 cycles to the end of the first ``col_valid``
+  cycle (1578.7 against 1581.9 in reset_core and reset_all, where the testbench reads
+  one cycle earlier). The latency run gives 1575.6 against 1581.1. The planned parts
+  for S = 2 come to 46 of the 48 cycles.
 - A partition synthesizes to 35,065 cells (run stripe-clean), about 142,500 for the
   block against 78,000 planned. Every step computes its clamp terms in parallel to
   keep its loop to one cycle. The partition's cell ceiling is now 70,000, twice its

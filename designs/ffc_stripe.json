@@ -55,7 +55,9 @@
    "+test=inner",
    "+test=lane_errors",
    "+test=reset_lane",
-   "+test=reset_core"
+   "+test=reset_core",
+   "+test=reset_lane_start",
+   "+test=reset_lane_release"
   ],
   "timescale": "1ns/1ps"
  },

@@ -97,9 +97,9 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=skew,skew_mirrored",
-   "+test=latency",
-   "+test=boundary",
+   "+test=skew,skew_mirrored,reset_lane_field_start",
+   "+test=latency,cut_first_release",
+   "+test=boundary,cut_field_count",
    "+test=ahb",
    "+test=lane_errors,reset_lane,reset_core,reset_fabric,reset_all",
    "+test=cut_skew,cut_overrun,cut_lane_reset,cut_marker,cut_overflow,cut_underflow,cut_last_read",

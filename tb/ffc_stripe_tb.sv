@@ -1012,6 +1012,196 @@ module ffc_stripe_tb;
     if (kind == RESET_CORE) reset_episode(RESET_BOTH, 0.0, "clean_fine", "clean_ramp");
   endtask
 
+  // LANE RESET AND FIELD START
+  // The lane reset rises 0.4 lane cycles after an edge, so the release meets recovery. The write
+  // side leaves reset on the second lane edge after the rise, and a field start captured on any
+  // later edge must be written. The bench answers err_lane_reset with a buffer flush, as the top does.
+  task automatic start_after_reset(input real low_ns, input int capture_edge, input int slot, input string clean);
+    expect_t entry;
+    bit aborted;
+    bit ready;
+    real rise;
+    real sent_before;
+    int edge_index;
+    string what;
+    what = $sformatf("field start on lane edge %0d after a %0.0f ns lane reset", capture_edge, low_ns);
+    load_case(clean, slot, 1'b1);
+    apply_settings(slot);
+    wait_lanes_idle();
+    flags_seen = '0;
+    errors_allowed = 1'b1;
+    sent_before = field_start_sent;
+
+    @(posedge lane_clk);
+    rise = $realtime + ($ceil(low_ns / lane_period) + 0.4) * lane_period;
+    #(rise - low_ns - $realtime);
+    lane_rst_n = 1'b0;
+    fork
+      begin
+        #(low_ns);
+        lane_rst_n = 1'b1;
+        repeat (capture_edge - 2) @(posedge lane_clk);
+        queue_field(slot, 1'b1);
+      end
+      begin
+        repeat (4) @(negedge core_clk);
+        flush_buffers();
+      end
+    join
+    expect_flags(4'b1000, {what, ", before the field"});
+    flags_seen = '0;
+
+    // capture edge of word 0, counted from the rise
+    wait (field_start_sent != sent_before);
+    @(posedge lane_clk);
+    edge_index = int'($ceil(($realtime - rise) / lane_period - 0.01));
+    if (edge_index != capture_edge) fail($sformatf("bench: %s captured on lane edge %0d", what, edge_index));
+    ready = 1'b0;
+    repeat (2 * READY_CYCLES) begin
+      @(negedge core_clk);
+      if (line_ready && line_first) ready = 1'b1;
+    end
+    if (!ready) begin
+      fail($sformatf("%s: no line_ready with line_first within %0d core cycles, the field start was not written", what,
+                     2 * READY_CYCLES));
+      wait_lanes_idle();
+      flush_buffers();
+      repeat (SETTLE_CYCLES) @(negedge core_clk);
+      expect_flags(4'b0000, {what, ", after the lost field"});
+      errors_allowed = 1'b0;
+      flags_seen = '0;
+      return;
+    end
+
+    entry.slot = slot;
+    entry.checked = 1'b1;
+    expected.push_back(entry);
+    control_field(slot, 0, 1'b1, aborted);
+    if (aborted) fail($sformatf("%s: error flags %b", what, flags_seen));
+    wait_output(fields_checked + 1);
+    errors_allowed = 1'b0;
+    flags_seen = '0;
+  endtask
+
+  task automatic test_reset_lane_start();
+    start_up(2, -180.0);
+    load_case("clean_fine", 1, 1'b1);
+    clean_field(1, 0);
+    start_after_reset(392.0, 3, 0, "clean_ramp");
+    start_after_reset(100.0, 3, 1, "clean_edges");
+    start_after_reset(392.0, 4, 0, "clean_mixed");
+    start_after_reset(100.0, 5, 1, "clean_steps");
+    start_after_reset(392.0, 7, 0, "clean_fine");
+    start_after_reset(100.0, 10, 1, "clean_ramp");
+    start_after_reset(392.0, 11, 0, "clean_edges");
+  endtask
+
+  // LANE RESET AT A RELEASE
+  // Line 0 of a field is ready and prefilled, and lane_rst_n falls 6 ns before a core edge. The
+  // release is taken on the edge before that one (offset -1), on it (0) or up to four edges later.
+  // The buffer keeps its words and line status up to the fifth edge, so row 0 leaves as the head
+  // of a field. The top answers err_lane_reset with a buffer flush and S+1 flush lines.
+  bit row_watch = 1'b0;
+  bit row_seen;
+  logic row_field;
+  logic [10:0] row_number;
+
+  always @(negedge core_clk) begin
+    if (row_watch && out_valid && out_line) begin
+      row_watch = 1'b0;
+      row_seen = 1'b1;
+      row_field = out_field;
+      row_number = out_row;
+    end
+  end
+
+  task automatic release_near_reset(input int offset, input string disturbed, input string clean);
+    expect_t entry;
+    int ready_cycles;
+    string what;
+    what = $sformatf("line_release %0d core edges after the first edge of a lane reset", offset);
+    load_case(disturbed, 0, 1'b0);
+    load_case(clean, 1, 1'b1);
+    apply_settings(0);
+    wait_lanes_idle();
+    flags_seen = '0;
+    errors_allowed = 1'b1;
+    queue_field(0, 1'b0);
+    entry.slot = 0;
+    entry.checked = 1'b0;
+    expected.push_back(entry);
+
+    ready_cycles = 0;
+    while (ready_cycles <= PREFILL_CYCLES || since_release < MIN_LINE_CYCLES - 1) begin
+      @(negedge core_clk);
+      if (since_release >= SETTLE_CYCLES && since_flush >= SETTLE_CYCLES && line_ready && line_first) ready_cycles++;
+      else ready_cycles = 0;
+    end
+
+    // release set on the fifth falling edge from here, fall 6 ns before edge 1
+    fork
+      begin
+        repeat (4) @(negedge core_clk);
+        release_exchange(0, 0, 1'b0);
+        release_line(1'b0);
+      end
+      begin
+        #((5.5 - offset) * core_period - 6.0);
+        lane_rst_n = 1'b0;
+        fork
+          begin
+            #(200.0);
+            lane_rst_n = 1'b1;
+          end
+        join_none
+        for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          if (edge_index <= offset && !(line_ready && line_first))
+            fail($sformatf("%s: line_ready %b, line_first %b after core edge %0d of the reset, before the release", what,
+                           line_ready, line_first, edge_index));
+          if (edge_index < 3 && err_lane_reset)
+            fail($sformatf("%s: err_lane_reset after core edge %0d of the reset", what, edge_index));
+          if (edge_index == 3 && !err_lane_reset)
+            fail($sformatf("%s: err_lane_reset low after core edge 3 of the reset", what));
+        end
+        flush_buffers();
+        quiet_lanes = 1'b1;
+      end
+    join
+
+    // S+1 flush lines, the last of which carries row 0
+    row_seen = 1'b0;
+    row_watch = 1'b1;
+    for (int line = 1; line <= STAGES + 1; line++) begin
+      wait_spacing();
+      release_exchange(0, line, 1'b0);
+      release_line(1'b1);
+    end
+    repeat (RELEASE_TO_PIXEL + 4) @(negedge core_clk);
+    row_watch = 1'b0;
+    if (!row_seen) fail($sformatf("%s: no row left the partition", what));
+    else if (row_field !== 1'b1 || row_number !== 11'd0)
+      fail($sformatf("%s: the row that left had out_field %b and out_row %0d, out_field 1 and row 0 expected", what,
+                     row_field, row_number));
+    else note($sformatf("%s: row 0 left with out_field", what));
+    expect_flags(4'b1000, what);
+    wait_lanes_idle();
+    settle_output();
+    errors_allowed = 1'b0;
+    flags_seen = '0;
+    clean_field(1, 0);
+  endtask
+
+  task automatic test_reset_lane_release();
+    string clean [4] = '{"clean_ramp", "clean_edges", "clean_mixed", "clean_steps"};
+    start_up(1, 220.0);
+    load_case("clean_fine", 1, 1'b1);
+    clean_field(1, 0);
+    for (int offset = -1; offset <= 4; offset++)
+      release_near_reset(offset, clean[(offset + 2) % 4], clean[(offset + 1) % 4]);
+  endtask
+
   // MAIN
 
   initial begin : watchdog
@@ -1060,6 +1250,8 @@ module ffc_stripe_tb;
       "lane_errors": test_lane_errors();
       "reset_lane": test_resets(RESET_LANE);
       "reset_core": test_resets(RESET_CORE);
+      "reset_lane_start": test_reset_lane_start();
+      "reset_lane_release": test_reset_lane_release();
       default: fail({"unknown test ", test_name});
     endcase
 

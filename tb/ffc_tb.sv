@@ -2690,6 +2690,315 @@ module ffc_tb;
     for (int lane = 0; lane < STRIPES; lane++) overlap_step(lane);
   endtask
 
+  // FIELD START AFTER A LANE RESET
+
+  real core_rise_time = 0.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  // First rising edge of core_clk at or after a moment to come
+  function automatic real next_core_edge(input real moment);
+    return core_rise_time + $ceil((moment - core_rise_time) / core_period - 1.0e-6) * core_period;
+  endfunction
+
+  // Lane K's reset rises 0.45 lane cycles after an edge, clear of the synchronizer's recovery,
+  // and the lane captures word 0 on the given edge after the rise. The other lanes capture it
+  // more than 25 core cycles after the fall, once the buffer flush that the reset starts is over,
+  // and within eight words of lane K. Every lane then sends its lines back to back.
+  task automatic start_after_lane_reset(input int lane, input real low_ns, input int capture_edge, input string name,
+                                        input int number);
+    line_job_t job;
+    int slot;
+    int target;
+    real rise;
+    real fall;
+    real capture;
+    real earliest;
+    real moment;
+    logic [31:0] count;
+    logic [31:0] seen;
+    string what;
+    what = $sformatf("lane %0d reset of %0.0f ns, word 0 on lane edge %0d after the rise", lane, low_ns, capture_edge);
+    slot = number % 2;
+    target = fields_checked + 1;
+    wait_until(schedule_time + (BLANK_LINES + 1) * line_period);
+    load_case(name, slot);
+    configure(slot);
+    ahb_read(FIELD_COUNT, count);
+    #(copy_lag());
+
+    rise = next_rise(lane, $realtime + 200.0 + low_ns) + 0.45 * lane_period[lane];
+    fall = rise - low_ns;
+    capture = next_rise(lane, rise) + (capture_edge - 1) * lane_period[lane];
+    earliest = fall + 26.0 * core_period;
+    if (earliest < capture - 3.0 * NOMINAL_LANE_NS) earliest = capture - 3.0 * NOMINAL_LANE_NS;
+
+    expect_field(slot);
+    for (int line = 0; line < slot_lines[slot]; line++) begin
+      for (int k = 0; k < STRIPES; k++) begin
+        job.slot = slot;
+        job.line = line;
+        job.start = 0.0;
+        job.skip = 1'b0;
+        job.no_line_marker = 1'b0;
+        job.gap_word = -1;
+        job.words = WORDS;
+        job.stop_word = -1;
+        job.stop_clock = 1'b0;
+        // word 0 leaves on the edge before its capture
+        if (line == 0 && k == lane) job.start = capture - lane_period[k] - 0.01;
+        else if (line == 0) job.start = earliest + 0.6 * ((k - lane + STRIPES) % STRIPES - 1) * NOMINAL_LANE_NS - lane_period[k];
+        lane_jobs[k].push_back(job);
+      end
+    end
+    schedule_time = capture + (slot_lines[slot] * WORDS + 8) * NOMINAL_LANE_NS;
+
+    wait_until(fall);
+    lane_rst_n[lane] = 1'b0;
+    wait_until(rise);
+    lane_rst_n[lane] = 1'b1;
+
+    // every row has left S+1 line periods after the last line
+    wait_until(schedule_time + (STAGES + 2) * line_period);
+    wait (!in_line);
+    if (capture_time[slot][lane][0] - capture > 0.01 || capture - capture_time[slot][lane][0] > 0.01)
+      fail($sformatf("bench: %s captured at %0.3f ns, %0.3f ns planned", what, capture_time[slot][lane][0], capture));
+    for (int k = 0; k < STRIPES; k++) begin
+      if (k != lane && capture_time[slot][k][0] - fall < 25.0 * core_period)
+        fail($sformatf("bench: %s, lane %0d captured word 0 %0.1f core cycles after the fall", what, k,
+                       (capture_time[slot][k][0] - fall) / core_period));
+      if (capture_time[slot][k][0] - capture > 8.0 * NOMINAL_LANE_NS || capture - capture_time[slot][k][0] > 8.0 * NOMINAL_LANE_NS)
+        fail($sformatf("bench: %s, lane %0d captured word 0 %0.1f words from lane %0d", what, k,
+                       (capture_time[slot][k][0] - capture) / NOMINAL_LANE_NS, lane));
+    end
+    if (field_active) close_field(" at the end of the episode");
+    if (fields_checked < target) begin
+      fail($sformatf("%s: field %s not taken, no line on the bus", what, name));
+      expected.delete();
+      fields_checked = target;
+    end
+
+    #(copy_lag() + 200.0);
+    ahb_read(ERROR, seen);
+    if (seen !== 32'h1000 << lane)
+      fail($sformatf("%s: ERROR 0x%05h, 0x%05h expected", what, seen, 32'h1000 << lane));
+    ahb_write(ERROR, 32'hFFFF_FFFF);
+    ahb_check(ERROR, 32'h0, {"ERROR after ", what, ", after clearing"});
+    ahb_check(FIELD_COUNT, count + 1, {"FIELD_COUNT after ", what});
+  endtask
+
+  task automatic test_reset_lane_field_start();
+    real ppm [STRIPES] = '{250.0, -300.0, 90.0, -160.0};
+    real skew [STRIPES] = '{0.0, 0.0, 0.0, 0.0};
+    string names [2] = '{"errors_first", "latency_short"};
+    real start;
+    int number;
+    set_lanes(ppm, skew);
+    start_up();
+    load_case("errors_first", 0);
+    configure(0);
+    ahb_write(CONTROL, 32'h1);
+    #(1000.0);
+    expect_field(0);
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_checked(1, field_time(0) + (start - $realtime));
+
+    number = 1;
+    for (int lane = 0; lane < STRIPES; lane++) begin
+      start_after_lane_reset(lane, 392.0, 3, names[number % 2], number);
+      number++;
+      start_after_lane_reset(lane, RESET_NS, 3, names[number % 2], number);
+      number++;
+    end
+    start_after_lane_reset(1, 392.0, 4, names[number % 2], number);
+    number++;
+    start_after_lane_reset(2, RESET_NS, 6, names[number % 2], number);
+    number++;
+    start_after_lane_reset(3, 392.0, 11, names[number % 2], number);
+  endtask
+
+  // FIELD COUNT AFTER A CUT
+  // FIELD_LINES 6, lanes at one rate with no skew and lines back to back. Data lines are released
+  // at the source's line rate and flush lines at the 504-cycle spacing, and col_line of a row
+  // follows its release by 7 core cycles. The first flush line is thus released 497 core cycles
+  // after col_line of bus line 2, which leaves with line 5. The offset places the error that
+  // many core cycles from that release.
+  localparam int RELEASE_TO_BUS = 7;
+  localparam int FLUSH_AFTER_LINE = 504 - RELEASE_TO_BUS;
+
+  typedef enum {COUNT_LANE_RESET, COUNT_OVERRUN} count_fault_t;
+
+  task automatic count_episode(input count_fault_t fault, input int lane, input int offset);
+    real start;
+    real bus_line;
+    real fall;
+    real deadline;
+    int lines;
+    int lines_wanted;
+    bit counted;
+    logic [31:0] count;
+    logic [31:0] seen;
+    logic [31:0] wanted;
+    string what;
+    counted = offset > 0;
+    lines_wanted = counted ? 6 : 3;
+    if (fault == COUNT_OVERRUN) begin
+      what = "a seventh line right after the sixth";
+      wanted = OVERRUN_BIT;
+    end else begin
+      what = $sformatf("a lane %0d reset found %0d core cycles from the first flush release", lane, offset);
+      wanted = 32'h1000 << lane;
+    end
+    ahb_read(FIELD_COUNT, count);
+
+    // The reset comes after the read of line 5, while bus line 2 may still run.
+    if (fault == COUNT_LANE_RESET && !counted)
+      expect_disturbed(0, 4'b1 << lane, FLUSH_AFTER_LINE + offset - 4 - EXCUSED_COLUMNS);
+    else
+      expect_disturbed(0, 4'b0, 0);
+    if (fault == COUNT_OVERRUN) sent_lines = 7;
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    sent_lines = 0;
+
+    if (fault == COUNT_LANE_RESET) begin
+      deadline = start + 6.0 * line_period;
+      while (!(field_active && active.disturbed && line_index >= 2) && $realtime < deadline) #(1.0);
+      if ($realtime >= deadline) begin
+        fail($sformatf("%s: bus line 2 never came, no reset placed", what));
+      end else begin
+        // found in the cycle after the fourth core edge that follows the fall
+        bus_line = line_start[2] - core_period / 2.0;
+        fall = bus_line + (FLUSH_AFTER_LINE + offset - 3.5) * core_period;
+        wait_until(fall);
+        lane_rst_n[lane] = 1'b0;
+        #(120.0);
+        lane_rst_n[lane] = 1'b1;
+      end
+    end
+
+    wait_until(schedule_time + (STAGES + 1.5) * line_period);
+    end_disturbed(lines);
+    if (lines != lines_wanted) fail($sformatf("%s: %0d lines sent, %0d expected", what, lines, lines_wanted));
+    #(copy_lag());
+    ahb_read(ERROR, seen);
+    if (seen !== wanted) fail($sformatf("%s: ERROR 0x%05h, 0x%05h expected", what, seen, wanted));
+    ahb_write(ERROR, 32'hFFFF_FFFF);
+    ahb_check(ERROR, 32'h0, {"ERROR after ", what, ", after clearing"});
+    ahb_check(FIELD_COUNT, counted ? count + 1 : count, {"FIELD_COUNT after ", what});
+  endtask
+
+  task automatic test_cut_field_count();
+    real ppm [STRIPES] = '{0.0, 0.0, 0.0, 0.0};
+    real skew [STRIPES] = '{0.0, 0.0, 0.0, 0.0};
+    real start;
+    logic [31:0] count;
+    set_lanes(ppm, skew);
+    start_up();
+    load_case("cut_last", 0);
+    configure(0);
+    ahb_write(CONTROL, 32'h1);
+    #(1000.0);
+    expect_field(0);
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_checked(1, field_time(0) + (start - $realtime));
+
+    count_episode(COUNT_LANE_RESET, 0, -13);
+    count_episode(COUNT_LANE_RESET, 1, -19);
+    count_episode(COUNT_LANE_RESET, 2, -16);
+    count_episode(COUNT_LANE_RESET, 3, -10);
+    count_episode(COUNT_LANE_RESET, 0, -7);
+    count_episode(COUNT_OVERRUN, 0, -1);
+    count_episode(COUNT_LANE_RESET, 2, 20);
+
+    // the next clean field is counted
+    load_case("clean_ramp", 1);
+    configure(1);
+    ahb_read(FIELD_COUNT, count);
+    #(copy_lag());
+    expect_field(1);
+    send_field(1, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_checked(2, field_time(1) + (start - $realtime));
+    #(copy_lag());
+    ahb_check(FIELD_COUNT, count + 1, "FIELD_COUNT after the clean field that follows the cut fields");
+    ahb_check(ERROR, 32'h0, "ERROR after the clean field that follows the cut fields");
+  endtask
+
+  // LANE RESET AT THE FIRST RELEASE
+  // Line 0's release reaches the partitions about 35 core cycles after the last lane's word 0.
+  // The bench cannot see it, so each step sends one line of a field and drops a lane reset on
+  // a core cycle from 30 to 42 after that word, 6 ns before a core edge or half a cycle later.
+  // The reset is found before the first flush line, so the field is always dropped whole.
+  task automatic first_release_step(input int lane, input int cycles, input int phase, input int field_lines);
+    real start;
+    real last;
+    real edge_time;
+    real fall;
+    int lines;
+    logic [31:0] seen;
+    string what;
+    ahb_write(FIELD_LINES, field_lines);
+    #(copy_lag());
+    expect_disturbed(1, 4'b1 << lane, 0);
+    sent_lines = 1;
+    send_field(1, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    sent_lines = 0;
+    last = 0.0;
+    for (int k = 0; k < STRIPES; k++) if (word_zero_edge(k, start, 0) > last) last = word_zero_edge(k, start, 0);
+    edge_time = next_core_edge(last + cycles * core_period);
+    fall = edge_time - 6.0 + phase * core_period / 2.0;
+    what = $sformatf("lane %0d reset %0.2f core cycles after the last lane's word 0 (%0.2f ns from core edge %0d), FIELD_LINES %0d",
+                     lane, (fall - last) / core_period, fall - edge_time, cycles, field_lines);
+    wait_until(fall);
+    lane_rst_n[lane] = 1'b0;
+    #(200.0);
+    lane_rst_n[lane] = 1'b1;
+
+    for (int k = 0; k < STRIPES; k++)
+      if (capture_time[1][k][0] - word_zero_edge(k, start, 0) > 0.01 || word_zero_edge(k, start, 0) - capture_time[1][k][0] > 0.01)
+        fail($sformatf("bench: %s, lane %0d captured word 0 at %0.3f ns, %0.3f ns planned", what, k, capture_time[1][k][0],
+                       word_zero_edge(k, start, 0)));
+    wait_until(schedule_time + (BLANK_LINES - 1) * line_period);
+    ahb_read(ERROR, seen);
+    if (seen !== 32'h1000 << lane) fail($sformatf("%s: ERROR 0x%05h, 0x%05h expected", what, seen, 32'h1000 << lane));
+    ahb_write(ERROR, 32'hFFFF_FFFF);
+    ahb_check(ERROR, 32'h0, {"ERROR after ", what, ", after clearing"});
+    wait_until(schedule_time + (BLANK_LINES + 0.2) * line_period);
+    end_disturbed(lines);
+    if (lines != 0) fail($sformatf("%s: %0d lines sent, the field must be dropped", what, lines));
+  endtask
+
+  task automatic first_release_clean(input string name);
+    real start;
+    load_case(name, 0);
+    configure(0);
+    #(copy_lag());
+    expect_field(0);
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_checked(fields_checked + 1, field_time(0) + (start - $realtime));
+    ahb_check(ERROR, 32'h0, {"ERROR after field ", name});
+  endtask
+
+  task automatic test_cut_first_release();
+    real ppm [STRIPES] = '{-300.0, 300.0, 150.0, -100.0};
+    real skew [STRIPES] = '{3.0, -3.5, 0.5, 1.5};
+    int lengths [3] = '{12, 4, 1};
+    int step;
+    set_lanes(ppm, skew);
+    start_up();
+    ahb_write(CONTROL, 32'h1);
+    first_release_clean("cut_mixed");
+    load_case("cut_mixed", 1);
+    step = 0;
+    for (int cycles = 30; cycles <= 42; cycles++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        first_release_step((cycles + 3 * phase) % STRIPES, cycles, phase, lengths[step % 3]);
+        step++;
+      end
+      if (cycles % 4 == 1) first_release_clean(clean_names[(cycles / 4) % 4]);
+    end
+    first_release_clean("clean_ramp");
+  endtask
+
   // MAIN
 
   // Each test of a run has 8 ms of simulated time.
@@ -2732,6 +3041,9 @@ module ffc_tb;
       "reset_cycles_field_end": test_reset_cycles_field_end();
       "reset_cycles_lane": test_reset_cycles_lane();
       "reset_minimum": test_reset_minimum();
+      "reset_lane_field_start": test_reset_lane_field_start();
+      "cut_field_count": test_cut_field_count();
+      "cut_first_release": test_cut_first_release();
       default: fail({"unknown test ", name});
     endcase
   endtask

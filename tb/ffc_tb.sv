@@ -2701,6 +2701,23 @@ module ffc_tb;
     return core_rise_time + $ceil((moment - core_rise_time) / core_period - 1.0e-6) * core_period;
   endfunction
 
+  // Lane edges are counted from the last one seen, because a run of several tests changes the
+  // lane periods after lane_first_rise was taken.
+  real lane_rise_time [STRIPES];
+
+  for (genvar k = 0; k < STRIPES; k++) begin : lane_edge
+    always @(posedge lane_clk[k]) lane_rise_time[k] = $realtime;
+  end
+
+  function automatic real next_lane_edge(input int k, input real moment);
+    return lane_rise_time[k] + $ceil((moment - lane_rise_time[k]) / lane_period[k] - 1.0e-6) * lane_period[k];
+  endfunction
+
+  // Capture edge of word 0 of a field's line 0, as word_zero_edge gives it
+  function automatic real first_capture(input int k, input real start);
+    return next_lane_edge(k, start + (lane_skew[k] + 4.0) * NOMINAL_LANE_NS) + lane_period[k];
+  endfunction
+
   // Lane K's reset rises 0.45 lane cycles after an edge, clear of the synchronizer's recovery,
   // and the lane captures word 0 on the given edge after the rise. The other lanes capture it
   // more than 25 core cycles after the fall, once the buffer flush that the reset starts is over,
@@ -2727,9 +2744,9 @@ module ffc_tb;
     ahb_read(FIELD_COUNT, count);
     #(copy_lag());
 
-    rise = next_rise(lane, $realtime + 200.0 + low_ns) + 0.45 * lane_period[lane];
+    rise = next_lane_edge(lane, $realtime + 200.0 + low_ns) + 0.45 * lane_period[lane];
     fall = rise - low_ns;
-    capture = next_rise(lane, rise) + (capture_edge - 1) * lane_period[lane];
+    capture = next_lane_edge(lane, rise) + (capture_edge - 1) * lane_period[lane];
     earliest = fall + 26.0 * core_period;
     if (earliest < capture - 3.0 * NOMINAL_LANE_NS) earliest = capture - 3.0 * NOMINAL_LANE_NS;
 
@@ -2943,7 +2960,7 @@ module ffc_tb;
     send_field(1, BLANK_LINES, FAULT_NONE, 0, 0, start);
     sent_lines = 0;
     last = 0.0;
-    for (int k = 0; k < STRIPES; k++) if (word_zero_edge(k, start, 0) > last) last = word_zero_edge(k, start, 0);
+    for (int k = 0; k < STRIPES; k++) if (first_capture(k, start) > last) last = first_capture(k, start);
     edge_time = next_core_edge(last + cycles * core_period);
     fall = edge_time - 6.0 + phase * core_period / 2.0;
     what = $sformatf("lane %0d reset %0.2f core cycles after the last lane's word 0 (%0.2f ns from core edge %0d), FIELD_LINES %0d",
@@ -2954,9 +2971,9 @@ module ffc_tb;
     lane_rst_n[lane] = 1'b1;
 
     for (int k = 0; k < STRIPES; k++)
-      if (capture_time[1][k][0] - word_zero_edge(k, start, 0) > 0.01 || word_zero_edge(k, start, 0) - capture_time[1][k][0] > 0.01)
+      if (capture_time[1][k][0] - first_capture(k, start) > 0.01 || first_capture(k, start) - capture_time[1][k][0] > 0.01)
         fail($sformatf("bench: %s, lane %0d captured word 0 at %0.3f ns, %0.3f ns planned", what, k, capture_time[1][k][0],
-                       word_zero_edge(k, start, 0)));
+                       first_capture(k, start)));
     wait_until(schedule_time + (BLANK_LINES - 1) * line_period);
     ahb_read(ERROR, seen);
     if (seen !== 32'h1000 << lane) fail($sformatf("%s: ERROR 0x%05h, 0x%05h expected", what, seen, 32'h1000 << lane));

@@ -156,7 +156,7 @@ build/$(1)/9_route.odb: build/$(1)/9_route.stamp
 
 # ECO ON THE ROUTED DATABASE
 build/$(1)/10_eco.stamp: build/$(1)/9_route.odb $$(BLOCK_VIEWS_$(1)) flow/eco.tcl flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl \
-    $$(wildcard flow/$(1)/skew.tcl) $$(STAGE_INPUTS_$(1)) FORCE
+    $$(wildcard flow/$(1)/eco_skew.tcl) $$(STAGE_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 build/$(1)/10_eco.odb: build/$(1)/10_eco.stamp

@@ -63,13 +63,13 @@ extract_routed $build/10_eco.before_repair.spef {slow fast}
 report_timing_summary_routed 10_eco.before_repair
 
 # USEFUL SKEW AT THE ECO
-# Registers that the level's skew.tcl names in eco_useful_skew take this many more sg13g2_buf_2 on
+# Registers that the level's eco_skew.tcl names in eco_useful_skew take this many more sg13g2_buf_2 on
 # their clock, on the routed tree. In run stripe-tieco stage 2's p_base[0] registers missed setup
 # by up to 0.11 ns from stage 1 while the paths that they launch had 0.27 ns, and they clocked
 # 0.1 ns before the partition's latest flip-flop.
 source $::env(FLOW_DIR)/clock_balance.tcl
-if { [file exists $::env(FLOW_DIR)/$design/skew.tcl] } {
-  source $::env(FLOW_DIR)/$design/skew.tcl
+if { [file exists $::env(FLOW_DIR)/$design/eco_skew.tcl] } {
+  source $::env(FLOW_DIR)/$design/eco_skew.tcl
 }
 if { [info exists eco_useful_skew] } {
   foreach {pattern count} $eco_useful_skew {

@@ -19,9 +19,11 @@ module ffc_lane_capture
   output logic        overflow_toggle
 );
 
+  // The reset state has the all-zero code. The kit has no set flip-flop, so a bit that resets
+  // to 1 becomes an inverted flop that the netlist cannot pair with the RTL register.
   typedef enum logic [1:0] {
-    STOPPED,
     SEEKING,
+    STOPPED,
     WRITING
   } state_t;
 

@@ -118,25 +118,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
-# REGISTERS THAT SYNTHESIS MERGED OR RENAMED
-# The rtl check pairs none of these RTL registers with a register of the final netlist (run
-# stripe-eco, points.txt). Synthesis merges registers that always hold equal values: the sign bits
-# of 14-bit terms with the bit below them, each stage's p_base[6] with p_arriving shifted by one,
-# prior_value with arriving_prior, the top bit of the buffer's binary read pointer with its Gray
-# bit. The netlist keeps registers named u_buffer.read_pointer, remaining and state, which the
-# check still pairs with none. The next states that these registers feed rest on the check's
-# random runs.
-[[retimed]]
-registers = [
-  "g_stage[*].u_stage.h2_across[13]", "g_stage[*].u_stage.h2_budget_down[0]", "g_stage[*].u_stage.h2_budget_down[13]",
-  "g_stage[*].u_stage.this_up_q[13]", "g_stage[*].u_stage.boundary_west_done", "g_stage[*].u_stage.held_valid",
-  "g_stage[*].u_stage.window_index[0]", "g_stage[*].u_stage.pair_move[0]", "g_stage[*].u_stage.moved[2]",
-  "g_stage[*].u_stage.out_preview", "g_stage[*].u_stage.p_arriving", "g_stage[*].u_stage.p_base[6]",
-  "g_stage[*].u_stage.prior_value",
-  "u_buffer.read_pointer", "u_buffer.remaining", "u_buffer.state", "u_buffer.g_write_gray[5].u_sync.chain[0]",
-  "u_detector.held_valid", "u_detector.read_address[0]",
-]
-reason = "synthesis merged these with registers of equal value, or the check pairs them with none (run stripe-eco, points.txt)"
 
 # POWER
 # Release 2.0 holds the partition to 15% below release 1.1's 68.49 mW.

@@ -198,7 +198,7 @@ flat-timing-lane-fault:
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,FAIL  setup slack -[0-9.]+ ns in path delay at u_stripe[0-3]/input[0-9]+/A)
 
 clock-tree-fault: $(REPORT_FAULTS)/delay_lane_clock/ffc_stripe.v
-	$(call expect_rejection,delay_lane_clock,$(call fault_session,delay_lane_clock,clock_tree,$<,$(<D)/ffc_stripe_slow.spef),FAIL  lane_clk insertion .* at u_buffer\.u_capture\.write_pointer\[3\]_reg/CLK)
+	$(call expect_rejection,delay_lane_clock,$(call fault_session,delay_lane_clock,clock_tree,$<,$(<D)/ffc_stripe_slow.spef),FAIL  lane_clk insertion .* at u_buffer\.u_capture\.word_index\[3\]_reg/CLK)
 
 gray-table-fault: $(REPORT_FAULTS)/move_gray_launch/ffc_stripe.v
 	$(call expect_rejection,move_gray_launch,$(call fault_session,move_gray_launch,gray_table,$<,$(<D)/ffc_stripe_slow.spef),FAIL  ffc_stripe read spread .* bit 2 at)

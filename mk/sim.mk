@@ -69,13 +69,14 @@ scan-shift-fault: $(or $(NETLIST),$(SCAN_NETLIST_ffc_stripe))
 # BUFFER OCCUPANCY
 # The sign-off bench may not reach inside the design, so a wrapper of it reads every partition's
 # buffer pointers in the two skew runs and holds the writer's view to the specification's 29 words.
-# Since release 1.1 folded its bench into tb/ffc_tb.sv, the bench takes several minutes to build.
+# Since release 1.1 folded its bench into tb/ffc_tb.sv, the bench takes several minutes to build,
+# and over an hour at four threads on a machine that is also routing.
 OCCUPANCY_DIR := $(SIM_DIR)/buffer-occupancy
 OCCUPANCY_FAULT := $(SIM_DIR)/buffer-occupancy-fault
 
 buffer-occupancy:
 	$(PYTHON) -B scripts/buffer_occupancy.py --design designs/mahogany_ffc.json --out $(OCCUPANCY_DIR) --threads $(THREADS) \
-	  --timeout 3600
+	  --timeout 5400
 
 # Eleven words of skew still pass the bench but leave the writer one word of margin, which the
 # check must reject. It reuses the bench that buffer-occupancy built.

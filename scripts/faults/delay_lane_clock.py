@@ -10,10 +10,10 @@ tech = Tech()
 design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
-flop = block.findInst(r"u_buffer.u_capture.write_pointer\[3\]_reg")
+flop = block.findInst(r"u_buffer.u_capture.word_index\[3\]_reg")
 master = tech.getDB().findMaster("sg13g2_dlygate4sd3_1")
 if flop is None or master is None:
-    sys.exit("no lane flip-flop u_buffer.u_capture.write_pointer[3]_reg or no sg13g2_dlygate4sd3_1")
+    sys.exit("no lane flip-flop u_buffer.u_capture.word_index[3]_reg or no sg13g2_dlygate4sd3_1")
 
 clock_pin = flop.findITerm("CLK")
 net = clock_pin.getNet()

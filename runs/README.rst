@@ -786,6 +786,39 @@ are after synthesis, and area is the placed standard-cell area.
      - 2,360 at synthesis
      - ``power.rst``
 
+   * - stripe-r
+     - partition, mended RTL, north band 166.32 um
+     - ECO (stopped); first try at 170 um failed the floorplan's band derivation
+     - -0.007 (global route, after repair)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations
+     - not recorded
+     - 35,157 at synthesis
+     - ``release21.rst``
+   * - clean-2.1
+     - partition, ``e075591``, new clone and empty build
+     - GDS; sign-off figures only
+     - -0.045 (sign-off); -0.225 (kit)
+     - not recorded
+     - +0.071 (sign-off)
+     - 0
+     - 0 router violations
+     - 632,250
+     - 35,159 at synthesis
+     - ``release21.rst``
+   * - fix-2.1
+     - both levels, ``212a2e0``, build folder not empty
+     - GDS and sign-off; partition fails ``clocks`` (slew 152.78 ps)
+     - +0.131 partition, flat -0.054 (kit)
+     - not recorded
+     - +0.063 partition, flat +0.061
+     - 0
+     - 0 (sign-off DRC)
+     - 633,367
+     - 35,156 at synthesis
+     - ``release21.rst``
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
 are shown failing on bad inputs in ``checks.rst``. The placed partition is

@@ -13,18 +13,26 @@ an AHB-Lite register port on the 50 MHz fabric clock.
 
 ![Routed top of release 2.0: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.0e)](runs/top_release20.png)
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 recovers power with the clock
-trees sized to their loads, and keeps the function of release 1.1. Its sources are
-commit `72ad317`. One `make signoff` of commit `a5b3cbb`, whose sources equal
-`72ad317`'s, in a new clone with an empty build folder (run clean-2.0e) gave
-SIGNOFF PASS at both levels, and every own step passed. `signoff run --release`
-passed at both levels on its build. The block spends 234.85 mW against release
-1.1's 280.80 mW.
+Releases 1.0, 1.1 and 2.0 are signed off, and release 2.0 is the layout handed off.
+Release 2.0 recovers power with the clock trees sized to their loads, and keeps the
+function of release 1.1. Its sources are commit `72ad317`. One `make signoff` of
+commit `a5b3cbb`, whose sources equal `72ad317`'s, in a new clone with an empty build
+folder (run clean-2.0e) gave SIGNOFF PASS at both levels, and every own step passed.
+`signoff run --release` passed at both levels on its build. The block spends
+234.85 mW against release 1.1's 280.80 mW.
+
+The present sources (release 2.1, below) mend three faults of release 2.0 on legal
+input and are laid out again, but they are not signed off yet. Run fix-2.1 built them
+with sign-off at both levels in a clone whose build folder was not empty. The
+partition missed one check, a clock slew of 152.78 ps at one pin against 150 ps, and
+flat setup on the kit's Liberty is -0.054 ns. Both are listed in `tb/pending`, and the
+new layout still needs one `make signoff` of it from an empty build folder.
 
 ## Targets and results
 
-Figures are from run clean-2.0e (`runs/release20.rst`), release 2.0, unless a row
-names another run.
+Figures are from run clean-2.0e (`runs/release20.rst`), release 2.0, the layout handed
+off, unless a row names another run. The present sources' figures are under Release
+2.1.
 Sign-off times at its own corners with 5% OCV. Flat timing and the clock-tree report
 read the kit's cell Liberty on sign-off's extractions.
 
@@ -51,6 +59,60 @@ read the kit's cell Liberty on sign-off's extractions.
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 at each level (the partition with its own bench alone) | sign-off; `runs/mutants.rst` |
 | static IR drop | 1.5% a level (3% a rail in all) | partition 0.082%, top 0.060% | sign-off |
 | DRC, LVS, antennas | clean | clean at both levels; across the partitions' edges no net over a ratio of 220 in the stricter reading, one at 200.4 | sign-off; `make antenna-gds` |
+
+## Release 2.1
+
+Release 2.1 mends three faults of release 2.0 on legal input (`doc/design_review.rst`,
+D-1 to D-3) and keeps its power plan. Both levels were laid out again from the mended
+sources (runs clean-2.1 and fix-2.1, `runs/release21.rst`).
+
+Release notes:
+
+- A lane reset clears that lane's capture alone, which leaves reset waiting for a
+  field start, so a field start on the first lane edge after the reset is taken.
+  The read side keeps its words up to the fifth core edge after the fall, so that a
+  release that the deskew decided before it found the reset loads a whole row, and
+  then empties the buffer under the reset. No reset leaves a flush handshake to run.
+- The core learns of a lane reset only through a synchronizer, and the core and the
+  fabric see each other's reset through plain two-flop synchronizers, so no reset of
+  one domain clears a register that another domain samples.
+- `FIELD_COUNT` counts a field when its first flush line is released, so a field
+  that an error cuts after its last data line's release is not counted.
+- The testbenches have five new tests, each of which fails on release 2.0's RTL:
+  `reset_lane_field_start`, `cut_field_count` and `cut_first_release` at the top,
+  `reset_lane_start` and `reset_lane_release` in the partition.
+- The partition's north band is 166.32 um (44 rows), since 170 um left the interface
+  bands too little spare height for the new netlist.
+- Release 2.0's partition rerouted one net by name in its second ECO round. That
+  list no longer applies and is kept, outside the build, as
+  `flow/retired/ffc_stripe_reroute.tcl`; `flow/round.tcl` reads it as
+  `flow/ffc_stripe/reroute.tcl` at commit `72ad317`.
+- The lane capture resets to the all-zero state code, and the buffer's read side
+  to `READING`, since the kit has no set flip-flop and a bit that resets to 1
+  becomes an inverted flop that the rtl check cannot pair. The partition's
+  configuration lists no register under `[[retimed]]`.
+- Stage 1's `out_value` registers take two more clock buffers in the ECO
+  (`flow/ffc_stripe/eco_skew.tcl`, which only the ECO reads).
+
+Run fix-2.1 (`runs/release21.rst`) built the present sources in a clone whose build
+folder was not empty, with sign-off at both levels and our own reports. It is not
+the clean `make signoff` that signs a release off.
+
+| figure | release 2.0 (clean-2.0e) | run fix-2.1 |
+|---|---|---|
+| partition sign-off | SIGNOFF PASS, 29 passed | 27 passed, `clocks` failed: slew 152.78 ps at `word[12]_reg/CLK` (at most 150) |
+| setup, sign-off slow: partition | +0.183 ns | +0.131 ns |
+| hold, sign-off fast: partition | +0.069 ns | +0.063 ns |
+| partition power (typical, workload) | 57.52 mW | 57.64 mW (at most 58.2) |
+| flat setup and hold (kit Liberty) | +0.034 ns, +0.052 ns | -0.054 ns, +0.061 ns |
+| core insertion and skew, slow | 3.479 ns, 0.789 ns | 3.540 ns, 0.803 ns (at most 0.8) |
+| lane insertion and skew, slow | 2.156 ns, 0.139 ns | 1.957 ns, 0.063 ns |
+| Gray buses, worst spread and delay at slow | 0.094 ns, 0.453 ns | 0.141 ns, 0.531 ns |
+| partition standard cells | 631,159 um2 | 633,367 um2 |
+| partition static IR drop | 0.082% | 0.078% |
+| partition mutants, all and control | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| partition coverage, lines and branches | 99.0%, 98.0% | 99.0%, 98.0% |
+| the rtl check's `[[retimed]]` entries in the partition | 19 | none |
 
 ## Release 2.0
 
@@ -132,8 +194,18 @@ a move between commits, and all 14 of its steps passed.
 
 ## Open items
 
-- Little margin on the clock: the core skew is 0.789 ns of 0.8 ns across the
-  hierarchy, and the partition's clock slew 146.4 ps of 150 ps.
+- The present sources are not signed off. Run fix-2.1 leaves three misses, listed in
+  `tb/pending`: the partition's typical clock slew at one pin (152.78 ps of 150 ps),
+  flat setup on the kit's Liberty (-0.054 ns), and the core skew (0.803 ns of
+  0.8 ns). After they are closed, the sources need one `make signoff` from an empty
+  build folder, and the hand-off figures of `doc/integration.rst` and the table in
+  `doc/gray_table.rst` are then to be taken from that run. Both still give release
+  1.0's layout.
+- The rtl check rests 24 of about 14,030 compare points in the stages' boundary
+  logic on its random cycles rather than a proof (both releases). No register is
+  waived.
+- Little margin on the clock in release 2.0: the core skew is 0.789 ns of 0.8 ns
+  across the hierarchy, and the partition's clock slew 146.4 ps of 150 ps.
 - Clock gating of the pixel path is built but off (run stripe-k, above).
 - Of the partition's clock cells, 140 `sg13g2_buf_16` still drive the elastic
   buffer's 32 gated entry clocks on the lane clock.
@@ -145,17 +217,20 @@ a move between commits, and all 14 of its steps passed.
   clamp term of a correction step is computed in parallel to keep each loop to one
   cycle. The specification's ceiling is 70,000.
 - A lane reset inside the report lag before a core reset may show only as
-  `CORE_RESET`, as the interface allows. `test=reset_cycles_report` counts 17
-  of 64 steps that lost `LANE_RESET` at seed 1 (steps 0 to 18) and 14 at seed 2
-  (0 to 17). Carrying the event past a core reset would need a lane reset
+  `CORE_RESET`, as the interface allows. On the present sources
+  `test=reset_cycles_report` counts 12 of 64 steps that lost `LANE_RESET` (steps 0
+  to 12); release 2.0 counted 17 at seed 1 and 14 at seed 2. Carrying the event past a core reset would need a lane reset
   synchronizer per lane in the fabric domain.
 - No run places an overrun inside the cut window (review R3-7), and the exact
   column-0 cycle of the cut is not probed from the ports.
 - A line in which the stripes disagree is completed before `MISMATCH` cuts the
   field. No port can make the stripes disagree, so this rests on the RTL.
-- Five mutants survive at the top (0, 10, 13, 97 and 98) and five in the partition
-  (4, 8, 21, 98 and 105). None has a test of its own, and `runs/mutants.rst` gives
-  for each why no functional port shows it.
+- Four mutants survive at the top (0, 10, 97 and 98, in a local CI run of `ad0ed76`)
+  and four in the partition (4, 21, 98 and 106, run fix-2.1), none with a test of its
+  own. Release 2.0 had
+  five at each level, and `runs/mutants.rst` gives for each of those why no
+  functional port shows it. The partition's new survivor 106 (`!head_line` stuck at
+  1 in the buffer's `line_ready_next`) has no such reading yet.
 - Sign-off judges antennas on each level's own layout, where a partition's pin
   stands in for its driver, so it cannot see a net that crosses a partition's edge.
   In run top-p2 ten such nets read ratios of 315 to 562 against the kit's 200. The

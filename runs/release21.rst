@@ -200,8 +200,11 @@ tree whose clock arrives about 0.1 ns before its neighbours' (0.846 against 0.95
 in the shift mode's sink table). That leaf's slew is the one miss.
 
 The top's sign-off on that partition passed every check that had ended when this
-record was written (setup, hold, clocks, electrical, crossings, power, IR, routing,
-bench, coverage). Our own reports on the merged build::
+record was written, 23 of them, among them slack (setup and hold in both modes at
+every corner), clocks, electrical, crossings, equiv, power, IR, routing, bench,
+coverage and gatesim. Its rtl, drc, lvs, mutants and faults checks, and with them
+levels, goals and record, had not ended, and their verdicts were not read. Our own reports
+on the merged build::
 
    FAIL  setup slack -0.054 ns in core_clk at u_stripe0/g_stage[2].u_stage.p_reserve[10]_reg/D
    core_clk   slow     14024     2.737     3.540     0.803   5.1 / 0.8  FAIL
@@ -213,8 +216,11 @@ Flat timing reads the kit's Liberty (revision 0.1.4), on which stage 1's ``out_v
 has too little slack on its two sides together, as above. The core skew is 0.803 ns
 against 0.8 ns (release 2.0: 0.789 ns), between two of stage 2's registers. The Gray
 table passes on all 8 buses (worst spread 0.141 ns, worst delay 0.531 ns at slow),
-the lane trees read 1.957 ns and 0.063 ns at worst, and utilization is 633,367 um2
-of standard cells.
+the lane trees read 1.957 ns and 0.063 ns at worst, and utilization is 52.1%
+(633,367 um2 of standard cells). The four-state check, both scan shifts (3 chains
+and 4,157 flops in the partition, 14 chains and 17,163 flops at the top), the lane
+fault of flat timing and the antenna reading of the merged GDS passed, the last
+with no net over 220 and two over the kit's 200.
 
 Three misses stand on the new layout: the partition's clock slew at one pin, flat
 setup on the kit's Liberty, and the core skew. All three are within 0.06 ns or

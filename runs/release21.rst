@@ -34,7 +34,7 @@ Cause and fix
 The benches
 -----------
 
-The new tests were written from the interface and the defect reports. Each failed
+The new tests were written from the interface and the failing cases above. Each failed
 on release 2.0's RTL (commit ``721acdb``) and passes on the mended RTL, together with
 every run of both benches (top 20 of 20 items, partition 14 of 14).
 

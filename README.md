@@ -23,7 +23,8 @@ folder (run clean-2.0e) gave SIGNOFF PASS at both levels, and every own step pas
 
 The present sources (release 2.1, below) mend three faults of release 2.0 on legal
 input and are laid out again, but they are not signed off yet. Run fix-2.1 built them
-with sign-off at both levels in a clone whose build folder was not empty. The
+in a clone whose build folder was not empty, with the partition's sign-off and most
+of the top's. The
 partition missed one check, a clock slew of 152.78 ps at one pin against 150 ps, and
 flat setup on the kit's Liberty is -0.054 ns. Both are listed in `tb/pending`, and the
 new layout still needs one `make signoff` of it from an empty build folder.

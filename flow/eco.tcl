@@ -62,6 +62,51 @@ define_process_corner -ext_model_index 0 X
 extract_routed $build/10_eco.before_repair.spef {slow fast}
 report_timing_summary_routed 10_eco.before_repair
 
+# REGISTERS ON BRANCH NETS
+# The tree builder can hang a register on a net between tree buffers, where it is clocked a stage
+# early and sees the branch's slew. In run fix-2.1 nine registers of the partition hung so: the
+# five earliest flip-flops of the partition were among them, 0.14 ns before the next, which took
+# the core clock's flat skew to 0.803 ns, and word[12]_reg saw 152.78 ps of clock slew at typical.
+# Each such register takes its clock through a buffer of its own beside it, as the top's registers
+# on its trunk do at the tree. Leaves that drive a useful-skew buffer beside their registers stay.
+set branch_buffer [[$block getDataBase] findMaster sg13g2_buf_4]
+set branch_registers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [string match *leaf* [$net getName]] } {
+    continue
+  }
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if { [string match sg13g2_buf* $master_name] } {
+      incr buffers
+    } elseif { [string match sg13g2_*df* $master_name] } {
+      lappend sinks $iterm
+    }
+  }
+  if { !$buffers } {
+    continue
+  }
+  foreach sink $sinks {
+    set register [$sink getInst]
+    set buffer [odb::dbInst_create $block $branch_buffer [$register getName]_branch_clock_buffer]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set own [odb::dbNet_create $block [$register getName]_branch_clock]
+    $own setSigType CLOCK
+    [$buffer findITerm X] connect $own
+    $sink disconnect
+    $sink connect $own
+    incr branch_registers
+  }
+}
+puts "$branch_registers registers on branch clock nets clocked through a buffer of their own"
+
 # USEFUL SKEW AT THE ECO
 # Registers that the level's eco_skew.tcl names in eco_useful_skew take this many more sg13g2_buf_2 on
 # their clock, on the routed tree. In run stripe-tieco stage 2's p_base[0] registers missed setup
@@ -103,7 +148,7 @@ if { [info exists block_clock] && [llength $hard_blocks] } {
   set padded 0
   foreach pin $block_pins {
     set arrival [get_property $pin arrival_max_rise]
-    set count [expr {int(round(($latest - $arrival) / $register_step))}]
+    set count [expr {int(round(($latest - $arrival) / $block_pin_step))}]
     puts [format "%s at %.3f ns of %.3f, %d buffers" [get_full_name $pin] $arrival $latest $count]
     if { $count > 0 } {
       set iterm [sta::sta_to_db_pin $pin]
@@ -286,16 +331,28 @@ foreach pass {1 2} {
   puts "pass $pass: [dict size $drivers] drivers over the slew or capacitance limit, $sized_up sized up"
 }
 
-# LONG REGISTER OUTPUTS
+# LONG OUTPUTS
 # A flip-flop that drives a long net on a path short of the margin takes a sg13g2_buf_8 beside it,
 # because repair here only sizes and the largest scan flop is a _2. In run stripe-n stage 1's
 # out_value[0] drove 0.19 pF over 384 um, which cost 0.82 ns to its Q and 0.41 ns more in the
 # buffer at the far end, and stage 2's p_base[0] missed setup by 0.147 ns at slow.
+# A logic gate takes one the same way. In run fix-2.1 a nor2_2 of stage 2 drove 0.083 pF over
+# 600 um to p_reserve[10] at the partition's west edge: its output slewed 0.55 ns, the gate took
+# 0.48 ns and the flip-flop's setup time rose to 0.49 ns, and the partition missed setup by
+# 0.054 ns on the kit's Liberty. Buffers and clock nets are left to repair and the tree.
 set long_output_span [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
 set long_outputs {}
 foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] || ![string match sg13g2_* $master_name] \
+    || [regexp {^sg13g2_(buf|tie|fill|decap|antenna|lgcp|slgcp|dl|sighold)} $master_name] } {
+    continue
+  }
   set output [$inst findITerm Q]
-  if { $output == "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+  if { $output == "NULL" } {
+    set output [$inst getFirstOutput]
+  }
+  if { $output == "NULL" } {
     continue
   }
   set net [$output getNet]
@@ -310,14 +367,19 @@ foreach inst [$block getInsts] {
     lappend ys $y
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if { $span > $long_output_span && [get_property [get_pins [$inst getName]/Q] slack_max] < 0.25 } {
-    lappend long_outputs $inst
+  if { $span > $long_output_span && [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max] < 0.25 } {
+    lappend long_outputs $output
   }
 }
 set driver [[$block getDataBase] findMaster sg13g2_buf_8]
 set long_output_buffers 0
-foreach inst $long_outputs {
-  set net [[$inst findITerm Q] getNet]
+set long_register_outputs 0
+foreach long_output $long_outputs {
+  set inst [$long_output getInst]
+  if { [string match sg13g2_*df* [[$inst getMaster] getName]] } {
+    incr long_register_outputs
+  }
+  set net [$long_output getNet]
   set buffer [odb::dbInst_create $block $driver long_output_[incr long_output_buffers]_buffer]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
@@ -332,7 +394,7 @@ foreach inst $long_outputs {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
 }
-puts "[llength $long_outputs] long register outputs buffered"
+puts "[llength $long_outputs] long outputs buffered, $long_register_outputs of them flip-flops"
 
 # Repair only sizes cells and swaps pins here. The SPEF covers no net that repair makes, so in run
 # stripe-rc repair_design built fan-out trees of buf_1 at 0.9 ns a stage that repair took for

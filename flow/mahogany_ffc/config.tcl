@@ -94,3 +94,8 @@ set trunk_height 20.0                 ;# trunk above the partitions' north edge,
 # Delay chains ahead of the register tree's root and beside early sinks
 set register_delay_buffer sg13g2_buf_4
 set register_step 0.12                ;# one sg13g2_buf_4 with a short net, slow corner
+# One sg13g2_buf_4 ahead of a partition's clock pin, which drives the partition's port buffer: in run
+# fix-2.1 the ECO put one ahead of stripe 0, 0.07 ns early against the step of 0.12 ns, and moved its
+# flip-flops from 0.026 ns before stripe 1's to 0.135 ns after them (0.161 ns), so the partitions'
+# clock entries spread over 0.117 ns.
+set block_pin_step 0.16

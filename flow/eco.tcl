@@ -64,11 +64,12 @@ report_timing_summary_routed 10_eco.before_repair
 
 # REGISTERS ON BRANCH NETS
 # The tree builder can hang a register on a net between tree buffers, where it is clocked a stage
-# early and sees the branch's slew. In run fix-2.1 nine registers of the partition hung so: the
-# five earliest flip-flops of the partition were among them, 0.14 ns before the next, which took
-# the core clock's flat skew to 0.803 ns, and word[12]_reg saw 152.78 ps of clock slew at typical.
-# Each such register takes its clock through a buffer of its own beside it, as the top's registers
-# on its trunk do at the tree. Leaves that drive a useful-skew buffer beside their registers stay.
+# early and sees the branch's slew. On the routed tree of run fix-2.1 twelve registers of the
+# partition hung so. The five earliest flip-flops of the partition were among them, 0.14 ns before
+# the next, which took the core clock's flat skew to 0.803 ns, and word[12]_reg saw 152.78 ps of
+# clock slew at typical. Each such register takes its clock through a buffer of its own beside it,
+# as the top's registers on its trunk do at the tree. Leaves that drive a useful-skew buffer beside
+# their registers stay as they are.
 set branch_buffer [[$block getDataBase] findMaster sg13g2_buf_4]
 set branch_registers 0
 foreach net [$block getNets] {
@@ -331,28 +332,16 @@ foreach pass {1 2} {
   puts "pass $pass: [dict size $drivers] drivers over the slew or capacitance limit, $sized_up sized up"
 }
 
-# LONG OUTPUTS
+# LONG REGISTER OUTPUTS
 # A flip-flop that drives a long net on a path short of the margin takes a sg13g2_buf_8 beside it,
 # because repair here only sizes and the largest scan flop is a _2. In run stripe-n stage 1's
 # out_value[0] drove 0.19 pF over 384 um, which cost 0.82 ns to its Q and 0.41 ns more in the
 # buffer at the far end, and stage 2's p_base[0] missed setup by 0.147 ns at slow.
-# A logic gate takes one the same way. In run fix-2.1 a nor2_2 of stage 2 drove 0.083 pF over
-# 600 um to p_reserve[10] at the partition's west edge: its output slewed 0.55 ns, the gate took
-# 0.48 ns and the flip-flop's setup time rose to 0.49 ns, and the partition missed setup by
-# 0.054 ns on the kit's Liberty. Buffers and clock nets are left to repair and the tree.
 set long_output_span [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
 set long_outputs {}
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] || ![string match sg13g2_* $master_name] \
-    || [regexp {^sg13g2_(buf|tie|fill|decap|antenna|lgcp|slgcp|dl|sighold)} $master_name] } {
-    continue
-  }
   set output [$inst findITerm Q]
-  if { $output == "NULL" } {
-    set output [$inst getFirstOutput]
-  }
-  if { $output == "NULL" } {
+  if { $output == "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
     continue
   }
   set net [$output getNet]
@@ -367,19 +356,14 @@ foreach inst [$block getInsts] {
     lappend ys $y
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if { $span > $long_output_span && [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max] < 0.25 } {
-    lappend long_outputs $output
+  if { $span > $long_output_span && [get_property [get_pins [$inst getName]/Q] slack_max] < 0.25 } {
+    lappend long_outputs $inst
   }
 }
 set driver [[$block getDataBase] findMaster sg13g2_buf_8]
 set long_output_buffers 0
-set long_register_outputs 0
-foreach long_output $long_outputs {
-  set inst [$long_output getInst]
-  if { [string match sg13g2_*df* [[$inst getMaster] getName]] } {
-    incr long_register_outputs
-  }
-  set net [$long_output getNet]
+foreach inst $long_outputs {
+  set net [[$inst findITerm Q] getNet]
   set buffer [odb::dbInst_create $block $driver long_output_[incr long_output_buffers]_buffer]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
@@ -394,7 +378,7 @@ foreach long_output $long_outputs {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
 }
-puts "[llength $long_outputs] long outputs buffered, $long_register_outputs of them flip-flops"
+puts "[llength $long_outputs] long register outputs buffered"
 
 # Repair only sizes cells and swaps pins here. The SPEF covers no net that repair makes, so in run
 # stripe-rc repair_design built fan-out trees of buf_1 at 0.9 ns a stage that repair took for

@@ -75,10 +75,7 @@ foreach pass {1 2} {
 # every net is extracted, and only the nets that change are routed again. The extraction is read after
 # the first global route, which would drop it.
 repair_timing -hold -hold_margin 0.06
-# Repair estimates the nets of the cells that it resizes from their global routes. In run fix-2.1 it
-# reached +0.050 ns on that reading and the routed round read -0.054 ns on the partition's stage 2,
-# so the setup margin covers 0.1 ns more than the final slack is to keep.
-repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 partition_output_diodes
 remove_fillers
 detailed_placement -max_displacement {200 100}

@@ -1,8 +1,15 @@
 # Added on the routed tree by the ECO, within the span of the partition's latest flip-flops.
 # In run clean-2.1 stage 1's out_value missed setup from the detector by 0.225 ns on the kit's
 # Liberty (0.045 ns at sign-off), while the paths that it launches had 0.236 ns.
+# In run fix-2.1, on the kit's Liberty and sign-off's extraction at slow, the registers below missed
+# setup at their D pins while the paths that they launch had at least this much:
+#   stage 1 p_base[0]: D down to -0.030 ns, Q at least 0.558 ns (no ECO skew before);
+#   stage 2 p_base[0]: D down to -0.034 ns, Q at least 0.183 ns (one buffer before);
+#   stage 2 p_reserve: D down to -0.054 ns, Q at least 7.0 ns.
 set eco_useful_skew {
-  g_stage?2?.u_stage.p_base?0?*_reg 1
+  g_stage?1?.u_stage.p_base?0?*_reg 1
+  g_stage?2?.u_stage.p_base?0?*_reg 2
+  g_stage?2?.u_stage.p_reserve*_reg 1
   g_stage?2?.u_stage.loop_move*_reg 1
   g_stage?1?.u_stage.out_value*_reg 2
 }

@@ -6,10 +6,16 @@
 #   stage 1 p_base[0]: D down to -0.030 ns, Q at least 0.558 ns (no ECO skew before);
 #   stage 2 p_base[0]: D down to -0.034 ns, Q at least 0.183 ns (one buffer before);
 #   stage 2 p_reserve: D down to -0.054 ns, Q at least 7.0 ns.
+# With those, run x23 (the same routed partition) read -0.020 ns after the round at stage 2's
+# moved[0][49], +0.009 ns at moved[0][39] and +0.055 ns at moved[0][50], whose paths had at least
+# 1.1 ns.
 set eco_useful_skew {
   g_stage?1?.u_stage.p_base?0?*_reg 1
   g_stage?2?.u_stage.p_base?0?*_reg 2
   g_stage?2?.u_stage.p_reserve*_reg 1
+  g_stage?2?.u_stage.moved?0??39?_reg 1
+  g_stage?2?.u_stage.moved?0??49?_reg 1
+  g_stage?2?.u_stage.moved?0??50?_reg 1
   g_stage?2?.u_stage.loop_move*_reg 1
   g_stage?1?.u_stage.out_value*_reg 2
 }

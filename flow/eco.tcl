@@ -118,7 +118,10 @@ if { [file exists $::env(FLOW_DIR)/$design/eco_skew.tcl] } {
   source $::env(FLOW_DIR)/$design/eco_skew.tcl
 }
 if { [info exists eco_useful_skew] } {
+  # Each entry names its buffers apart, since two entries may move registers of one leaf.
+  set entry 0
   foreach {pattern count} $eco_useful_skew {
+    incr entry
     set leaves [dict create]
     foreach inst [$block getInsts] {
       if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
@@ -128,7 +131,7 @@ if { [info exists eco_useful_skew] } {
     }
     set moved 0
     dict for {leaf pins} $leaves {
-      pad_sinks [$block findNet $leaf] $pins $count ${leaf}_skew sg13g2_buf_2
+      pad_sinks [$block findNet $leaf] $pins $count ${leaf}_skew$entry sg13g2_buf_2
       incr moved [llength $pins]
     }
     puts "$moved registers matching $pattern clocked through $count more buffers"

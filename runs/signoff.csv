@@ -16,19 +16,19 @@ mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
 mahogany_ffc,bench_skew_words,8.02
 mahogany_ffc,bench_widest_skew_words,8.94
-mahogany_ffc,cell_area_um2,70157.4
+mahogany_ffc,cell_area_um2,70298.9
 mahogany_ffc,core_area_um2,7.538e+06
 mahogany_ffc,die_area_um2,7.63545e+06
-mahogany_ffc,excepted_endpoints,1126
+mahogany_ffc,excepted_endpoints,1124
 mahogany_ffc,exceptions,39
-mahogany_ffc,hold_slack_ns,0.063272
+mahogany_ffc,hold_slack_ns,0.080591
 mahogany_ffc,max_delays_ns,146.39
 mahogany_ffc,period_ns,8.695
 mahogany_ffc,power_mw,234.854
-mahogany_ffc,setup_slack_ns,0.324581
-mahogany_ffc,synth_cells,2362
-mahogany_ffc,timed_endpoints,3819
-mahogany_ffc,wire_length_um,545921
+mahogany_ffc,setup_slack_ns,0.624923
+mahogany_ffc,synth_cells,2322
+mahogany_ffc,timed_endpoints,3818
+mahogany_ffc,wire_length_um,545535
 mahogany_ffc_eco1,bench_latency_cycles,1575.6
 mahogany_ffc_eco1,bench_mpixel_per_s,460
 mahogany_ffc_eco1,bench_skew_words,8.02

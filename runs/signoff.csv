@@ -1,17 +1,17 @@
 name,figure,value
-ffc_stripe,cell_area_um2,631159
+ffc_stripe,cell_area_um2,6.3373e+05
 ffc_stripe,core_area_um2,1.6685e+06
-ffc_stripe,die_area_um2,1.71632e+06
-ffc_stripe,excepted_endpoints,1084
+ffc_stripe,die_area_um2,1.7163e+06
+ffc_stripe,excepted_endpoints,1150
 ffc_stripe,exceptions,25
-ffc_stripe,hold_slack_ns,0.068732
-ffc_stripe,max_delays_ns,109.721
+ffc_stripe,hold_slack_ns,0.063706
+ffc_stripe,max_delays_ns,109.72
 ffc_stripe,period_ns,8.695
-ffc_stripe,power_mw,57.5162
-ffc_stripe,setup_slack_ns,0.183207
-ffc_stripe,synth_cells,35065
-ffc_stripe,timed_endpoints,17731
-ffc_stripe,wire_length_um,2.38387e+06
+ffc_stripe,power_mw,57.794
+ffc_stripe,setup_slack_ns,0.12982
+ffc_stripe,synth_cells,35156
+ffc_stripe,timed_endpoints,17697
+ffc_stripe,wire_length_um,2.4401e+06
 mahogany_ffc,bench_latency_cycles,1575.6
 mahogany_ffc,bench_mpixel_per_s,460
 mahogany_ffc,bench_skew_words,8.02

@@ -30,6 +30,50 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# PARTITION CLOCK PINS
+# The ECO balances the partitions' clock pins before it routes every net again, and that route moves
+# the pins by up to 0.04 ns: in run x25 the ECO read the four pins 0.103 ns apart and padded stripe 0,
+# and the partitions' clock entries ended 0.121 ns apart, which took the core clock's flat skew to
+# 0.814 ns. Here they are read on the ECO's extraction, where only the nets that the round changes
+# are routed again. Each pin takes the number of buffers, none to two, that leaves the narrowest
+# spread, with the fewest buffers among equals.
+if { [info exists block_clock] && [llength $hard_blocks] } {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  unset_timing_derate
+  top_clock_sinks
+  set arrivals [lmap pin $block_pins { get_property $pin arrival_max_rise }]
+  set choices [list {}]
+  foreach arrival $arrivals {
+    set longer {}
+    foreach choice $choices {
+      foreach count {0 1 2} {
+        lappend longer [concat $choice $count]
+      }
+    }
+    set choices $longer
+  }
+  set best ""
+  foreach choice $choices {
+    set padded [lmap arrival $arrivals count $choice { expr {$arrival + $count * $block_pin_step} }]
+    set spread [expr {[tcl::mathfunc::max {*}$padded] - [tcl::mathfunc::min {*}$padded]}]
+    set total [tcl::mathop::+ {*}$choice]
+    if { $best eq "" || $spread < $best_spread - 1e-6 || (abs($spread - $best_spread) <= 1e-6 && $total < $best_total) } {
+      lassign [list $choice $spread $total] best best_spread best_total
+    }
+  }
+  puts [format "partition clock pins %.3f ns apart, %.3f ns with %d buffers" \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $best_spread $best_total]
+  foreach pin $block_pins arrival $arrivals count $best {
+    puts [format "%s at %.3f ns, %d buffers" [get_full_name $pin] $arrival $count]
+    if { $count > 0 } {
+      set iterm [sta::sta_to_db_pin $pin]
+      pad_sinks [$iterm getNet] [list $iterm] $count [[$iterm getInst] getName]_${block_clock}_round
+    }
+  }
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
 # ELECTRICAL MISSES
 # The driver of each net over the flow's slew or capacitance limit takes the next size up. In run
 # top-close the ECO's own pass read no violation after the clock balance, and a nand2b_1 driving

@@ -12,8 +12,8 @@ ceiling. The ports, registers and protocols are in ``interface.rst``,
 and the design is in ``specification.rst``.
 
 These notes give what the chip top must provide and what it may assume. Figures
-from layout are from runs stripe-release and top-release, the ``make signoff`` of
-commit ``7fa6414`` that signed the design off (``runs/release.rst``).
+from layout are from run clean-2.1b, the layout that ``make signoff`` built from an
+empty build folder at commit ``67d8715`` (``runs/release21.rst``).
 
 Picture timing
 --------------
@@ -66,29 +66,29 @@ edge, measured from the west corner, as the hand-off LEF gives them.
      - 239.52
    * - lane 1
      - the same for lane 1
-     - 1070.88
-     - 1280.64
+     - 1056.48
+     - 1266.24
    * - lane 2
      - the same for lane 2
-     - 1396.32
-     - 1606.08
+     - 1367.52
+     - 1577.28
    * - lane 3
      - the same for lane 3
-     - 1646.40
-     - 1856.16
+     - 1617.60
+     - 1827.36
    * - output bus
      - ``col_valid``, ``col_line``, ``col_field``, ``col_data[0]`` to
-       ``col_data[19]``, ``core_clk`` (2077.44 um), ``col_data[20]`` to
+       ``col_data[19]``, ``core_clk`` (2048.64 um), ``col_data[20]`` to
        ``col_data[39]``
-     - 1956.48
-     - 2198.40
+     - 1927.68
+     - 2169.60
    * - AHB-Lite
      - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_htrans``,
        ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
        ``ahb_hwdata``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``,
        ``ahb_irq``, each bus from bit 0 up
-     - 2246.40
-     - 2746.08
+     - 2217.60
+     - 2717.28
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -103,23 +103,23 @@ edge, measured from the west corner, as the hand-off LEF gives them.
      - 909.60
    * - partition 1's chains
      - ``scan_in[3]`` to ``scan_in[5]``, ``scan_out[3]`` to ``scan_out[5]``
-     - 1850.88
-     - 1950.72
+     - 1836.48
+     - 1936.32
    * - test controls and the top's chains, at the centre
      - ``test_mode``, ``scan_en``, ``scan_in[12]``, ``scan_in[13]``,
        ``scan_out[12]``, ``scan_out[13]``
-     - 2046.24
-     - 2106.24
+     - 2017.44
+     - 2077.44
    * - partition 2's chains
      - ``scan_in[6]`` to ``scan_in[8]``, ``scan_out[6]`` to ``scan_out[8]``
-     - 2892.00
-     - 2991.84
+     - 2863.20
+     - 2963.04
    * - partition 3's chains
      - ``scan_in[9]`` to ``scan_in[11]``, ``scan_out[9]`` to ``scan_out[11]``
-     - 3933.12
-     - 4032.96
+     - 3889.92
+     - 3989.76
 
-``core_rst_n`` is alone on the west edge, 1804.32 um above the south corner.
+``core_rst_n`` is alone on the west edge, 1777.86 um above the south corner.
 ``col_data`` interleaves the stripes bit by bit (bit 4b+k is bit b of stripe k),
 so bits in the same pin neighbourhood come from all four partitions. The pin
 positions are set in ``flow/mahogany_ffc/config.tcl`` and can move only with a new
@@ -157,12 +157,12 @@ arrival. The block was timed with every input, the clock pins included, driven b
 a ``sg13g2_buf_4``, so the chip must drive each pin at least as strongly. In scan
 shift every clock pin is driven at 25 MHz.
 
-The figures below are from run top-release (``build/reports/clock_tree.rpt``,
+The figures below are from run clean-2.1b (``build/reports/clock_tree.rpt``,
 written by ``make clock-tree-report``). They are the nominal latency of the rising
 edge, timed flat across both levels with the signed-off netlists and sign-off's
 extraction.
 
-.. list-table:: Measured insertion delay, run top-release
+.. list-table:: Measured insertion delay, run clean-2.1b
    :header-rows: 1
 
    * - clock
@@ -172,34 +172,37 @@ extraction.
      - skew (ns)
    * - ``core_clk``
      - slow
-     - 2.958
-     - 3.565
-     - 0.607
+     - 2.857
+     - 3.671
+     - 0.814
    * - ``core_clk``
      - fast
-     - 1.282
-     - 1.576
-     - 0.294
+     - 1.248
+     - 1.585
+     - 0.338
    * - ``lane0_clk`` .. ``lane3_clk``
      - slow
-     - 1.520 to 2.051
-     - 1.628 to 2.159
-     - 0.108 to 0.109
+     - 1.600 to 1.891
+     - 1.665 to 1.956
+     - 0.065
    * - ``lane0_clk`` .. ``lane3_clk``
      - fast
-     - 0.622 to 0.948
-     - 0.668 to 0.992
-     - 0.044 to 0.045
+     - 0.630 to 0.838
+     - 0.654 to 0.862
+     - 0.024
    * - ``ahb_hclk``
      - slow
-     - 0.714
-     - 0.777
-     - 0.064
+     - 0.808
+     - 0.895
+     - 0.087
    * - ``ahb_hclk``
      - fast
-     - 0.303
-     - 0.343
-     - 0.040
+     - 0.332
+     - 0.373
+     - 0.041
+
+The core clock's flip-flop skew at slow (0.814 ns) is over its 0.8 ns budget and is
+listed in the open items (``tb/pending``).
 
 Port budgets
 ------------
@@ -236,7 +239,7 @@ register of the top, so their budgets stay at the pin. The arrivals are measured
 with the partitions as their Liberty views, as sign-off measures them, and are
 the same in both modes.
 
-.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (run top-release)
+.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (run clean-2.1b)
    :header-rows: 1
 
    * - clock
@@ -245,18 +248,18 @@ the same in both modes.
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 357
-     - 3.214
-     - 2.039
-     - 1.408
+     - 368
+     - 3.142
+     - 1.942
+     - 1.296
    * - ``ahb_hclk``
      - 167
-     - 0.722
-     - 0.459
-     - 0.314
+     - 0.817
+     - 0.507
+     - 0.334
 
-At slow, for example, ``col_*`` get an output delay of 1.086 ns and a minimum
-output delay of -3.714 ns against the ideal ``core_clk`` edge.
+At slow, for example, ``col_*`` get an output delay of 1.158 ns and a minimum
+output delay of -3.642 ns against the ideal ``core_clk`` edge.
 
 Resets
 ------
@@ -314,8 +317,8 @@ the top's grid). A chip grid with fewer drops must be checked again.
 
 The block uses the whole 3% static drop per rail, measured from those points
 (1.5% in the top and 1.5% in each partition). Any drop in the chip grid above
-TopMetal1 therefore comes on top of that figure. Sign-off measured 0.16% in the
-top and 0.09% in the partition.
+TopMetal1 therefore comes on top of that figure. Sign-off measured 0.06% in the
+top and 0.08% in the partition (run clean-2.1b).
 
 Keep-outs
 ---------
@@ -335,10 +338,10 @@ core reset follows the ``core_rst_n`` pin directly, every clock gate is opened b
 
 There are 14 chains on ``scan_in[13:0]`` and ``scan_out[13:0]``. Chains 3K and
 3K+1 are partition K's core chains and chain 3K+2 its lane chain. Chain 12 is the
-top's core chain and chain 13 its fabric chain. The chains hold 17,176 flip-flops,
-4,163 in each partition and 524 in the top. Each chain is clocked by the clock of
-its domain only, so the tester drives every clock pin during shift, at 25 MHz,
-with 16 ns outside the block for every port.
+top's core chain and chain 13 its fabric chain. In run clean-2.1b the chains hold
+17,163 flip-flops, 4,157 in each partition and 535 in the top. Each chain is
+clocked by the clock of its domain only, so the tester drives every clock pin
+during shift, at 25 MHz, with 16 ns outside the block for every port.
 
 Note that the SRAMs are not on any chain, and their BIST inputs are tied inactive
 inside the block, so the block offers no memory test of its own.
@@ -378,8 +381,8 @@ OpenSTA session runs on two threads and reads one corner.
      - none read
    * - SPEF of each level, slow and fast
      - ``mahogany_ffc_slow.spef``, ``ffc_stripe_fast.spef`` and so on
-     - the last extraction (the ECO's in the partition, the ECO round's at the top),
-       scaled by 1.12 at slow and 0.88 at fast
+     - the last extraction (the ECO round's at both levels), scaled by 1.12 at slow
+       and 0.88 at fast
      - none read
    * - SDC by mode and corner
      - ``mahogany_ffc.func.slow.sdc`` and so on, six files
@@ -397,12 +400,12 @@ Each SDC stands alone. It sources no file and reads no environment variable, and
 every exception keeps its reason as a comment. It is written for one corner,
 because the arrivals differ by corner. ``build/handoff/port_slacks.txt`` times
 every port group once with the committed SDC and once with the hand-off SDC. On
-run top-release the two agree within 0.07 ns on every group but ``col_*``, where
-the hand-off SDC reads up to 0.22 ns less setup (slow) and up to 0.16 ns less hold
+run clean-2.1b the two agree within 0.08 ns on every group but ``col_*``, where
+the hand-off SDC reads up to 0.14 ns less setup (slow) and up to 0.21 ns less hold
 (slow), because the committed SDC refers to one register near the mean at that
-register's own arrival, while the hand-off SDC takes the mean of all 357 registers.
+register's own arrival, while the hand-off SDC takes the mean of all 368 registers.
 
-.. list-table:: Worst port slack of the top with its hand-off SDC, func mode, run top-release (estimates, partitions by their abstract views)
+.. list-table:: Worst port slack of the top with its hand-off SDC, func mode, run clean-2.1b (estimates, partitions by their abstract views)
    :header-rows: 1
 
    * - corner
@@ -410,16 +413,16 @@ register's own arrival, while the hand-off SDC takes the mean of all 357 registe
      - hold (ns)
      - group
    * - slow
-     - 0.015
-     - 0.450
+     - 0.868
+     - 0.477
      - setup on ``col_*``, hold on AHB-Lite outputs
    * - typical
-     - 1.583
-     - 0.251
+     - 2.171
+     - 0.270
      - setup on ``col_*``, hold on AHB-Lite outputs
    * - fast
-     - 2.465
-     - 0.087
+     - 2.892
+     - 0.078
      - both on ``col_*``
 
 The fast figures also rest on the SRAM's -55 C view. The pin check

@@ -819,6 +819,72 @@ are after synthesis, and area is the placed standard-cell area.
      - 633,367
      - 35,156 at synthesis
      - ``release21.rst``
+   * - x22
+     - partition, ``54f5c94`` on fix-2.1's route
+     - ECO and round
+     - -0.266 (kit)
+     - not recorded
+     - +0.069 (kit)
+     - not read
+     - not read
+     - not recorded
+     - as fix-2.1
+     - ``release21.rst``
+   * - x23
+     - partition, ``64d4030`` on fix-2.1's route; top through make at four threads
+     - ECO and round; top to GDS
+     - -0.020 (kit)
+     - not recorded
+     - +0.062 (kit)
+     - not read
+     - not read
+     - not recorded
+     - as fix-2.1
+     - ``release21.rst``
+   * - x24
+     - partition, ``ed94d1e`` on fix-2.1's route
+     - ECO and round, and a second round by hand
+     - -0.004 (kit); -0.028 after the second round
+     - not recorded
+     - +0.064 (kit)
+     - not read
+     - not read
+     - not recorded
+     - as fix-2.1
+     - ``release21.rst``
+   * - x25
+     - both levels, ``67d8715`` on fix-2.1's route
+     - GDS; top record figures
+     - +0.040 (kit)
+     - not recorded
+     - +0.065 (kit)
+     - as fix-2.1
+     - not read
+     - 633,726
+     - 35,156 at synthesis
+     - ``release21.rst``
+   * - x26, x27
+     - top, ECO and round by hand on x25's build
+     - final database
+     - x27: top +0.374 (flow)
+     - not recorded
+     - x27: top +0.051 (flow)
+     - not read
+     - not read
+     - not recorded
+     - as x25
+     - ``release21.rst``
+   * - clean-2.1b
+     - both levels, ``67d8715``, new clone and empty build
+     - GDS, sign-off, ``--release`` and hand-off; core skew 0.814 ns (at most 0.8)
+     - +0.130 partition, +0.625 top; flat +0.040 (kit)
+     - not recorded
+     - +0.064 partition, +0.081 top; flat +0.065
+     - 0
+     - 0 (sign-off DRC)
+     - 633,726
+     - 35,156 at synthesis
+     - ``release21.rst``
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
 are shown failing on bad inputs in ``checks.rst``. The placed partition is
@@ -827,5 +893,6 @@ stripe-margin and top-margin in ``stripe_margin.png`` and ``top_margin.png``, an
 stripe-clean and top-clean in ``stripe_clean.png`` and ``top_clean.png``, and of
 stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``, and
 of top-round in ``top_round.png``, the ECO of release 1.1 (run eco1-resets,
-rebuilt as clean-1.1) in ``eco1.png``, and the folded top on release 2.0's outline
-(run top-n) in ``top_n.png``.
+rebuilt as clean-1.1) in ``eco1.png``, the folded top on release 2.0's outline
+(run top-n) in ``top_n.png``, and the routed top of run clean-2.1b in
+``top_clean21b.png``.

@@ -229,3 +229,123 @@ partition's clock tree or ECO and a new layout, and the sources then need one
 ``make signoff`` from an empty build folder. No such run was made here.
 
 The routed top of run fix-2.1 is pictured in ``top_fix21.png``.
+
+ECO runs x22 to x27
+-------------------
+
+Each of these runs copied run fix-2.1's build folder and ran the partition's ECO and
+round again at eight threads, on fix-2.1's routed partition (``9_route.odb``). Runs
+clean-2.1b and x25 later showed that an empty build folder gives that same routed
+partition. Figures are the flow's own on the kit's Liberty at slow, after the ECO and
+after the round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the ECO
+     - after the ECO
+     - after the round
+   * - x22 (``54f5c94``)
+     - a buffer of its own for each register on a branch net of the tree; the long-output
+       buffer behind logic gates too; the round's setup margin 0.15 ns
+     - -0.197 ns
+     - -0.266 ns
+   * - x23 (``64d4030``)
+     - branch-net buffers; one more clock buffer on stage 1's ``p_base[0]``, stage 2's
+       ``p_base[0]`` and ``p_reserve``; long outputs and margin as in fix-2.1
+     - -0.156 ns
+     - -0.020 ns
+   * - x24 (``ed94d1e``)
+     - as x23, and stage 2's ``moved[0][39]``, ``[49]`` and ``[50]``
+     - -0.061 ns
+     - -0.004 ns
+   * - x25 (``67d8715``)
+     - as x24, and one buffer more on each of x24's 16 endpoints under +0.12 ns
+     - -0.012 ns
+     - +0.040 ns
+
+Run x22 put 194 buffers behind long outputs, 163 of them behind logic gates. Behind
+a strong gate such a buffer costs more than it saves: stage 2's ``_14712_``
+(``inv_16``) took 0.077 ns in fix-2.1, and 0.058 ns plus 0.170 ns in its new ``buf_8``
+in x22. The round at a margin of 0.15 ns
+resized 48 cells and swapped 94 pins, whose new routes lost more than repair had
+read on its estimates. Both changes were taken back. The ECO's own repair reads no
+extraction (``EST-0027``, wire-load models), so the round does the repair that
+counts, and the routing of stage 1's long ``out_value`` nets into stage 2 moves its
+endpoints by up to 0.1 ns from one run to the next. A second round on x24's first
+one went from -0.004 to -0.028 ns and was not kept.
+
+Every x25 endpoint of the partition under +0.12 ns is a stage 2 register that
+stage 1's ``out_value`` feeds, and the paths that those registers launch have 0.18
+to 7 ns on the same Liberty, so the ECO moves the margin there with clock buffers.
+The twelve registers that the tree builder had hung on branch nets, among them the
+five earliest flip-flops and ``word[12]_reg``, take a ``sg13g2_buf_4`` each. On x25
+the partition's worst clock-pin slew at typical read 79.6 ps (152.78 ps in fix-2.1)
+and its flip-flops spanned 0.677 ns of the core clock (0.668 ns in fix-2.1).
+
+At the top, x23 (whose ECO padded stripes 0 and 1 with one buffer each) read a core
+skew of 0.659 ns on the flow's extraction, with the partitions' clock entries
+0.026 ns apart. On x25 the ECO read the four partition pins 0.102 ns apart and padded
+stripe 0 alone, and the entries ended 0.121 ns apart (core skew 0.814 ns). The ECO
+balances the pins before it routes every net again, and that route moves them by up
+to 0.04 ns. Run x26 took no pad (0.135 ns apart, skew 0.813 ns). Run x27 balanced
+the pins in the round instead, on the ECO's extraction: it read them 0.120 ns apart,
+padded stripe 1, and the entries ended 0.041 ns apart (core skew 0.736 ns, top setup
++0.374 ns and hold +0.051 ns on the flow's reading). Runs x26 and x27 ran the top's
+ECO and round by hand on x25's build and are not layouts of any commit.
+
+Run clean-2.1b
+--------------
+
+Run clean-2.1b was ``make signoff THREADS=8`` of commit ``67d8715`` in a new clone
+with an empty build folder and an empty HOME. Its partition reached the same
+ECO and round figures as run x25 (-0.012 and +0.040 ns on the kit's Liberty), and
+its top's ECO log equals x25's line for line. The partition's sign-off then failed
+on two files that no flow step reads::
+
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew*: nothing fails under the pending row ffc_stripe:clocks:slew*: remove the row
+
+``tb/pending`` lost that row, and ``runs/signoff.csv`` took the top's figures that
+x25 had recorded with ``signoff run --record --only`` (commit ``2b6fe2e``). The clone
+moved to that commit, the top's flow was held after its round while the partition's
+sign-off ran again, and that run failed its record check alone::
+
+   FAIL  record       13 of 15 items passed
+         fail excepted_endpoints: 1150, recorded as 1084 (within 0.02)
+         fail wire_length_um: 2.4401e+06, recorded as 2.3839e+06 (within 4.77e+04)
+
+Its figures line went into ``runs/signoff.csv`` (commit ``9e791b4``). The run was
+stopped during the top's sign-off, the clone moved to ``9e791b4``, and ``make
+signoff THREADS=8`` ran again on the same build. It rebuilt nothing, since no input
+of a flow stage had changed, and ran every step::
+
+   SIGNOFF PASS ffc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mahogany_ffc: 31 passed; not applicable: lock, frozen, rebuilt
+   core_clk      func   slow        0.040      0.247  u_stripe0/g_stage[2].u_stage.moved[0][49]_reg/D / ...
+   core_clk   slow     14024     2.857     3.671     0.814   5.1 / 0.8  FAIL
+   core_clk   slow   trunk          0.121     0.100  over     spread of the partitions' clock entries
+   ==== clock-tree-report FAILED
+
+``lock`` reads N/A because the clone has no lock folder beside it. ``signoff run
+--release`` ran on the same build at both levels, each into its own ``--out``::
+
+   SIGNOFF PASS ffc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mahogany_ffc: 31 passed; not applicable: lock, frozen, rebuilt
+
+``make handoff SIGNED_OFF=DIR`` wrote the hand-off views from the build in another
+clone of ``9e791b4`` and passed its pin check (264 signal pins in the LEF, the
+netlist, the three Liberty views and the six SDC files). The column-driver outputs
+read +0.868 ns of setup at slow and +0.078 ns of hold at fast with the hand-off
+SDC.
+
+The one miss is the core clock's skew, 0.814 ns against 0.8 ns: the partitions'
+flip-flops span 0.677 ns, within their 0.70 ns share, and their clock entries
+0.121 ns, over the trunk's 0.10 ns. The ECO padded stripe 0 with one buffer on
+arrivals read before its full route, which then moved the pins (run x27 above).
+Everything else that ``make signoff`` runs passed. The flow's power report of the
+partition gives 46.92 mW after the tree and 48.08 mW routed (typical, workload
+activity of the synthesized netlist, SRAMs at 12.40 mW). TOP_POWER
+
+The routed top of run clean-2.1b is pictured in ``top_clean21b.png``.

@@ -346,6 +346,8 @@ flip-flops span 0.677 ns, within their 0.70 ns share, and their clock entries
 arrivals read before its full route, which then moved the pins (run x27 above).
 Everything else that ``make signoff`` runs passed. The flow's power report of the
 partition gives 46.92 mW after the tree and 48.08 mW routed (typical, workload
-activity of the synthesized netlist, SRAMs at 12.40 mW). TOP_POWER
+activity of the synthesized netlist, SRAMs at 12.40 mW), and the top's own cells
+4.03 mW after the tree and 4.21 mW routed. The run ended with ``13 passed, 1
+failed``, the one failure being ``clock-tree-report``.
 
 The routed top of run clean-2.1b is pictured in ``top_clean21b.png``.

@@ -97,7 +97,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=skew,skew_mirrored,reset_lane_field_start",
+   "+test=skew,skew_mirrored,reset_lane_field_start,reset_lane_minimum_start",
    "+test=latency,cut_first_release",
    "+test=boundary,cut_field_count",
    "+test=ahb",

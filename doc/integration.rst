@@ -280,13 +280,16 @@ edge, as AHB-Lite requires, because it is used without a synchronizer.
      - 100 ns
      - any time, synchronized inside the block
    * - ``laneK_rst_n``
-     - 100 ns
+     - 400 ns, or 100 ns when it falls while ``core_rst_n`` is low
      - any time, synchronized inside partition K
    * - ``ahb_hresetn``
      - 3 ``ahb_hclk`` cycles
      - on an ``ahb_hclk`` edge
 
-The 100 ns cover three cycles of the slowest lane clock (55.6 ns) with margin.
+The core reset's 100 ns cover three cycles of the slowest lane clock (55.6 ns) with
+margin. A lane reset's 400 ns let the buffer flush that it starts in the other three
+partitions end before lane K can take the next field start, as the specification
+derives.
 
 A reset of one domain alone is allowed in mid-traffic. The block empties its lane
 buffers, sets the matching ``ERROR`` bit and restarts at the next field start that

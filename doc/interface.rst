@@ -399,7 +399,7 @@ Resets
      - lanes discard words while the core is in reset and until the next field start;
        ``ERROR.CORE_RESET`` is set
    * - ``laneK_rst_n``
-     - 100 ns
+     - 400 ns, or 100 ns when it falls while ``core_rst_n`` is low
      - lane K capture at once, and the words in lane K's buffer from the fifth ``core_clk``
        edge after the fall
      - all four buffers are emptied as under Error recovery; ``ERROR.LANE_RESET[K]`` is set
@@ -450,6 +450,9 @@ the second edge after ``core_rst_n`` rises, so a clear that lands on that edge l
 bit set, and a clear on the third edge removes it.
 
 No lane word is written into a buffer from the fall of ``laneK_rst_n`` or ``core_rst_n``
-until lane K's capture has left reset.
+until lane K's capture has left reset. The 400 ns of a lane reset cover the flush
+that it starts in the other three buffers, so those lanes take words again at least
+eight words before lane K can take a field start, and a field that all four lanes
+present after the reset within the skew rule is taken.
 An AHB-Lite transfer presented in the first cycle after ``ahb_hresetn`` rises is
 accepted.

@@ -174,12 +174,30 @@ loading it. A reset of one domain alone then has these effects:
 
 The minimum low time of a reset must cover at least three cycles of every clock
 that it clears, including the other domain's synchronizer. For the core reset this
-is three fabric cycles (60 ns). A lane reset must also outlast the read side's
-emptying of the buffer, which ends by the sixth ``core_clk`` edge after the fall,
-the seventh when ``u_lane_running`` resolves late (60.9 ns), so that the read
-pointer has settled before the lane side's synchronizer samples it for the capture.
-100 ns is specified for both. The fabric reset clears the ``ahb_hclk`` domain and
-both sides of the handshakes, the core side through a two-flop synchronizer, so
+is three fabric cycles (60 ns), and 100 ns is specified. A lane reset must also
+outlast the read side's emptying of the buffer, which ends by the sixth
+``core_clk`` edge after the fall, the seventh when ``u_lane_running`` resolves late
+(60.9 ns), so that the read pointer has settled before the lane side's
+synchronizer samples it for the capture.
+
+A lane reset also starts a flush of the other three buffers, which it does not
+clear. Their captures discard words from the flush request until the acknowledge
+has crossed back and the request has fallen again. The request rises on the sixth
+``core_clk`` edge after the fall, and the handshake passes two synchronizers on
+each clock, so those captures take a field start again at most 11 core cycles and
+10 lane cycles after the fall (280.9 ns with every synchronizer late and the lanes
+at -300 ppm). Lane K takes a start two lane cycles after its reset rises at the
+earliest (37.0 ns), and the other lanes may present that start eight words
+(148.2 ns) before it. The flush is therefore over in time when the reset lasts at
+least 280.9 + 148.2 - 37.0 = 392.1 ns, and 400 ns is specified. A lane reset that
+falls while the core is in reset starts no flush, and 100 ns is enough for it.
+Between fields the buffers are empty, so the flush has no words to drain. A lane
+reset found while the partitions read a data line holds the flush until the read
+ends, at most 479 core cycles, which the blank lines before the next field start
+cover.
+
+The fabric reset clears the ``ahb_hclk`` domain and both sides of the handshakes,
+the core side through a two-flop synchronizer, so
 three ``ahb_hclk`` cycles are enough. Every count of edges through a two-flop
 synchronizer in this section and in the interface is one edge longer when the
 synchronizer resolves late.

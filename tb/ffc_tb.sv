@@ -8,6 +8,7 @@ module ffc_tb;
   localparam int COLUMN_ENTRIES = MAX_LINES * COLUMNS;
   localparam real NOMINAL_LANE_NS = 1000.0 / 54.0;
   localparam real RESET_NS = 100.0;
+  localparam real LANE_RESET_NS = 400.0;
   localparam int FABRIC_RESET_CYCLES = 3;
   localparam real AHB_DELAY_NS = 2.0;
   localparam int BLANK_LINES = STAGES + 1;
@@ -1208,7 +1209,7 @@ module ffc_tb;
 
   task automatic pulse_lane_reset(input int k);
     lane_rst_n[k] = 1'b0;
-    #(RESET_NS);
+    #(LANE_RESET_NS);
     lane_rst_n[k] = 1'b1;
   endtask
 
@@ -1948,7 +1949,7 @@ module ffc_tb;
 
   task automatic minimum_lane_reset(input int k);
     lane_rst_n[k] = 1'b0;
-    #(RESET_NS);
+    #(LANE_RESET_NS);
     lane_rst_n[k] = 1'b1;
   endtask
 
@@ -2652,7 +2653,8 @@ module ffc_tb;
   endtask
 
   // A lane reset that starts inside a core reset and ends after it does not lie inside it, but
-  // it was not asserted while the core was out of reset either, so LANE_RESET is left free.
+  // it was not asserted while the core was out of reset either, so LANE_RESET is left free. It
+  // starts no buffer flush, so the core reset's minimum applies to it.
   task automatic overlap_step(input int lane);
     int slot;
     string what;
@@ -2665,7 +2667,9 @@ module ffc_tb;
       minimum_core_reset();
       begin
         #(RESET_NS / 2.0);
-        minimum_lane_reset(lane);
+        lane_rst_n[lane] = 1'b0;
+        #(RESET_NS);
+        lane_rst_n[lane] = 1'b1;
       end
     join
     #(copy_lag() + 200.0);
@@ -2718,10 +2722,24 @@ module ffc_tb;
     return next_lane_edge(k, start + (lane_skew[k] + 4.0) * NOMINAL_LANE_NS) + lane_period[k];
   endfunction
 
+  // Lane K's edge nearest a moment on the side of a reference edge, so that a capture placed
+  // eight words from the reference stays within eight words of it
+  function automatic real edge_toward(input int k, input real moment, input real reference);
+    real nearest;
+    nearest = next_lane_edge(k, moment);
+    if (moment > reference && nearest > moment + 1.0e-6) nearest -= lane_period[k];
+    return nearest;
+  endfunction
+
+  // Word offsets of the other lanes' word 0 from lane K's, used while placed_start is set
+  bit placed_start = 1'b0;
+  real placed_words [STRIPES];
+
   // Lane K's reset rises 0.45 lane cycles after an edge, clear of the synchronizer's recovery,
   // and the lane captures word 0 on the given edge after the rise. The other lanes capture it
   // more than 25 core cycles after the fall, once the buffer flush that the reset starts is over,
-  // and within eight words of lane K. Every lane then sends its lines back to back.
+  // and within eight words of lane K, or at placed_words from lane K's capture. Every lane then
+  // sends its lines back to back.
   task automatic start_after_lane_reset(input int lane, input real low_ns, input int capture_edge, input string name,
                                         input int number);
     line_job_t job;
@@ -2732,10 +2750,15 @@ module ffc_tb;
     real capture;
     real earliest;
     real moment;
+    real planned [STRIPES];
     logic [31:0] count;
     logic [31:0] seen;
     string what;
     what = $sformatf("lane %0d reset of %0.0f ns, word 0 on lane edge %0d after the rise", lane, low_ns, capture_edge);
+    if (placed_start)
+      what = {what, $sformatf(", lanes %0d %0d %0d at %0.0f %0.0f %0.0f words from it", (lane + 1) % STRIPES,
+                              (lane + 2) % STRIPES, (lane + 3) % STRIPES, placed_words[(lane + 1) % STRIPES],
+                              placed_words[(lane + 2) % STRIPES], placed_words[(lane + 3) % STRIPES])};
     slot = number % 2;
     target = fields_checked + 1;
     wait_until(schedule_time + (BLANK_LINES + 1) * line_period);
@@ -2749,6 +2772,8 @@ module ffc_tb;
     capture = next_lane_edge(lane, rise) + (capture_edge - 1) * lane_period[lane];
     earliest = fall + 26.0 * core_period;
     if (earliest < capture - 3.0 * NOMINAL_LANE_NS) earliest = capture - 3.0 * NOMINAL_LANE_NS;
+    for (int k = 0; k < STRIPES; k++)
+      planned[k] = k == lane ? capture : edge_toward(k, capture + placed_words[k] * NOMINAL_LANE_NS, capture);
 
     expect_field(slot);
     for (int line = 0; line < slot_lines[slot]; line++) begin
@@ -2763,7 +2788,7 @@ module ffc_tb;
         job.stop_word = -1;
         job.stop_clock = 1'b0;
         // word 0 leaves on the edge before its capture
-        if (line == 0 && k == lane) job.start = capture - lane_period[k] - 0.01;
+        if (line == 0 && (k == lane || placed_start)) job.start = planned[k] - lane_period[k] - 0.01;
         else if (line == 0) job.start = earliest + 0.6 * ((k - lane + STRIPES) % STRIPES - 1) * NOMINAL_LANE_NS - lane_period[k];
         lane_jobs[k].push_back(job);
       end
@@ -2781,12 +2806,19 @@ module ffc_tb;
     if (capture_time[slot][lane][0] - capture > 0.01 || capture - capture_time[slot][lane][0] > 0.01)
       fail($sformatf("bench: %s captured at %0.3f ns, %0.3f ns planned", what, capture_time[slot][lane][0], capture));
     for (int k = 0; k < STRIPES; k++) begin
-      if (k != lane && capture_time[slot][k][0] - fall < 25.0 * core_period)
+      if (k != lane && placed_start && (capture_time[slot][k][0] - planned[k] > 0.01 || planned[k] - capture_time[slot][k][0] > 0.01))
+        fail($sformatf("bench: %s, lane %0d captured word 0 at %0.3f ns, %0.3f ns planned", what, k,
+                       capture_time[slot][k][0], planned[k]));
+      if (k != lane && !placed_start && capture_time[slot][k][0] - fall < 25.0 * core_period)
         fail($sformatf("bench: %s, lane %0d captured word 0 %0.1f core cycles after the fall", what, k,
                        (capture_time[slot][k][0] - fall) / core_period));
       if (capture_time[slot][k][0] - capture > 8.0 * NOMINAL_LANE_NS || capture - capture_time[slot][k][0] > 8.0 * NOMINAL_LANE_NS)
         fail($sformatf("bench: %s, lane %0d captured word 0 %0.1f words from lane %0d", what, k,
                        (capture_time[slot][k][0] - capture) / NOMINAL_LANE_NS, lane));
+      for (int j = 0; j < STRIPES; j++)
+        if (capture_time[slot][k][0] - capture_time[slot][j][0] > 8.0 * NOMINAL_LANE_NS)
+          fail($sformatf("bench: %s, lanes %0d and %0d captured word 0 %0.1f words apart", what, j, k,
+                         (capture_time[slot][k][0] - capture_time[slot][j][0]) / NOMINAL_LANE_NS));
     end
     if (field_active) close_field(" at the end of the episode");
     if (fields_checked < target) begin
@@ -2832,6 +2864,42 @@ module ffc_tb;
     start_after_lane_reset(2, RESET_NS, 6, names[number % 2], number);
     number++;
     start_after_lane_reset(3, 392.0, 11, names[number % 2], number);
+  endtask
+
+  // FIELD START AFTER A LANE RESET OF THE MINIMUM LENGTH
+  // Each lane in turn is reset for the minimum time and captures word 0 on its first accepting
+  // edge. The other lanes capture word 0 as early as eight words allow, as late, or spread over
+  // the window with all four lanes within eight words. The reset lane is the fast one in some
+  // episodes and the slow one in others.
+  task automatic test_reset_lane_minimum_start();
+    real ppm [STRIPES] = '{300.0, -300.0, -280.0, 150.0};
+    real skew [STRIPES] = '{0.0, 0.0, 0.0, 0.0};
+    real spread [5][STRIPES - 1] = '{'{-8.0, -8.0, -8.0}, '{8.0, 8.0, 8.0}, '{-4.0, 0.0, 4.0}, '{-8.0, -5.0, -2.0},
+                                      '{2.0, 5.0, 8.0}};
+    string names [2] = '{"errors_first", "latency_short"};
+    real start;
+    int number;
+    set_lanes(ppm, skew);
+    start_up();
+    load_case("errors_first", 0);
+    configure(0);
+    ahb_write(CONTROL, 32'h1);
+    #(1000.0);
+    expect_field(0);
+    send_field(0, BLANK_LINES, FAULT_NONE, 0, 0, start);
+    wait_checked(1, field_time(0) + (start - $realtime));
+
+    number = 1;
+    placed_start = 1'b1;
+    for (int lane = 0; lane < STRIPES; lane++) begin
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        for (int other = 1; other < STRIPES; other++)
+          placed_words[(lane + other) % STRIPES] = spread[pattern][other - 1];
+        start_after_lane_reset(lane, LANE_RESET_NS, 3, names[number % 2], number);
+        number++;
+      end
+    end
+    placed_start = 1'b0;
   endtask
 
   // FIELD COUNT AFTER A CUT
@@ -3059,6 +3127,7 @@ module ffc_tb;
       "reset_cycles_lane": test_reset_cycles_lane();
       "reset_minimum": test_reset_minimum();
       "reset_lane_field_start": test_reset_lane_field_start();
+      "reset_lane_minimum_start": test_reset_lane_minimum_start();
       "cut_field_count": test_cut_field_count();
       "cut_first_release": test_cut_first_release();
       default: fail({"unknown test ", name});

@@ -74,7 +74,11 @@ Release notes:
   field start, so a field start on the first lane edge after the reset is taken.
   The read side keeps its words up to the fifth core edge after the fall, so that a
   release that the deskew decided before it found the reset loads a whole row, and
-  then empties the buffer under the reset. No reset leaves a flush handshake to run.
+  then empties the buffer under the reset, so the reset lane runs no flush handshake.
+- A lane reset flushes the other three buffers through their request and acknowledge
+  handshake, which ends at most 280.9 ns after the fall. A lane reset that falls
+  while the core is out of reset therefore lasts at least 400 ns, so that those lanes
+  take words again eight words before the reset lane can take a field start.
 - The core learns of a lane reset only through a synchronizer, and the core and the
   fabric see each other's reset through plain two-flop synchronizers, so no reset of
   one domain clears a register that another domain samples.
@@ -82,7 +86,9 @@ Release notes:
   that an error cuts after its last data line's release is not counted.
 - The testbenches have five new tests, each of which fails on release 2.0's RTL:
   `reset_lane_field_start`, `cut_field_count` and `cut_first_release` at the top,
-  `reset_lane_start` and `reset_lane_release` in the partition.
+  `reset_lane_start` and `reset_lane_release` in the partition. The top's
+  `reset_lane_minimum_start` fails with lane resets of 100 ns, release 2.0's minimum,
+  and passes at 400 ns.
 - The partition's north band is 166.32 um (44 rows), since 170 um left the interface
   bands too little spare height for the new netlist.
 - Release 2.0's partition rerouted one net by name in its second ECO round. That

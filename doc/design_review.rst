@@ -455,7 +455,8 @@ Review of the lane-reset mends
 ------------------------------
 
 Three defects of release 2.0 on legal input (D-1 to D-3 below) led to a new reset
-scheme for the elastic buffer and the handshakes (specification, Resets). The reset
+scheme for the elastic buffer and the handshakes (specification, Resets). A fourth
+(D-4), found in the mended sources, led to a longer minimum for the lane reset. The reset
 text of the specification and the interface was then reviewed against the
 requirements alone, without the RTL or the benches, by working each reset through
 every point of a line and a field, overlapping resets, minimum lengths, a stopped
@@ -479,7 +480,7 @@ lane clock and the first access after each reset (R5-1 to R5-9).
      - serious
      - A lane reset clears the capture alone, which leaves reset waiting for a field
        start. The read side empties the buffer under the reset by moving its read
-       pointer, and no reset leaves a flush to run.
+       pointer, so the reset lane runs no flush.
      - reset_lane_field_start; the partition's reset_lane_start
    * - D-2
      - An error found after a field's last data line is released and before its
@@ -499,6 +500,16 @@ lane clock and the first access after each reset (R5-1 to R5-9).
        keeps its words up to the fifth core edge after the fall. The core and the
        fabric see each other's reset through plain synchronizers.
      - cut_first_release; the partition's reset_lane_release
+   * - D-4
+     - Lane 0 is reset for 112 ns between fields and presents a field start on the
+       third lane edge after the reset rises, and the other lanes present it within
+       eight words. The flush that the reset starts in the other three buffers keeps
+       their captures discarding words until about 205 ns after the fall, so they
+       drop the start and lane 0 overflows (``ERROR`` 0x01009).
+     - serious
+     - A lane reset that falls while the core runs lasts at least 400 ns, which ends
+       that flush eight words before lane K can take a start. The RTL is unchanged.
+     - reset_lane_minimum_start
    * - R5-1
      - A reset that clears the word in flight of a handshake while the other side
        loads it would hand over a torn copy of the settings or the report.

@@ -12,8 +12,8 @@ ceiling. The ports, registers and protocols are in ``interface.rst``,
 and the design is in ``specification.rst``.
 
 These notes give what the chip top must provide and what it may assume. Figures
-from layout are from run clean-2.1b, the layout that ``make signoff`` built from an
-empty build folder at commit ``67d8715`` (``runs/release21.rst``).
+from layout are from run clean-2.1c, the layout that ``make signoff`` built from an
+empty build folder at commit ``7659616`` (``runs/release21.rst``).
 
 Picture timing
 --------------
@@ -157,12 +157,12 @@ arrival. The block was timed with every input, the clock pins included, driven b
 a ``sg13g2_buf_4``, so the chip must drive each pin at least as strongly. In scan
 shift every clock pin is driven at 25 MHz.
 
-The figures below are from run clean-2.1b (``build/reports/clock_tree.rpt``,
+The figures below are from run clean-2.1c (``build/reports/clock_tree.rpt``,
 written by ``make clock-tree-report``). They are the nominal latency of the rising
 edge, timed flat across both levels with the signed-off netlists and sign-off's
 extraction.
 
-.. list-table:: Measured insertion delay, run clean-2.1b
+.. list-table:: Measured insertion delay, run clean-2.1c
    :header-rows: 1
 
    * - clock
@@ -172,14 +172,14 @@ extraction.
      - skew (ns)
    * - ``core_clk``
      - slow
-     - 2.857
-     - 3.671
-     - 0.814
+     - 2.950
+     - 3.686
+     - 0.736
    * - ``core_clk``
      - fast
-     - 1.248
-     - 1.585
-     - 0.338
+     - 1.270
+     - 1.587
+     - 0.317
    * - ``lane0_clk`` .. ``lane3_clk``
      - slow
      - 1.600 to 1.891
@@ -200,9 +200,6 @@ extraction.
      - 0.332
      - 0.373
      - 0.041
-
-The core clock's flip-flop skew at slow (0.814 ns) is over its 0.8 ns budget and is
-listed in the open items (``tb/pending``).
 
 Port budgets
 ------------
@@ -239,7 +236,7 @@ register of the top, so their budgets stay at the pin. The arrivals are measured
 with the partitions as their Liberty views, as sign-off measures them, and are
 the same in both modes.
 
-.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (run clean-2.1b)
+.. list-table:: Mean arrival at the top's registers, used in the hand-off SDC (run clean-2.1c)
    :header-rows: 1
 
    * - clock
@@ -321,7 +318,7 @@ the top's grid). A chip grid with fewer drops must be checked again.
 The block uses the whole 3% static drop per rail, measured from those points
 (1.5% in the top and 1.5% in each partition). Any drop in the chip grid above
 TopMetal1 therefore comes on top of that figure. Sign-off measured 0.06% in the
-top and 0.08% in the partition (run clean-2.1b).
+top and 0.08% in the partition (run clean-2.1c).
 
 Keep-outs
 ---------
@@ -341,7 +338,7 @@ core reset follows the ``core_rst_n`` pin directly, every clock gate is opened b
 
 There are 14 chains on ``scan_in[13:0]`` and ``scan_out[13:0]``. Chains 3K and
 3K+1 are partition K's core chains and chain 3K+2 its lane chain. Chain 12 is the
-top's core chain and chain 13 its fabric chain. In run clean-2.1b the chains hold
+top's core chain and chain 13 its fabric chain. In run clean-2.1c the chains hold
 17,163 flip-flops, 4,157 in each partition and 535 in the top. Each chain is
 clocked by the clock of its domain only, so the tester drives every clock pin
 during shift, at 25 MHz, with 16 ns outside the block for every port.
@@ -403,12 +400,12 @@ Each SDC stands alone. It sources no file and reads no environment variable, and
 every exception keeps its reason as a comment. It is written for one corner,
 because the arrivals differ by corner. ``build/handoff/port_slacks.txt`` times
 every port group once with the committed SDC and once with the hand-off SDC. On
-run clean-2.1b the two agree within 0.08 ns on every group but ``col_*``, where
+run clean-2.1c the two agree within 0.08 ns on every group but ``col_*``, where
 the hand-off SDC reads up to 0.14 ns less setup (slow) and up to 0.21 ns less hold
 (slow), because the committed SDC refers to one register near the mean at that
 register's own arrival, while the hand-off SDC takes the mean of all 368 registers.
 
-.. list-table:: Worst port slack of the top with its hand-off SDC, func mode, run clean-2.1b (estimates, partitions by their abstract views)
+.. list-table:: Worst port slack of the top with its hand-off SDC, func mode, run clean-2.1c (estimates, partitions by their abstract views)
    :header-rows: 1
 
    * - corner
@@ -416,16 +413,16 @@ register's own arrival, while the hand-off SDC takes the mean of all 368 registe
      - hold (ns)
      - group
    * - slow
-     - 0.868
+     - 0.898
      - 0.477
      - setup on ``col_*``, hold on AHB-Lite outputs
    * - typical
-     - 2.171
-     - 0.270
+     - 2.186
+     - 0.269
      - setup on ``col_*``, hold on AHB-Lite outputs
    * - fast
-     - 2.892
-     - 0.078
+     - 2.901
+     - 0.065
      - both on ``col_*``
 
 The fast figures also rest on the SRAM's -55 C view. The pin check

@@ -885,6 +885,28 @@ are after synthesis, and area is the placed standard-cell area.
      - 633,726
      - 35,156 at synthesis
      - ``release21.rst``
+   * - x28
+     - both levels, ``513aa24`` on a copy of clean-2.1b's build
+     - GDS and sign-off; the round alone ran again
+     - +0.130 partition, +0.619 top; flat +0.040 (kit)
+     - not recorded
+     - +0.064 partition, +0.081 top; flat +0.062
+     - 0
+     - 0 (sign-off DRC)
+     - 633,726
+     - 35,156 at synthesis
+     - ``release21.rst``
+   * - clean-2.1c
+     - both levels, ``7659616``, new clone and empty build
+     - GDS, sign-off, ``--release`` and hand-off; release 2.1
+     - +0.130 partition, +0.619 top; flat +0.040 (kit)
+     - not recorded
+     - +0.064 partition, +0.081 top; flat +0.062
+     - 0
+     - 0 (sign-off DRC)
+     - 633,726
+     - 35,156 at synthesis
+     - ``release21.rst``
 
 The outline of each level is derived in ``outline.rst``, and the stage checks
 are shown failing on bad inputs in ``checks.rst``. The placed partition is
@@ -895,4 +917,4 @@ stripe-ecoskew2 and top-close in ``stripe_ecoskew2.png`` and ``top_close.png``, 
 of top-round in ``top_round.png``, the ECO of release 1.1 (run eco1-resets,
 rebuilt as clean-1.1) in ``eco1.png``, the folded top on release 2.0's outline
 (run top-n) in ``top_n.png``, and the routed top of run clean-2.1b in
-``top_clean21b.png``.
+``top_clean21b.png`` and of run clean-2.1c (release 2.1) in ``top_release21.png``.

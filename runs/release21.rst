@@ -351,3 +351,139 @@ activity of the synthesized netlist, SRAMs at 12.40 mW), and the top's own cells
 failed``, the one failure being ``clock-tree-report``.
 
 The routed top of run clean-2.1b is pictured in ``top_clean21b.png``.
+
+Lane reset minimum (D-4)
+------------------------
+
+With the mended RTL, a lane reset of 100 to 125 ns between fields still lost the
+next field when the reset lane took word 0 on its first accepting edge and the
+other lanes presented it within eight words. The deskew flushes all four buffers
+when it finds the reset, and in the three other partitions that flush is the
+request and acknowledge handshake: their captures sit in ``STOPPED`` from about
+90 ns to about 205 ns after the fall. The reset lane, free of the handshake, takes
+its start about 140 to 175 ns after the fall and holds it alone until its buffer
+overflows.
+
+The handshake is not shortened. The deskew finds the reset only four core cycles
+after the fall, and a start that the other lanes present eight words ahead of the
+reset lane can come before that, so no flush of any length helps a 100 ns reset.
+The minimum low time of a lane reset that falls while the core runs is now 400 ns
+(the specification derives 392.1 ns from 11 core and 10 lane cycles of handshake
+with every synchronizer late). A lane reset that falls while ``core_rst_n`` is low
+starts no flush and keeps 100 ns. The RTL is unchanged, so the layout is not
+affected.
+
+The top's bench gains ``reset_lane_minimum_start`` in the run with ``skew``,
+``skew_mirrored`` and ``reset_lane_field_start``. Each lane in turn is reset for
+the minimum and takes word 0 on the third lane edge after the rise, and the other
+lanes capture word 0 at five placements within eight words of it, the bench
+checking each capture edge and that all four lanes lie within eight words. The
+bench's other lane-reset pulses of the minimum length (``pulse_lane_reset``,
+``minimum_lane_reset``) now last 400 ns. A scratch Verilator build of commit
+``4c21f61`` (at ``-O0``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANE_RESET_NS``
+     - ``reset_lane_minimum_start``
+   * - 100 ns (the former minimum)
+     - 16 of 20 fields lost, every placement but the one with the other lanes 2 to
+       8 words late, for example ``lane 0 reset of 100 ns, word 0 on lane edge 3
+       after the rise, lanes 1 2 3 at -8 -8 -8 words from it: field latency_short
+       not taken, no line on the bus``
+   * - 400 ns
+     - ``0 errors, 21 fields checked``, BENCH PASS
+
+Every other run of the top's bench passed in the same build. Three runs keep the
+shorter lane resets of the defect reports that they reproduce: the 100 ns and
+392 ns cases of ``reset_lane_field_start``, and the 120 ns and 200 ns resets of
+``cut_field_count`` and ``cut_first_release``. Their checks do not depend on the
+other lanes' flush, and they pass. The partition's bench keeps 100 ns, since a
+partition alone runs no flush that another lane's reset starts.
+
+Run x28
+-------
+
+Run x28 was ``make -k signoff THREADS=8`` of commit ``513aa24`` in a new clone, on a
+copy of run clean-2.1b's build. The round, whose script had changed, was the one
+stage that ran again. The partition's round gave the same database, so nothing
+after it was rebuilt, and the top's round read its partitions' clock pins on the
+ECO's extraction and padded stripe 1::
+
+   partition clock pins 0.120 ns apart, 0.067 ns with 1 buffers
+   u_stripe0/core_clk at 1.112 ns, 0 buffers
+   u_stripe1/core_clk at 0.992 ns, 1 buffers
+
+Both levels gave SIGNOFF PASS, with the record check passing on the committed
+figures, and the own clock-tree report read the core clock's skew at 0.736 ns
+(slow) and 0.317 ns (fast). The run was stopped when it reached the flow's power
+reports. The top's function checks (``--only design,bench,coverage,mutants,
+gatesim,faults``) then ran on the same build with the sources of ``7659616``, which
+add ``reset_lane_minimum_start``, and passed. The ``clock-tree-report`` row left
+``tb/pending`` on that result.
+
+Run clean-2.1c
+--------------
+
+Run clean-2.1c was ``make signoff THREADS=8`` of commit ``7659616`` in a new clone
+with an empty build folder and an empty HOME, with no hold and no move between
+commits. The layout equals run x28's, figure for figure::
+
+   SIGNOFF PASS ffc_stripe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mahogany_ffc: 31 passed; not applicable: lock, frozen, rebuilt
+   core_clk      func   slow        0.040      0.247  u_stripe0/g_stage[2].u_stage.moved[0][49]_reg/D / ...
+   core_clk   slow     14024     2.950     3.686     0.736   5.1 / 0.8  pass
+   core_clk   slow   partition      0.677     0.700  within   largest span of one partition's flops
+   core_clk   slow   trunk          0.041     0.100  within   spread of the partitions' clock entries
+
+``lock`` reads N/A because the clone has no lock folder beside it. ``signoff run
+--release`` ran on the same build at both levels, each into its own ``--out``,
+beside the run's later steps. ``make handoff SIGNED_OFF=DIR`` wrote the hand-off
+views from the build in another clone of ``7659616`` and passed its pin check::
+
+   pin check of mahogany_ffc: 11 views, 264 ports, 0 differences
+   col       slow            1.033          1.195          0.898          0.982
+   col       fast            2.958          0.156          2.901          0.065
+
+The hand-off LEF gives every pin where clean-2.1b's gave it, and the mean arrivals
+behind the hand-off SDC are unchanged (3.142, 1.942 and 1.296 ns on 368 registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-2.1b
+     - run clean-2.1c
+   * - top setup and hold, sign-off
+     - +0.625 ns, +0.081 ns
+     - +0.619 ns, +0.081 ns
+   * - flat setup and hold (kit Liberty)
+     - +0.040 ns, +0.065 ns
+     - +0.040 ns, +0.062 ns
+   * - core skew, slow and fast
+     - 0.814 ns, 0.338 ns
+     - 0.736 ns, 0.317 ns
+   * - partitions' clock entries, slow
+     - 0.121 ns apart
+     - 0.041 ns apart
+   * - top cells placed
+     - 4,024
+     - 4,025
+   * - top coverage, lines and branches
+     - 99.7%, 98.4%
+     - 99.5%, 98.1%
+   * - ``col_*`` hand-off setup at slow, hold at fast
+     - +0.868 ns, +0.078 ns
+     - +0.898 ns, +0.065 ns
+
+The partition is clean-2.1b's, figure for figure. The top's coverage fell because
+its lane-reset pulses of the minimum length now last 400 ns, and no run reaches the
+buffer's second flush from ``RELEASING`` any more (``ffc_elastic_buffer.sv``, lines
+237 and 238). The flow's power report of the partition gives 46.92 mW after the tree
+and 48.08 mW routed (typical, workload activity of the synthesized netlist), and the
+top's own cells 4.03 mW after the tree and 4.21 mW routed. The run started at
+02:19:51 and ended at 05:30:25 with ``14 passed, 0 failed``, at eight threads and
+with the two ``--release`` runs (four threads each) and the hand-off beside it.
+The routed top is pictured in ``top_release21.png``, made after the run with
+``flow/image.tcl`` on its ``final.odb``.

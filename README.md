@@ -11,62 +11,54 @@ stripes on one line start, the boundary-column exchange between stripes, field t
 the output formatter that interleaves the stripes onto the 40-bit column-driver bus, and
 an AHB-Lite register port on the 50 MHz fabric clock.
 
-![Routed top of release 2.0: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.0e)](runs/top_release20.png)
+![Routed top of release 2.1: the four partitions in stripe order under the north strip that holds the top's logic and every wide interface (run clean-2.1c)](runs/top_release21.png)
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0 recovers power with the clock
-trees sized to their loads, and keeps the function of release 1.1. Its sources are
-commit `72ad317`. One `make signoff` of commit `a5b3cbb`, whose sources equal
-`72ad317`'s, in a new clone with an empty build folder (run clean-2.0e) gave SIGNOFF
-PASS at both levels, and every own step passed. `signoff run --release` passed at
-both levels on its build. The block spends 234.85 mW against release 1.1's 280.80 mW.
-
-The present sources (release 2.1, below) mend three faults of release 2.0 on legal
-input and are laid out again, and they are not signed off. Run clean-2.1b built
-commit `67d8715` with `make signoff` from an empty build folder. Both levels gave
-SIGNOFF PASS and passed `signoff run --release`, and every own report passed but
-one: the core clock's flat skew is 0.814 ns against the specification's 0.8 ns
-(`tb/pending`). The partitions' clock entries were 0.121 ns apart. Since commit
-`5c8dc3a` the ECO round balances them on the ECO's extraction, which read 0.736 ns
-in run x27, and that flow has not yet been laid out from an empty build folder.
-The hand-off views of clean-2.1b's layout pass their pin check, and
-`doc/integration.rst` gives their figures.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off. Release 2.1 mends four faults of
+release 2.0 on legal input (`doc/design_review.rst`, D-1 to D-4) and keeps its power
+plan. Its sources are commit `7659616`. One `make signoff THREADS=8` of that commit
+in a new clone with an empty build folder and an empty HOME (run clean-2.1c) gave
+SIGNOFF PASS at both levels, and every own step passed. `signoff run --release`
+passed at both levels on its build, and `make handoff` wrote the views from it and
+passed its pin check. The block spends 236.02 mW against the specification's
+238.7 mW.
 
 ## Targets and results
 
-Figures are from run clean-2.1b (`runs/release21.rst`), the present sources'
-layout, unless a row names another run. Sign-off times at its own corners with 5%
+Figures are from run clean-2.1c (`runs/release21.rst`), release 2.1's layout,
+unless a row names another run. Sign-off times at its own corners with 5%
 OCV. Flat timing and the clock-tree report read the kit's cell Liberty on sign-off's
 extractions.
 
 | target | specification | measured | run or report |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup +0.130 ns in the partition, +0.625 ns at the top (sign-off, slow); flat across both levels +0.040 ns | sign-off; `make flat-timing` |
-| hold | checked at fast | +0.064 ns in the partition, +0.081 ns at the top (sign-off); flat +0.065 ns | sign-off; `make flat-timing` |
+| core clock | 115 MHz (8.695 ns) | setup +0.130 ns in the partition, +0.619 ns at the top (sign-off, slow); flat across both levels +0.040 ns | sign-off; `make flat-timing` |
+| hold | checked at fast | +0.064 ns in the partition, +0.081 ns at the top (sign-off); flat +0.062 ns | sign-off; `make flat-timing` |
 | block power (typical, workload activity) | at most 238.7 mW, partition at most 58.2 mW | 236.02 mW; partition 57.79 mW | sign-off |
 | throughput | 373 Mpixel/s needed, 460 planned | 460 Mpixel/s | testbench `test=workload` |
 | latency, last lane's line start to first output pixel | (S+1) line periods + 48 core cycles (1581.1 to 1581.9 cycles with the run's slowest lane) | 1575.6 of 1581.1 cycles; worst margin 3.2 cycles (1578.7 of 1581.9, release 2.0's bench) | testbench `test=latency`; `test=reset_core` |
 | 64-line field, offset lanes, 8 words of skew, against the model | no overflow, exact match | exact match, ERROR 0, with lanes at -300 and +300 ppm 8.00 to 9.00 words apart, slow lane last and first; the early lane's buffer peaks at 28 of 32 words in its writer's view (limit 29, release 2.0's bench) | testbench `test=skew`, `test=skew_mirrored`; `make buffer-occupancy` |
 | correction stages | 2 to 4 | 2 | first synthesis (`doc/specification.rst`) |
-| cells | about 78,000 placed | 173,200 placed without fill (partition 42,294, top 4,024); 142,946 at synthesis (partition 35,156, top 2,322) | sign-off |
+| cells | about 78,000 placed | 173,201 placed without fill (partition 42,294, top 4,025); 142,946 at synthesis (partition 35,156, top 2,322) | sign-off |
 | outline | about 2.2:1 | 4097.28 x 1863.54 um (2.199:1), partitions 997.92 x 1719.90 um | `doc/specification.rst` |
 | utilization in partitions | 52% (standard cells over core less SRAMs) | 52.1% routed (633,726 um2), within the floorplan check's 51.5% to 52.5% | `make utilization` |
-| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 3.671 ns; **skew 0.814 ns at slow, over the target** (partition span 0.677, trunk 0.121, top registers inside the partitions' window), 0.338 ns at fast | `make clock-tree-report` |
+| core insertion delay and skew | 5.1 ns, 0.8 ns across the hierarchy | 3.686 ns; skew 0.736 ns at slow, 0.317 ns at fast | `make clock-tree-report` |
 | lane insertion delay and skew | 4.6 ns, 0.5 ns | worst 1.956 ns and 0.065 ns at slow | `make clock-tree-report` |
 | clock slew (typical) | 150 ps | partition 77.2 ps, top 122.8 ps | sign-off |
 | Gray buses | spread 1.0 ns, launch to first synchronizer 6.0 ns, both corners | all 8 buses pass: worst spread 0.141 ns and delay 0.532 ns at slow, 0.059 ns and 0.224 ns at fast | `make gray-table`, `doc/gray_table.rst` |
-| column-driver outputs in the hand-off Liberty | output delay 4.3 ns, hold 0.5 ns | setup +0.868 ns at slow, hold +0.078 ns at fast | `make handoff` |
+| column-driver outputs in the hand-off Liberty | output delay 4.3 ns, hold 0.5 ns | setup +0.898 ns at slow, hold +0.065 ns at fast | `make handoff` |
 | global-route overflow | none before detailed routing | 0 at both levels | flow logs |
 | scan shift through every chain | each chain shifts its patterns unchanged | partition 3 chains, 4,157 flops; top 14 chains, 17,163 flops | `make scan-shift-LEVEL` |
-| coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.7% of lines, 98.4% of branches | sign-off |
+| coverage | 90% of lines and branches | partition 99.0% of lines, 98.0% of branches; top 99.5% of lines, 98.1% of branches | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 at each level (the partition with its own bench alone) | sign-off; `runs/mutants.rst` |
 | static IR drop | 1.5% a level (3% a rail in all) | partition 0.078%, top 0.060% | sign-off |
 | DRC, LVS, antennas | clean | clean at both levels; across the partitions' edges no net over a ratio of 220 in the stricter reading, one at 200.2 | sign-off; `make antenna-gds` |
 
 ## Release 2.1
 
-Release 2.1 mends three faults of release 2.0 on legal input (`doc/design_review.rst`,
-D-1 to D-3) and keeps its power plan. Both levels were laid out again from the mended
-sources (runs clean-2.1, fix-2.1, x22 to x27 and clean-2.1b, `runs/release21.rst`).
+Release 2.1 mends four faults of release 2.0 on legal input (`doc/design_review.rst`,
+D-1 to D-4) and keeps its power plan. Both levels were laid out again from the mended
+sources (runs clean-2.1, fix-2.1, x22 to x28, clean-2.1b and clean-2.1c,
+`runs/release21.rst`).
 
 Release notes:
 
@@ -104,33 +96,32 @@ Release notes:
   39, 49 and 50 (one or two) on the routed tree (`flow/ffc_stripe/eco_skew.tcl`,
   which only the ECO reads). Each register that the tree builder hung on a branch
   net of the tree takes a clock buffer of its own.
-- At the top, the ECO pads a partition's clock pin by the step of a buffer ahead of
-  that pin (0.16 ns). From commit `5c8dc3a` the round balances the pins instead, on
-  the ECO's extraction (not yet in a layout from an empty build folder).
+- At the top, the round balances the partitions' clock pins on the ECO's extraction,
+  padding a pin by the step of a buffer ahead of it (0.16 ns). In run clean-2.1c it
+  padded stripe 1's pin with one buffer, which took the pins from 0.120 to 0.067 ns
+  apart.
 
-Run clean-2.1b (`runs/release21.rst`) built commit `67d8715` with one `make
-signoff THREADS=8` in a new clone with an empty build folder. Its partition
-sign-off failed on two files that no flow step reads: a `tb/pending` row under which
-nothing failed any more, and the record figures of `runs/signoff.csv`. Both were
-renewed (`2b6fe2e`, `9e791b4`, the top's figures from run x25, a copy of the same
-layout), the run was stopped, the clone moved to `9e791b4`, and `make signoff` ran
-again on the same build. It rebuilt nothing, and its steps are the figures here.
+Run clean-2.1c (`runs/release21.rst`) built commit `7659616` with one `make
+signoff THREADS=8` in a new clone with an empty build folder and an empty HOME,
+without a hold or a move between commits, and all 14 of its steps passed. Run
+clean-2.1b, of commit `67d8715` and `9e791b4`, had missed the core clock's skew
+(0.814 ns) before the round balanced the partitions' clock pins.
 
-| figure | release 2.0 (clean-2.0e) | run clean-2.1b |
+| figure | release 2.0 (clean-2.0e) | release 2.1 (clean-2.1c) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 29 and 31 checks | SIGNOFF PASS, 29 and 31 checks; `--release` passed at both levels |
-| setup, sign-off slow: partition, top | +0.183 ns, +0.325 ns | +0.130 ns, +0.625 ns |
+| setup, sign-off slow: partition, top | +0.183 ns, +0.325 ns | +0.130 ns, +0.619 ns |
 | hold, sign-off fast: partition, top | +0.069 ns, +0.063 ns | +0.064 ns, +0.081 ns |
 | block and partition power (typical, workload) | 234.85 mW, 57.52 mW | 236.02 mW, 57.79 mW (at most 238.7 and 58.2) |
-| flat setup and hold (kit Liberty) | +0.034 ns, +0.052 ns | +0.040 ns, +0.065 ns |
-| core insertion and skew, slow | 3.479 ns, 0.789 ns | 3.671 ns, 0.814 ns (at most 0.8) |
+| flat setup and hold (kit Liberty) | +0.034 ns, +0.052 ns | +0.040 ns, +0.062 ns |
+| core insertion and skew, slow | 3.479 ns, 0.789 ns | 3.686 ns, 0.736 ns (at most 0.8) |
 | lane insertion and skew, slow | 2.156 ns, 0.139 ns | 1.956 ns, 0.065 ns |
 | clock slew (typical): partition, top | 146.4 ps, 119.7 ps | 77.2 ps, 122.8 ps |
 | Gray buses, worst spread and delay at slow | 0.094 ns, 0.453 ns | 0.141 ns, 0.532 ns |
 | partition standard cells | 631,159 um2 | 633,726 um2 |
 | static IR drop: partition, top | 0.082%, 0.060% | 0.078%, 0.060% |
 | mutants, all and control, each level | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| `col_*` hand-off setup at slow, hold at fast | +0.869 ns, +0.077 ns | +0.868 ns, +0.078 ns |
+| `col_*` hand-off setup at slow, hold at fast | +0.869 ns, +0.077 ns | +0.898 ns, +0.065 ns |
 | the rtl check's `[[retimed]]` entries in the partition | 19 | none |
 
 ## Release 2.0
@@ -194,6 +185,7 @@ Release notes:
 | 1.0 | commit `c9d1131` (signed off at `7fa6414`) | `c9d1131` | `git checkout c9d1131`, then `make signoff` (runs stripe-release and top-release, `runs/release.rst`) |
 | 1.1 | commit `13247e4` | `6b19ab1` | `git checkout 13247e4`, then `make signoff`: it builds release 1.0, then the ECO on its routed top (`make eco-final`), and judges both (run clean-1.1, `runs/release11.rst`) |
 | 2.0 | commit `72ad317` | `06c5c9d` | `git checkout 72ad317`, then `make signoff` (run clean-2.0e, `runs/release20.rst`) |
+| 2.1 | commit `7659616` | this commit | `git checkout 7659616`, then `make signoff` (run clean-2.1c, `runs/release21.rst`) |
 
 Release 1.0 was signed off by one `make signoff` of `7fa6414` from an empty build
 folder, with SIGNOFF PASS at both levels and all seven own reports passing.
@@ -213,18 +205,22 @@ a move between commits, and all 14 of its steps passed.
 
 ## Open items
 
-- The present sources are not signed off. In run clean-2.1b the core clock's flat
-  skew is 0.814 ns against 0.8 ns (`tb/pending`), because the partitions' clock
-  entries ended 0.121 ns apart after the ECO routed the trunk again. The round of
-  commit `5c8dc3a` balances them on the ECO's extraction (run x27: 0.736 ns), and
-  needs one `make signoff` from an empty build folder, then `--release` and `make
-  handoff`. The figures of `doc/integration.rst` and `doc/gray_table.rst` are
-  clean-2.1b's and are to be renewed from that run.
+- Neither bench reaches the buffer's second flush from `RELEASING`
+  (`ffc_elastic_buffer.sv`, lines 237 and 238), a flush that arrives while the
+  acknowledge of the last one is still high. The top's bench reached it with lane
+  resets of 100 ns, and lost it when its lane-reset pulses of the minimum length
+  grew to 400 ns (top coverage 99.7% to 99.5% of lines, 98.4% to 98.1% of branches).
+- Three runs of the top's bench keep the lane resets of the defect reports that they
+  reproduce, shorter than the 400 ns minimum: 100 ns and 392 ns in
+  `reset_lane_field_start`, 120 ns in `cut_field_count` and 200 ns in
+  `cut_first_release`. The partition's bench keeps 100 ns. The 400 ns minimum itself
+  has 8 ns of margin over the 392.1 ns that the specification derives with every
+  synchronizer late, a case that no simulation shows.
 - The rtl check rests 24 of about 14,030 compare points in the stages' boundary
   logic on its random cycles rather than a proof (both releases). No register is
   waived.
 - Little margin on the partition's setup on the kit's Liberty: flat setup is
-  +0.040 ns in run clean-2.1b, on stage 2's registers behind stage 1's long
+  +0.040 ns in run clean-2.1c, on stage 2's registers behind stage 1's long
   `out_value` nets, whose routes moved those endpoints by up to 0.1 ns between ECO
   runs (x22 to x25).
 - Clock gating of the pixel path is built but off (run stripe-k, above).
@@ -234,24 +230,26 @@ a move between commits, and all 14 of its steps passed.
   folder, while the flow, flat timing and the hand-off Liberty read revision 0.1.4
   from the kit in `$PDK_ROOT`, which is up to 6% slower on the stages' logic. Flat
   setup on the kit's Liberty is +0.040 ns, against +0.130 ns at sign-off (run
-  clean-2.1b).
+  clean-2.1c).
 - The partition synthesizes to 35,065 cells against the plan's 17,000, because every
   clamp term of a correction step is computed in parallel to keep each loop to one
   cycle. The specification's ceiling is 70,000.
 - A lane reset inside the report lag before a core reset may show only as
   `CORE_RESET`, as the interface allows. On the present sources
-  `test=reset_cycles_report` counts 12 of 64 steps that lost `LANE_RESET` (steps 0
-  to 12); release 2.0 counted 17 at seed 1 and 14 at seed 2. Carrying the event past a core reset would need a lane reset
-  synchronizer per lane in the fabric domain.
+  `test=reset_cycles_report` counts 12 of 64 steps that lost `LANE_RESET` (the first
+  at step 0 and the last at step 13, with 400 ns lane resets); release 2.0 counted 17
+  at seed 1 and 14 at seed 2.
+  Carrying the event past a core reset would need a lane reset synchronizer per lane
+  in the fabric domain.
 - No run places an overrun inside the cut window (review R3-7), and the exact
   column-0 cycle of the cut is not probed from the ports.
 - A line in which the stripes disagree is completed before `MISMATCH` cuts the
   field. No port can make the stripes disagree, so this rests on the RTL.
 - Four mutants survive at the top (0, 10, 97 and 98) and four in the partition (4,
-  21, 98 and 106), in run clean-2.1b, none with a test of its own. Release 2.0 had
+  21, 98 and 106), in run clean-2.1c, none with a test of its own. Release 2.0 had
   five at each level, and `runs/mutants.rst` gives for each of those why no
-  functional port shows it. The partition's new survivor 106 (`!head_line` stuck at
-  1 in the buffer's `line_ready_next`) has no such reading yet.
+  functional port shows it. The partition's survivor 106 (`!head_line` stuck at 1
+  in the buffer's `line_ready_next`) is the change listed there as 105.
 - Sign-off judges antennas on each level's own layout, where a partition's pin
   stands in for its driver, so it cannot see a net that crosses a partition's edge.
   In run top-p2 ten such nets read ratios of 315 to 562 against the kit's 200. The
@@ -259,7 +257,7 @@ a move between commits, and all 14 of its steps passed.
   antenna-gds` reads the merged GDS in its place (`tb/pending`, row `antenna-gds`;
   `runs/antenna.rst`). One partition net reads 200.4 in that reading, within the
   220 that it allows. Run again at signoff 1.6d, the check still passes run top-p2,
-  and on run clean-2.1b it again notes that the partitions' inputs are not checked
+  and on run clean-2.1c it again notes that the partitions' inputs are not checked
   at the top, because the abstract LEF gives their pins no `ANTENNAGATEAREA`.
 
 ## Layout of the repository

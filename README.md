@@ -185,7 +185,7 @@ Release notes:
 | 1.0 | commit `c9d1131` (signed off at `7fa6414`) | `c9d1131` | `git checkout c9d1131`, then `make signoff` (runs stripe-release and top-release, `runs/release.rst`) |
 | 1.1 | commit `13247e4` | `6b19ab1` | `git checkout 13247e4`, then `make signoff`: it builds release 1.0, then the ECO on its routed top (`make eco-final`), and judges both (run clean-1.1, `runs/release11.rst`) |
 | 2.0 | commit `72ad317` | `06c5c9d` | `git checkout 72ad317`, then `make signoff` (run clean-2.0e, `runs/release20.rst`) |
-| 2.1 | commit `7659616` | this commit | `git checkout 7659616`, then `make signoff` (run clean-2.1c, `runs/release21.rst`) |
+| 2.1 | commit `7659616` | `dc2d7b8` | `git checkout 7659616`, then `make signoff` (run clean-2.1c, `runs/release21.rst`) |
 
 Release 1.0 was signed off by one `make signoff` of `7fa6414` from an empty build
 folder, with SIGNOFF PASS at both levels and all seven own reports passing.

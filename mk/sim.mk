@@ -69,8 +69,8 @@ scan-shift-fault: $(or $(NETLIST),$(SCAN_NETLIST_ffc_stripe))
 # BUFFER OCCUPANCY
 # The sign-off bench may not reach inside the design, so a wrapper of it reads every partition's
 # buffer pointers in the two skew runs and holds the writer's view to the specification's 29 words.
-# Since release 1.1 folded its bench into tb/ffc_tb.sv, the bench takes several minutes to build,
-# and over an hour at four threads on a machine that is also routing.
+# Since release 1.1 folded its bench into tb/ffc_tb.sv, the bench takes about ten minutes to build
+# (scripts/buffer_occupancy.py compiles it at -O0 for that reason).
 OCCUPANCY_DIR := $(SIM_DIR)/buffer-occupancy
 OCCUPANCY_FAULT := $(SIM_DIR)/buffer-occupancy-fault
 

@@ -53,11 +53,13 @@ def build(design, out, kit, sources, arguments):
         return None
 
     # BUILD
-    # The runs take seconds, so the C++ is compiled at -O1 to shorten the build (2.6 to 1.9 minutes).
+    # The bench's main process is one coroutine of about 240,000 lines of C++. On a machine that was
+    # also running a layout, gcc took 92 minutes over it at -O1 and under 10 minutes at -O0, where the
+    # two runs took 17 s each and gave the same peaks.
     started = time.monotonic()
     objects = out / "obj"
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",
                "--top-module", "buffer_occupancy_tb",
                "--Mdir", str(objects), "-o", "buffer_occupancy", str(out / "cells.v"), *map(str, memories),
                *map(str, CELL_MODELS), *map(str, sources), str(BENCH)]
